@@ -102,10 +102,10 @@ module dsf_dequeue #(
   endfunction
 
   // IN-FLIGHT LIST
-  logic       ring_valid [8];
+  logic [7:0] ring_valid;
   logic [5:0] ring_index [8];
-  logic       ring_drain [8];
-  logic       ring_done [8];
+  logic [7:0] ring_drain;
+  logic [7:0] ring_done;
   logic [2:0] alloc_ptr;
   logic [2:0] retire_ptr;
   logic [3:0] done_credit;               // frame_done pulses not yet matched to a retire

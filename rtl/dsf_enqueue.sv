@@ -132,12 +132,12 @@ module dsf_enqueue #(
   logic        inbound_due;
 
   // PENDING COMMITS
-  logic       pending_valid [2];
+  logic [1:0] pending_valid;
   logic [5:0] pending_index [2];
   logic [7:0] pending_first [2];
   logic [1:0] pending_context [2];
-  logic       pending_disabled [2];
-  logic       pending_armed [2];
+  logic [1:0] pending_disabled;
+  logic [1:0] pending_armed;
   logic [1:0] pending_marker [2][QUEUES];
 
   // QUEUE ROOM

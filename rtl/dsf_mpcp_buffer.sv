@@ -37,8 +37,8 @@ module dsf_mpcp_buffer (
   // SKID BUFFER
 
   logic [63:0] skid_data [2];
-  logic        skid_sof [2];
-  logic        skid_eof [2];
+  logic [1:0]  skid_sof;
+  logic [1:0]  skid_eof;
   logic [15:0] skid_llid [2];
   logic [1:0]  skid_valid;
   logic        skid_write_ptr;

@@ -20,7 +20,6 @@ package dsf_pkg;
 
   // One transmit FIFO entry: 32 line bytes, word 0 sent first
   typedef struct packed {
-    logic             stop;  // an entry word holds /T/
     logic             start; // an entry word holds /S/
     line_word_t [3:0] word;
   } fifo_entry_t;

@@ -118,15 +118,19 @@ module dsf_realign (
 
   // ENTRY BUFFER
 
-  // A chunk that completes the entry leaves its wrapped quads as the start of the next one
-  quad_t [7:0] buffer;
+  // A chunk that completes the entry leaves its wrapped quads as the start of the next one. Slot 7 is
+  // written by every chunk that completes an entry, so the buffer holds slots 0 to 6 only.
+  quad_t [6:0] buffer;
   logic        buffer_end;       // holds a frame's /T/
   logic        buffer_mpcp;
   logic [5:0]  buffer_index;
   logic [11:0] buffer_octets;
+  quad_t [7:0] held;
   quad_t [7:0] merged;
   logic        terminate_here;
   logic        terminate_next;
+
+  assign held = {rotated[7], buffer};
 
   always_comb begin
     terminate_here = 1'b0;
@@ -136,7 +140,7 @@ module dsf_realign (
         merged[s] = rotated[s];
         terminate_here = terminate_here | rotated[s].flags[FLAG_TERMINATE];
       end else begin
-        merged[s] = buffer[s];
+        merged[s] = held[s];
         terminate_next = terminate_next | (slot_written[s] && rotated[s].flags[FLAG_TERMINATE]);
       end
     end
@@ -144,7 +148,7 @@ module dsf_realign (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < 7; s++) begin
         if (completes || slot_written[s]) begin
           buffer[s] <= rotated[s];
         end
@@ -181,10 +185,8 @@ module dsf_realign (
 
   always_comb begin
     entry.start = 1'b0;
-    entry.stop = 1'b0;
     for (int s = 0; s < 8; s++) begin
       entry.start = entry.start | merged[s].flags[FLAG_START];
-      entry.stop = entry.stop | merged[s].flags[FLAG_TERMINATE];
     end
     for (int w = 0; w < 4; w++) begin
       entry.word[w].data = {merged[2*w+1].data, merged[2*w].data};

@@ -50,13 +50,6 @@ module dsf_tx_fifo (
   logic       head_start_next;
   logic       more_next;
 
-  // The stop flag needs no storage. A start entry is offered only with one
-  // more entry behind it, and no frame fits in a single entry.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_stop;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign unused_stop = fifo_entry.stop;
-
   assign write_enable = fifo_write & ~fifo_full;
 
   always_ff @(posedge clk_core) begin
