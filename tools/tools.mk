@@ -20,6 +20,11 @@ synthesize = mkdir -p $(1) && $(GATESYN) tools/synth.tcl $(1) $(2) $(RTL_FILES) 
 route_stage = DSF_BUILD=$(FLOW_DIR) DSF_NETLIST=$(SYNTH_NETLIST) $(LAYPNR) -exit -no_init -threads $(THREADS) \
   flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { grep -E '^(FLOW FAULT|Error|\[ERROR)' $(FLOW_DIR)/$(1).log; tail -5 $(FLOW_DIR)/$(1).log; exit 1; }
 
+# VIEWS
+# $(call write_view,VIEW) writes one hand-off view of the final layout, each in a session of its own.
+write_view = DSF_BUILD=$(FLOW_DIR) DSF_VIEWS=$(VIEWS_DIR) DSF_VIEW=$(1) $(LAYPNR) -exit -no_init -threads $(THREADS) \
+  flow/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+
 # EQUIVALENCE
 # The stitched netlist against the RTL, with scan held off and the scan outputs taken off both sides. The
 # checker refuses a path through a link and inputs in its own folder, so it runs in the real folder, and
