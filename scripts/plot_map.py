@@ -138,7 +138,7 @@ def congestion(report, def_path, out, lef_paths):
 
 
 # The voltage file has a row for each pin or node: x and y in microns and the voltage.
-def drop(voltages, def_path, out, supply, ground, lef_paths):
+def drop(voltages, def_path, out, supply, ground, lef_paths, full_scale_mv):
     canvas = Canvas(die_outline(def_path))
     canvas.fill_die((225, 225, 225))
     for box in macro_boxes(def_path, lef_paths):
@@ -154,6 +154,7 @@ def drop(voltages, def_path, out, supply, ground, lef_paths):
     if not points:
         sys.exit(f"{voltages}: no rows")
     worst = max(value for _, _, value in points)
+    scale = full_scale_mv / 1000 if full_scale_mv else worst
     grid = 2
     cells = {}
     for x, y, value in points:
@@ -162,9 +163,9 @@ def drop(voltages, def_path, out, supply, ground, lef_paths):
     for (column, row), value in cells.items():
         for dy in range(grid):
             for dx in range(grid):
-                canvas.set(column * grid + dx, row * grid + dy, heat(value / worst if worst else 0.0))
+                canvas.set(column * grid + dx, row * grid + dy, heat(value / scale if scale else 0.0))
     canvas.save(out)
-    print(f"{out}: {len(points)} points, worst drop {worst * 1000:.2f} mV")
+    print(f"{out}: {len(points)} points, worst drop {worst * 1000:.2f} mV, red at {scale * 1000:.2f} mV")
 
 
 def main():
@@ -176,11 +177,13 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="macro LEFs, for their outlines")
     parser.add_argument("--supply", type=float, default=1.2, help="rail voltage, for a supply rail")
     parser.add_argument("--ground", action="store_true", help="the rail is a ground, whose drop is its voltage")
+    parser.add_argument("--full-scale-mv", type=float, help="drop drawn in red, so that maps of two runs compare; default the worst")
     options = parser.parse_args()
     if options.kind == "congestion":
         congestion(options.source, options.def_path, options.out, options.lef)
     else:
-        drop(options.source, options.def_path, options.out, options.supply, options.ground, options.lef)
+        drop(options.source, options.def_path, options.out, options.supply, options.ground, options.lef,
+             options.full_scale_mv)
 
 
 if __name__ == "__main__":
