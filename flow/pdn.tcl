@@ -34,6 +34,33 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # TopMetal1 straps run the whole core height untrimmed, so that every TopMetal2 strap and tap stub meets them.
 pdngen -skip_trim -dont_add_pins
 
+# TOPMETAL1 STRAPS WITHOUT STACKS
+# One more strap lies midway between each pair of neighbouring straps, of the east one's rail. The added straps
+# join only TopMetal2, which doubles the top grid's vertical conductance for the north arm without taking more
+# Metal2 to Metal5 tracks for via stacks.
+set topmetal1 [$tech findLayer TopMetal1]
+set stack_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $topmetal1 || [$box getWireShapeType] ne "STRIPE"} continue
+      lappend stack_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $net_name]
+    }
+  }
+}
+set stack_straps [lsort -integer -index 0 $stack_straps]
+set step [ord::microns_to_dbu [expr {$topmetal1_pitch / 4}]]
+set added 0
+foreach west [lrange $stack_straps 0 end-1] east [lrange $stack_straps 1 end] {
+  lassign $west x_min y_min x_max y_max
+  if {[lindex $east 0] - $x_min != 2 * $step} continue
+  set net_name [lindex $east 4]
+  odb::dbSBox_create [lindex [[$block findNet $net_name] getSWires] 0] $topmetal1 [expr {$x_min + $step}] \
+    [expr {max($y_min, [lindex $east 1])}] [expr {$x_max + $step}] [expr {min($y_max, [lindex $east 3])}] STRIPE
+  incr added
+}
+puts "TopMetal1 straps without via stacks: $added"
+
 # TOPMETAL2 STRAPS
 # Drawn here, since the north arm has straps of its own width and pitch. Each rail's straps alternate with the
 # other's, and the arm's first strap keeps the wide-line spacing from the last one below the notch.
