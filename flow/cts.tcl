@@ -19,6 +19,15 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
   }
 }
+
+# Timing repair may rebuffer a port net and hang flops on the port itself (rst_core_n once drove its
+# synchronizer directly), so the nets of the signal ports keep their buffers untouched. The clock ports are
+# left free for the trees.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $clock_nets} continue
+  $net setDoNotTouch 1
+}
 detailed_placement
 
 # CLOCK TREES
@@ -41,7 +50,17 @@ foreach clock $clock_nets {
     puts "clock $clock: $direct sinks on the port net, root buffer added"
   }
 }
+
+# CLOCK BUFFER SPREAD
+# Leaf inverters crowd around their flops, and the virus's worst VDD drop sat in a group of 15 clk_line
+# inverters within 60 um. Free sites beside every clock buffer spread such groups as they are legalized.
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} { lappend clock_buffers [$inst getName] }
+}
+set_placement_padding -instances $clock_buffers -left $clock_buffer_padding -right $clock_buffer_padding
 detailed_placement
+puts "clock buffers spread: [llength $clock_buffers]"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival of each clock, so the constraints are read again on the tree.
@@ -51,7 +70,7 @@ report_corner_slack [report_file cts_tree_slack.txt]
 
 # TIMING REPAIR
 # Slow and fast corners are loaded together, so setup and hold are repaired at both.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -21,9 +21,13 @@ report_corner_slack [report_file route_global_first_slack.txt]
 # the routes of the changed nets follow. Slew and load keep a margin for the routed wires, which the sign-off
 # found 30% slower on a buffer into reset pins.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+
+# Timing repair can leave a long net on a small buffer (a sg13g2_buf_1 drove 1.5 mm across the bank array, 348 fF
+# at the slow corner against its 300 fF), so slew and load are repaired once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -25,6 +25,10 @@ set fast_libs [list [platform_view lib sg13g2_stdcell_fast_1p32V_m40C.lib]]
 foreach master $macro_masters {
   lappend fast_libs [platform_view lib ${master}_fast_1p32V_m55C.lib]
 }
+set typ_libs [list [platform_view lib sg13g2_stdcell_typ_1p20V_25C.lib]]
+foreach master $macro_masters {
+  lappend typ_libs [platform_view lib ${master}_typ_1p20V_25C.lib]
+}
 set wire_rc $platform_dir/setRC.tcl
 set site CoreSite
 set row_height 3.78
@@ -96,11 +100,13 @@ set setup_goal {clk_core -0.36 clk_line -0.32 clk_fabric -0.50}
 # Liberty limits every net to 8 loads, clock nets too, so the leaf clusters hold 8 sinks at most.
 set clock_cluster_size 8
 set clock_max_skew 0.15
+set clock_buffer_padding 10         ;# sites on either side, the width of an sg13g2_inv_8
 set clock_nets {clk_core clk_line clk_fabric}
 set hold_margin 0.1                 ;# the SRAMs' data pins need it at both corners
 set setup_margin 0.05
 set slew_margin 30                  ;# percent, for the routed wires beyond the estimates
 set cap_margin 20
+set max_wire_length 800             ;# um between repeaters: one sg13g2_buf_1 on 1.5 mm of Metal5 read 324 fF at sign-off
 
 # GLOBAL ROUTE
 # Capacity held back on each layer. Crowded Metal2 slows detailed routing most on this kit.
