@@ -28,7 +28,9 @@ ci:
 	bash scripts/ci.sh
 
 # WHOLE SIGN-OFF
-# The level from a clean build to GDS, the sign-off command, then our own checks on the same layout.
+# The level from a clean build to GDS, the sign-off command, then our own checks and the hand-off views of the
+# same layout.
 signoff:
 	$(MAKE) signoff-level
 	$(MAKE) checks
+	$(MAKE) views

@@ -2,7 +2,10 @@
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without the drivers, which the chip top's own cells replace.
+if {![info exists ::dsf_no_drivers] || !$::dsf_no_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [get_ports *]
 
 # DERATES

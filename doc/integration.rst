@@ -9,16 +9,16 @@ registers are specified in :doc:`interface`, and the design in :doc:`spec`.
 Outline
 -------
 
-The block is an L: a 2,080 um square less its north-east corner, a notch of
-936 um (45% of the width) by 832 um (40% of the height). The notch is left to
-the PCS and FEC encoder, which abuts the notch's east-facing edge at x = 1144,
-where the XGMII pins are. These sizes are the plan's estimate and are replaced
-by those of the first synthesis, which keeps the proportions.
+The block is an L: a box of 2,429.76 um by 2,430.54 um less its north-east
+corner, a notch of 1,093.44 um by 971.46 um (45% of the width by 40% of the
+height) whose inner corner lies at x 1,336.32, y 1,459.08. The L covers
+4.84 mm2. The notch is left to the PCS and FEC encoder, which abuts the
+notch's east-facing edge at x 1,336.32, where the XGMII pins are.
 
-The abstract's size is the bounding box, and its obstructions cover only the
-L, so the notch stays free. The block uses every routing layer over the L,
-Metal1 to Metal5 for signals and Metal5, TopMetal1 and TopMetal2 for its grid,
-so the chip top routes nothing across it.
+The abstract's size is the bounding box. Its obstructions and an OVERLAP
+shape follow the L, so the notch stays free. The block uses every routing
+layer over the L, Metal1 to Metal5 for signals and Metal5, TopMetal1 and
+TopMetal2 for its grid, so the chip top routes nothing across it.
 
 .. list-table::
    :header-rows: 1
@@ -28,14 +28,15 @@ so the chip top routes nothing across it.
      - Span (um from the south-west corner)
    * - west
      - ``tm_*``, ``clk_core``, ``rst_core_n``, supply taps
-     - signals at y 360 to 1060, taps at y 700 and 1660
+     - signals at y 423 to 1,236, taps at y 781 to 837 and 1,912 to 1,964
    * - south
      - ``dba_*``, ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``,
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, supply taps
-     - the whole edge, taps at x 400, 1100 and 1800
+     - the whole edge, taps at x 447 to 487, 1,265 to 1,305 and 2,083 to
+       2,123
    * - notch, east-facing
      - ``xgmii_*``, ``clk_line``, ``rst_line_n``
-     - y 1700 to 2080
+     - y 1,989 to 2,417
    * - notch, north-facing, north and east
      - none
      -
@@ -209,82 +210,91 @@ Power
 
 The block has one supply net, VDD at 1.20 V (1.08 V at the slow corner and
 1.32 V at the fast corner), and its ground VSS. The SRAMs' array supply is
-joined to VDD inside the block. Each rail enters at five TopMetal2 taps:
+joined to VDD inside the block. Each rail enters at five TopMetal2 taps, and
+the two rails' taps sit side by side:
 
 .. list-table::
    :header-rows: 1
 
    * - Tap
      - Edge
-     - Centre
+     - VDD
+     - VSS
      - Width
-     - Current (estimate)
    * - W1
      - west
-     - y 700
+     - y 821 to 837
+     - y 781 to 797
      - 16 um
-     - 22 mA
    * - W2
      - west, north arm
-     - y 1660
+     - y 1,912 to 1,932
+     - y 1,944 to 1,964
      - 20 um
-     - 31 mA
    * - S1, S2, S3
      - south
-     - x 400, 1100, 1800
+     - x 447, 1,265, 2,083 (16 um from there)
+     - x 471, 1,289, 2,107 (16 um from there)
      - 16 um
-     - 17 to 20 mA
 
-The VDD and VSS taps sit side by side. The notch edges have no tap, because
-the PCS grid owns that boundary, and neither do the north and east edges. The
-chip top's TopMetal2 wires that meet the taps keep 5 um from the block's
-straps where they run parallel for over 50 um (the kit's TM2.bR).
+The notch edges have no tap, because the PCS grid owns that boundary, and
+neither do the north and east edges. The chip top's TopMetal2 wires that meet
+the taps keep 5 um from the block's straps where they run parallel for over
+50 um (the kit's TM2.bR).
 
 The block's static drop is at most 1.6% of the supply at the virus power, 2%
-at 1.25 times that power, measured from its taps. It is estimated at 0.4%
-with the virus at 130 mW. In a hierarchy the IR-drop limit is divided
-between the levels, since their drops add. The chip top's grid from the supply
-pads to the taps therefore gets the chip's limit less 2% at 1.25 times the
-virus power, at the block's current of up to 108 mA per rail (135 mA at 1.25
-times) in the estimate.
+at 1.25 times that power, measured from its taps. The sign-off measures it at
+about 0.4% per rail with the virus at 118 mW (``runs/ir_fixes.rst``). In a
+hierarchy the IR-drop limit is divided between the levels, since their drops
+add. The chip top's grid from the supply pads to the taps therefore gets the
+chip's limit less 2% at 1.25 times the virus power, at the block's current of
+about 99 mA per rail (123 mA at 1.25 times).
 
 Hand-off
 --------
 
-The block is handed over at one value of ``LLID_COUNT`` (16 to 48), set after
-the first synthesis, with these views of the signed-off database:
+The block is handed over at ``LLID_COUNT`` 16 with these views of the final
+database. ``make views`` writes them to ``build/views``. Each timing view is
+written in a router session of its own, since with several corners loaded the
+fast view would take the slow corner's clock-to-output delays. The timing
+views leave out the block's own input drivers, which the chip top's cells
+replace, and they leave out exceptions that name a ``-through`` or ``-to``
+point, so they can read slightly tighter than the block's own timing.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
-     - Make target
    * - GDS
-     - the merged layout
-     - pending
+     - ``dsf_top.gds``
+     - the merged layout, with the cells' and SRAMs' own layouts
    * - LEF
+     - ``dsf_top.lef``
      - abstract with the L outline, pins, supply taps and obstructions
-     - pending
    * - Liberty
-     - timing model of the ports, one per corner: slow (1.08 V, 125 C), fast
-       (1.32 V, with the cells at -40 C and the SRAMs at -55 C, as the kit
-       characterizes them) and typical (1.20 V, 25 C)
-     - pending
+     - ``dsf_top_slow.lib``, ``dsf_top_typ.lib``, ``dsf_top_fast.lib``
+     - timing model of the ports: slow (1.08 V, 125 C), typical (1.20 V,
+       25 C) and fast (1.32 V, with the cells at -40 C and the SRAMs at
+       -55 C, as the kit characterizes them)
    * - netlist
-     - final netlist with scan chains
-     - pending
+     - ``dsf_top.v``
+     - final netlist with the scan chains
    * - SPEF
-     - extracted parasitics, one per corner
-     - pending
+     - ``dsf_top.spef``
+     - parasitics extracted with the kit's nominal rules; the sign-off scales
+       their capacitance by 1.12 and 0.88 at the slow and fast corners
    * - SDC
-     - constraints of the functional and shift modes
-     - pending
+     - ``dsf_top_func.sdc``, ``dsf_top_shift.sdc``
+     - constraints of the functional and shift modes, with the port budgets
+       resolved against the block's clock tree
    * - power
+     - ``tb/dsf_tb.sv`` (``+test=virus``), ``runs/ir_fixes.rst``
      - the virus stimulus and the IR maps before and after the fixes
-     - pending
 
 Scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to
-5 on ``clk_core``, chain 6 on ``clk_line`` and chain 7 on ``clk_fabric``,
-about 1,600 flops at most (chain 6). ``test_mode`` is static, and ``test_mode``,
-``scan_en`` and ``scan_in`` must be 0 in functional operation.
+5 on ``clk_core`` with 2,568 or 2,569 flops each, chain 6 on ``clk_line``
+with 1,831 and chain 7 on ``clk_fabric`` with 220. ``test_mode`` is
+static, and ``test_mode``, ``scan_en`` and ``scan_in`` must be 0 in
+functional operation.
