@@ -1298,11 +1298,18 @@ clearance. The two rails' taps sit side by side.
      - 12 um
      - 62.5%
      - 0.0145 ohm/sq
-   * - TopMetal1
+   * - TopMetal1, with via stacks
      - vertical
      - 10 um
      - 80 um
-     - 30 um
+     - 10 um
+     - 25%
+     - 0.021 ohm/sq
+   * - TopMetal1, without via stacks
+     - vertical
+     - 10 um
+     - 80 um
+     - 10 um
      - 25%
      - 0.021 ohm/sq
    * - Metal5, over the macros only
@@ -1327,6 +1334,13 @@ of the kit's technology LEF. The spacing rule is the kit's TM2.bR: a TopMetal2
 line wider than 5 um keeps 5 um from a parallel neighbour over 50 um, which
 holds for the straps, the taps and the stubs. Straps stay under 30 um wide.
 
+The TopMetal1 straps with via stacks alternate between the rails every 40 um.
+One more strap lies midway between each pair of them, of the east one's rail,
+so that the rails run in pairs 20 um apart. The added straps join only
+TopMetal2. They double the top grid's vertical conductance, which the north
+arm's current crosses from the south taps, and take no Metal2 to Metal5
+tracks.
+
 Metal5 straps cross every Metal4 supply pin of the macros (``VDD!`` and
 ``VDDARRAY!`` join VDD, ``VSS!`` joins VSS) and meet the TopMetal1 straps
 above. Over the logic, Metal5 is left to signals, and TopMetal1 reaches the
@@ -1343,7 +1357,7 @@ and the taps held at the supply:
    * - Grid at 108 mA
      - Worst drop
      - Worst in the north arm
-   * - as above
+   * - as above, without the added TopMetal1 straps (the first grid)
      - 4.6 mV (0.38%), at the east end below the notch
      - 4.1 mV
    * - TopMetal2 16 um at 80 um in the north arm too
@@ -1356,7 +1370,7 @@ and the taps held at the supply:
      - 34.5 mV (2.9%), at the north arm's east end
      - 34.5 mV
 
-The chosen grid uses a quarter of the 19.2 mV. The rest covers an estimate
+The first grid uses a quarter of the 19.2 mV. The rest covers an estimate
 that is twice too low and virus hot spots at twice the mean density. Thinner
 straps would save nothing, because both top layers carry nothing else and must
 reach 25% density anyway. The busiest tap, W2, carries about 31 mA, far below
@@ -1370,4 +1384,9 @@ which its Metal5 straps spread with well under 0.1 mV.
 
 The virus run then gives IR maps before and after the fixes. Hot spots are
 cleared with added straps and vias and by spreading clock buffers, and setup
-and hold must stay closed in every mode afterwards.
+and hold must stay closed in every mode afterwards. The first grid had only
+the TopMetal1 straps with via stacks. Its maps showed the worst drop in the
+north arm, at a group of 15 ``clk_line`` inverters within 60 um of each other
+and at the arm's east end beside the notch, so the added TopMetal1 straps
+followed, and every clock buffer keeps 10 free sites on either side
+(``runs/ir_fixes.rst``).

@@ -14,4 +14,8 @@ final-2,fill and extraction (slew margin 20%; hold margin 0.15 ns at global rout
 signoff-2,sign-off slack and electrical on final-2,-0.047,-0.047,met,n/a,n/a,n/a
 final-3,fill and extraction (slew margin 30%; setup margin 0.25 ns at global route),0.205,0.000,0.038,1120 edges over adjusted capacity by 1843 tracks (0 over raw),122,2703974
 signoff-3,sign-off slack and electrical on final-3,0.312,0.000,0.008,n/a,n/a,n/a
-signoff-2,sign-off groups on the second routed layout,0.312,0.000,0.008,n/a,0,n/a
+signoff-4,sign-off groups on the second routed layout,0.312,0.000,0.008,n/a,0,n/a
+whole-1,whole sign-off on the packed-array RTL's layout (first grid),0.240,0.000,0.055,n/a,0,1768461
+whole-2,whole sign-off (added TopMetal1 straps; design-rule repair after timing repair),0.450,0.000,0.071,318 edges over adjusted capacity by 478 tracks (0 over raw),0,1768356
+whole-3,whole sign-off stopped after electrical failed (clock buffer spread; 800 um between repeaters),n/a,n/a,n/a,326 edges over adjusted capacity by 539 tracks (0 over raw),n/a,n/a
+whole-4,whole sign-off PASS (port nets untouched by repair),0.116,0.000,0.020,328 edges over adjusted capacity by 559 tracks (0 over raw),0,1770669

@@ -9,30 +9,37 @@ drives XGMII at 156.25 MHz. Software reaches its registers over AHB-Lite.
 
 <img src="runs/layout.png" width="320" alt="Routed layout">
 
-**Status: not signed off.** The layout has been routed to GDS and judged by a
-whole sign-off run, and its fixes by the sign-off groups they touch; the items
-that still fail stand in `signoff/pending` with their figures, and the records
-are in `runs/`. The RTL is not frozen yet.
+**Status: the whole sign-off passed on the current layout; `make signoff`
+from a clean checkout has not been run end to end yet.** The last whole run of the sign-off command on the routed
+layout ended in SIGNOFF PASS with 29 checks passed, and our own checks passed
+on the same layout (`runs/signoff_whole.rst`, run whole-4). The kit's extra
+DRC rules and density were not run, and DRC and LVS take the SRAMs as black
+boxes.
+
+**RTL freeze:** the RTL is frozen at commit `ec2c861` ("Declare one-bit
+register arrays as packed vectors, drop the unused FIFO stop flag and the
+buffer's never-read slot 7"). Later changes are to the layout flow, the
+constraints' use in the hand-off views and the documents.
 
 ## Targets and results
 
-Figures from the sign-off groups run on the second routed layout at
-`LLID_COUNT` 16 (`runs/signoff_second.rst`), unless a row names another run.
-No whole sign-off has been run on that layout yet.
+Figures from the whole sign-off run whole-4 at `LLID_COUNT` 16
+(`runs/signoff_whole.rst`), unless a row names another run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup, all three clocks, slow and fast, 5% OCV | 7.2727, 6.4 and 10 ns with 220, 190 and 300 ps uncertainty | +0.312 ns worst | met |
-| Hold, every clock, slow and fast | uncertainty 50 ps | +0.008 ns worst | met |
-| Scan shift mode | 25 MHz | setup +0.649 ns (`runs/signoff_first.rst`) | met |
+| Setup, all three clocks, slow and fast, 5% OCV | 7.2727, 6.4 and 10 ns with 220, 190 and 300 ps uncertainty | +0.116 ns worst (func, slow) | met |
+| Hold, every clock, slow and fast | uncertainty 50 ps | +0.020 ns worst (fast) | met |
+| Scan shift mode | 25 MHz | setup +1.740 ns, hold +0.020 ns | met |
 | Enqueue rate (virus, first 1,000 core cycles) | at least 17.4 Gb/s | 17.6 Gb/s (bench `+test=virus`) | met |
 | Dequeue rate, 60 to 1514 bytes | one word per core cycle | 1.000 (`make rate`) | met |
 | Timestamp write to XGMII output register | at most 6 line cycles | 5 (`make check-timestamp`) | met |
 | Starting utilization over the L, with scan flops | 52% | 51.95% (`runs/route_first.rst`) | met |
-| Static IR drop per rail at 1.25 times the virus power | 2% (1.6% at the virus power) | 0.53% at 118.6 mW | met |
-| DRC and LVS (kit decks, no waiver) | clean | DRC clean without the extra rules; LVS clean (`runs/signoff_first.rst`) | met, extra rules not run |
+| Static IR drop per rail at 1.25 times the virus power | 2% (1.6% at the virus power) | VDD 0.385%, VSS 0.412% at 118.7 mW (`runs/ir_fixes.rst`) | met |
+| DRC and LVS (kit decks, no waiver) | clean | clean; extra rules and density not run | met, extra rules not run |
 | Full scan, every clock gate testable | 8 chains | 8 chains, shift simulation clean (`make check-scan`) | met |
-| Netlist against RTL (sign-off `rtl`) | every register | 46 registers and 41 bits unmatched | open |
+| Netlist against the RTL and the synthesized netlist | every register | `rtl` and `equiv` pass | met |
+| Coverage, mutants | 90% of lines and branches | 98.5% lines, 97.95% branches, mutants 96.7% (control 80%) | met |
 
 At the first synthesis the design holds 63,993 cells (59,369 without buffers
 and ties) at `LLID_COUNT` 16, 70,893 at 32 and 77,507 at 48, about 380 cells
@@ -58,8 +65,11 @@ equivalence check, the early sign-off and our floorplan check. Other targets:
 | `make rate` | the dequeue-rate unit test |
 | `make model` | the Murphi models of the queue manager (outside CI) |
 | `make gds` | the layout flow from synthesis to GDS |
-| `make signoff` | the whole level from a clean build, sign-off and our own checks |
+| `make signoff` | the whole level from a clean build, sign-off, our own checks and the hand-off views |
 | `make checks` | our own checks on the final layout |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make ir-maps IR_RUN=build/signoff/dsf` | maps of the static drop of a sign-off run |
+| `make layout-image` | the layout picture |
 | `make llid-sweep` | synthesis at 16, 32 and 48 indices |
 
 The specification is in `doc/` (start at `doc/index.rst`), the run records
