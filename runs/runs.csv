@@ -19,3 +19,4 @@ whole-1,whole sign-off on the packed-array RTL's layout (first grid),0.240,0.000
 whole-2,whole sign-off (added TopMetal1 straps; design-rule repair after timing repair),0.450,0.000,0.071,318 edges over adjusted capacity by 478 tracks (0 over raw),0,1768356
 whole-3,whole sign-off stopped after electrical failed (clock buffer spread; 800 um between repeaters),n/a,n/a,n/a,326 edges over adjusted capacity by 539 tracks (0 over raw),n/a,n/a
 whole-4,whole sign-off PASS (port nets untouched by repair),0.116,0.000,0.020,328 edges over adjusted capacity by 559 tracks (0 over raw),0,1770669
+make-signoff,make signoff from a clean checkout of 6a38df1: SIGNOFF PASS and own checks pass,0.116,0.000,0.020,328 edges over adjusted capacity by 559 tracks (0 over raw),0,1770669

@@ -9,12 +9,11 @@ drives XGMII at 156.25 MHz. Software reaches its registers over AHB-Lite.
 
 <img src="runs/layout.png" width="320" alt="Routed layout">
 
-**Status: the whole sign-off passed on the current layout; `make signoff`
-from a clean checkout has not been run end to end yet.** The last whole run of the sign-off command on the routed
-layout ended in SIGNOFF PASS with 29 checks passed, and our own checks passed
-on the same layout (`runs/signoff_whole.rst`, run whole-4). The kit's extra
-DRC rules and density were not run, and DRC and LVS take the SRAMs as black
-boxes.
+**Status: signed off.** `make signoff` from a clean checkout of commit
+`6a38df1` rebuilt the layout, ended in SIGNOFF PASS with 30 checks passed,
+`record` included, and our own checks passed on the same layout
+(`runs/make_signoff.rst`). The kit's extra DRC rules and density rules were
+not run, and DRC and LVS take the SRAMs as black boxes.
 
 **RTL freeze:** the RTL is frozen at commit `ec2c861` ("Declare one-bit
 register arrays as packed vectors, drop the unused FIFO stop flag and the
@@ -24,7 +23,8 @@ constraints' use in the hand-off views and the documents.
 ## Targets and results
 
 Figures from the whole sign-off run whole-4 at `LLID_COUNT` 16
-(`runs/signoff_whole.rst`), unless a row names another run.
+(`runs/signoff_whole.rst`), which the clean `make signoff` reproduced,
+unless a row names another run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
