@@ -293,6 +293,11 @@ point, so they can read slightly tighter than the block's own timing.
      - ``tb/dsf_tb.sv`` (``+test=virus``), ``runs/ir_fixes.rst``
      - the virus stimulus and the IR maps before and after the fixes
 
+The GDS holds no fill. Activ and Metal1 to Metal5 stand under the kit's
+minimum densities (from 11% on Metal2 to 26% on Activ, against 35%), so the
+chip top fills them with the rest of the die. TopMetal1 and TopMetal2 meet
+their limits with the block's grid (``runs/density.rst``).
+
 Scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to
 5 on ``clk_core`` with 2,568 or 2,569 flops each, chain 6 on ``clk_line``
 with 1,831 and chain 7 on ``clk_fabric`` with 220. ``test_mode`` is

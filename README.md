@@ -12,8 +12,10 @@ drives XGMII at 156.25 MHz. Software reaches its registers over AHB-Lite.
 **Status: signed off.** `make signoff` from a clean checkout of commit
 `6a38df1` rebuilt the layout, ended in SIGNOFF PASS with 30 checks passed,
 `record` included, and our own checks passed on the same layout
-(`runs/make_signoff.rst`). The kit's extra DRC rules and density rules were
-not run, and DRC and LVS take the SRAMs as black boxes.
+(`runs/make_signoff.rst`). The kit's extra DRC rules were not run, and DRC
+and LVS take the SRAMs as black boxes. The GDS holds no fill: the kit's
+density deck, run apart, finds Activ and Metal1 to Metal5 under their
+minimum densities, which the chip top's fill must supply (`runs/density.rst`).
 
 **RTL freeze:** the RTL is frozen at commit `ec2c861` ("Declare one-bit
 register arrays as packed vectors, drop the unused FIFO stop flag and the
@@ -36,7 +38,8 @@ unless a row names another run.
 | Timestamp write to XGMII output register | at most 6 line cycles | 5 (`make check-timestamp`) | met |
 | Starting utilization over the L, with scan flops | 52% | 51.95% (`runs/route_first.rst`) | met |
 | Static IR drop per rail at 1.25 times the virus power | 2% (1.6% at the virus power) | VDD 0.385%, VSS 0.412% at 118.7 mW (`runs/ir_fixes.rst`) | met |
-| DRC and LVS (kit decks, no waiver) | clean | clean; extra rules and density not run | met, extra rules not run |
+| DRC and LVS (kit decks, no waiver) | clean | clean; extra rules not run | met, extra rules not run |
+| Density (kit deck, outside the sign-off) | kit's ranges | TopMetal1 39.7%, TopMetal2 37.3%; Activ and Metal1 to Metal5 11% to 26% without fill | fill left to the chip top |
 | Full scan, every clock gate testable | 8 chains | 8 chains, shift simulation clean (`make check-scan`) | met |
 | Netlist against the RTL and the synthesized netlist | every register | `rtl` and `equiv` pass | met |
 | Coverage, mutants | 90% of lines and branches | 98.5% lines, 97.95% branches, mutants 96.7% (control 80%) | met |
