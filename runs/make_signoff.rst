@@ -33,6 +33,10 @@ Our own checks on the same layout::
 constraints of both modes, the slow, typical and fast timing views, the
 netlist and the parasitics.
 
+A run with ``--release`` on the same layout, which applies the release bars
+and allows nothing open, also ended in SIGNOFF PASS with 30 checks passed, in
+20 minutes.
+
 Not covered by this run: the kit's extra DRC rules and its density rules
 (``[decks] extra_rules = false``, ``density`` not set), and the inside of the
 SRAMs, which DRC and LVS take as black boxes.
