@@ -12,8 +12,8 @@ SYNTH_NETLIST = $(SYNTH_DIR)/dsf_synth.v
 FLOW_COMMON = flow/settings.tcl flow/stage.tcl constraints/dsf_func.sdc constraints/dsf_common.sdc
 FLOW_CORNERS = $(FLOW_COMMON) flow/corners.tcl
 
-.PHONY: synth floorplan scan_swap pdn place_global scan_stitch place_detail cts route_global route_detail finish \
-        fill gds ir-maps layout-image flow-ci early equivalence check-floorplan check-floorplan-bad llid-sweep signoff-level
+.PHONY: synth floorplan scan_swap pdn place_global spares scan_stitch place_detail cts route_global route_detail finish \
+        fill gds fingerprint ir-maps layout-image flow-ci early equivalence check-floorplan check-floorplan-bad llid-sweep signoff-level
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -37,8 +37,13 @@ place_global: $(FLOW_DIR)/place_global.odb
 $(FLOW_DIR)/place_global.odb: flow/place_global.tcl $(FLOW_DIR)/pdn.odb
 	$(call route_stage,place_global)
 
+# Spare groups for changes after the masks, placed among the logic of every unit before the chains are stitched.
+spares: $(FLOW_DIR)/spares.odb
+$(FLOW_DIR)/spares.odb: flow/spares.tcl $(FLOW_DIR)/place_global.odb
+	$(call route_stage,spares)
+
 scan_stitch: $(FLOW_DIR)/scan_stitch.odb
-$(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/place_global.odb
+$(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/spares.odb
 	$(call route_stage,scan_stitch)
 
 place_detail: $(FLOW_DIR)/place_detail.odb
@@ -94,6 +99,14 @@ $(FLOW_DIR)/final.gds: scripts/fill_merge.py $(FLOW_DIR)/merged.gds $(FILL_DIR)/
 	klayout -b -r scripts/fill_merge.py -rd gds_in=$(FLOW_DIR)/merged.gds -rd fill_files="$(FILL_DIR)/Activ.gds" \
 	  -rd gds_out=$@ > $(FILL_DIR)/merge.log 2>&1 || { tail -20 $(FILL_DIR)/merge.log; exit 1; }
 	cat $(FILL_DIR)/merge.log
+
+# FINGERPRINT
+# Instances with master, place and orientation, and a hash of each layer that a metal-only change keeps.
+KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+fingerprint: $(FLOW_DIR)/fingerprint.txt
+$(FLOW_DIR)/fingerprint.txt: scripts/base_fingerprint.py $(FLOW_DIR)/final.gds
+	python3 scripts/base_fingerprint.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds --lyp $(KIT_LAYERS) \
+	  --instances $(FLOW_DIR)/instances.txt --write $@
 
 # IR MAPS
 # Static drop of each rail from a sign-off run's IR analysis, drawn over the die and the SRAMs. Red stands at

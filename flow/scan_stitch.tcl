@@ -1,32 +1,10 @@
 source flow/settings.tcl
 source flow/stage.tcl
 set_thread_count $thread_count
-load_stage place_global
+load_stage spares
 set block [ord::get_db_block]
 
-# CLOCK DOMAINS
-# Each scan flop belongs to the clock port that its clock pin traces back to, through buffers, inverters
-# and clock gates.
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver "NULL"
-    foreach other [$net getITerms] {
-      if {[$other getIoType] eq "OUTPUT"} { set driver $other }
-    }
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} { set input [$inst findITerm A] }
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return ""
-}
-
+# SCAN FLOPS BY CLOCK
 set scan_masters [dict values $scan_twins]
 set flops {}
 foreach inst [$block getInsts] {

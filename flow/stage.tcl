@@ -17,6 +17,29 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# CLOCK DOMAINS
+# Each scan flop belongs to the clock port that its clock pin traces back to, through buffers, inverters
+# and clock gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} { set driver $other }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
 proc load_stage {previous} {
   read_libraries
   read_db $::env(DSF_BUILD)/$previous.odb

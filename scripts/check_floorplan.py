@@ -359,7 +359,7 @@ def check_macros(design, masters, box, notch, settings):
     return cells, macros
 
 
-def check_utilization(design, masters, box, notch, settings, stage):
+def check_utilization(design, masters, box, notch, settings, stage, spares=None):
     margin_x, margin_y = float(settings["core_margin_x"][0]), float(settings["core_margin_y"][0])
     core = (box[2] - box[0] - 2 * margin_x) * (box[3] - box[1] - 2 * margin_y) - (box[2] - notch[0]) * (box[3] - notch[1])
     area = 0.0
@@ -369,6 +369,13 @@ def check_utilization(design, masters, box, notch, settings, stage):
             area += master["width"] * master["height"]
     utilization = area / core
     print(f"utilization over the L ({stage}): {utilization:.4f} of {core:.0f} um2")
+
+    # The spare groups join after global placement. The floorplan's figure with them counts their area too.
+    if spares:
+        spare_area = sum(masters[component["master"]]["width"] * masters[component["master"]]["height"]
+                         for name, component in spares["components"].items() if name.startswith("spare_"))
+        print(f"utilization over the L ({stage}, with {spare_area:.0f} um2 of spare cells): {(area + spare_area) / core:.4f}")
+        utilization = (area + spare_area) / core
     if stage == "floorplan" and abs(utilization - UTILIZATION) > UTILIZATION_SLACK:
         fault(f"utilization at the floorplan with scan flops is {utilization:.4f}, the target is {UTILIZATION}")
     if stage == "placed" and utilization < UTILIZATION - UTILIZATION_SLACK:
@@ -609,7 +616,7 @@ def main():
     box, notch = outline(design["die"])
     check_macros(design, masters, box, notch, settings)
     if floorplan:
-        check_utilization(floorplan, masters, box, notch, settings, "floorplan")
+        check_utilization(floorplan, masters, box, notch, settings, "floorplan", design)
     check_utilization(design, masters, box, notch, settings, "placed")
     check_pins(design, box, notch)
     check_layers(design, settings)

@@ -123,9 +123,13 @@ if missing:
 cells = {}
 macros = []
 skipped = Counter()
+spare_groups = defaultdict(list)
 for name, (master, x, y, orientation) in components.items():
     kind = classes.get(master, ["CORE"])
-    if kind[0] == "BLOCK":
+    spare = re.match(r"(spare_[a-z]+_\d+)_", name)
+    if spare:
+        spare_groups[spare.group(1)].append((x, y))
+    elif kind[0] == "BLOCK":
         macros.append((name, master, x, y, orientation))
     elif len(kind) > 1 and kind[1] in SKIPPED_CLASSES:
         skipped[kind[1]] += 1
@@ -170,7 +174,8 @@ while True:
 
 by_unit = Counter(unit for unit in cells.values() if unit)
 unattributed = sum(1 for unit in cells.values() if unit is None)
-print(f"{def_file}: {len(cells)} standard cells drawn, {sum(skipped.values())} filler, tap and antenna cells left out")
+print(f"{def_file}: {len(cells)} standard cells drawn, {sum(skipped.values())} filler, tap and antenna cells left out,"
+      f" {len(spare_groups)} spare groups marked")
 print(f"  {sum(named.values())} attributed by instance name, {sum(by_unit.values()) - sum(named.values())}"
       f" by connectivity in {rounds} rounds, {unattributed} unattributed")
 print(f"  {'unit':26s} {'cells':>7s} {'by name':>8s}  group")
@@ -295,6 +300,15 @@ for (label, column), boxes in labelled.items():
         union = union.united(box)
     draw_label(union, label, 20 * zoom)
 
+# SPARE GROUPS
+# Each group is a ring at the mean place of its cells.
+spare_radius = 5 * zoom
+for group, places in sorted(spare_groups.items()):
+    centre = to_pixels(sum(x for x, y in places) / len(places), sum(y for x, y in places) / len(places))
+    painter.setPen(pen((0, 0, 0), 2 * zoom))
+    painter.setBrush(pya.QBrush(colour((255, 255, 255))))
+    painter.drawEllipse(centre, spare_radius, spare_radius)
+
 # OUTLINE
 painter.setBrush(pya.QBrush())
 painter.setPen(pen((0, 0, 0), 2 * zoom))
@@ -367,6 +381,8 @@ room = pya.QRectF(notch.left + tick + gap + text_height + 8 * zoom, notch.top + 
 entries = [(name, rgb) for name, rgb, units in GROUPS]
 if unattributed:
     entries.append(("unattributed", UNATTRIBUTED))
+if spare_groups:
+    entries.append(("spare group", None))
 pixels = 24 * zoom
 while True:
     font = pixel_font(pixels)
@@ -379,9 +395,14 @@ while True:
 painter.setFont(font)
 for index, (name, rgb) in enumerate(entries):
     top = room.top + index * pitch
-    painter.setPen(pen((60, 60, 60), 1))
-    painter.setBrush(pya.QBrush(colour(rgb)))
-    painter.drawRect(pya.QRectF(room.left, top + 0.2 * pixels, pixels, pixels))
+    if rgb is None:
+        painter.setPen(pen((0, 0, 0), 2 * zoom))
+        painter.setBrush(pya.QBrush(colour((255, 255, 255))))
+        painter.drawEllipse(pya.QPointF(room.left + pixels / 2, top + 0.7 * pixels), spare_radius, spare_radius)
+    else:
+        painter.setPen(pen((60, 60, 60), 1))
+        painter.setBrush(pya.QBrush(colour(rgb)))
+        painter.drawRect(pya.QRectF(room.left, top + 0.2 * pixels, pixels, pixels))
     painter.setPen(pen(ink, 1))
     painter.drawText(pya.QRectF(room.left + 1.5 * pixels, top, room.width, pitch),
                      (pya.Qt.AlignLeft | pya.Qt.AlignTop).to_i(), name)
