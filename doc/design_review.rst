@@ -5,8 +5,9 @@ The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets. Each fault below is shown by its failing case.
 DR-1 to DR-11 come from that review. DR-12 to DR-16 come from a second reading
 while the plan was turned into the specification (:doc:`spec`), which settles
-them. Later work that changes the architecture is reviewed the same way and
-added here.
+them. DR-17 to DR-21 come from the review of release 1.1 (spare cells, the ECO
+stage and the GATE run limit). Later work that changes the architecture is
+reviewed the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,59 @@ added here.
        a write-enable multiplexer on each flop; gating each entry's clock
        would save about 53,000 um2 and is not done yet.
      - the placed utilization of the FIFO region in the floorplan check
+   * - DR-17
+     - With the GATE run limit in bits 6:4 of ``CTRL``, software of release
+       1.0 that enables the scheduler by writing 0x1 sets the limit to 0. With
+       GATEs and a REGISTER waiting, 1.0 sends G G G G R and 1.1 would send R
+       first, and no GATE leaves while the other queue is never empty.
+     - serious
+     - The limit has a register of its own, ``MPCP_CTRL`` at 0x118, bits 2:0,
+       reset 4. ``CTRL`` is unchanged.
+     - bench run ``+test=gatelimit``: floods at limits 0, 1, 4 and 7, a limit
+       lowered in mid-run, a whole-word ``CTRL`` write in mid-run, reads of
+       ``MPCP_CTRL``; the register proof of ``dsf_core_regs`` (make formal)
+   * - DR-18
+     - The new bits take their data from the core bridge's held write data at
+       the west end of the south band, where fabric-clocked logic and its
+       spares lie. A spare flop chosen by distance alone is a fabric flop: two
+       unsynchronized crossings, or a core sink moved into the fabric tree and
+       chain 7.
+     - serious
+     - A spare flop is chosen first by the clock and reset sources of the
+       register that it implements, then by distance. Spare names carry their
+       domain.
+     - the sign-off's crossings and structure checks on the ECO layout, and
+       the scan shift check with the taken spares
+   * - DR-19
+     - The nets from the register block to the builder pass the bank array
+       (about 820 um, Metal1 to Metal4 blocked). About 1 mm of Metal4 into a
+       gate gives an antenna ratio near 800 against 200, and the router's own
+       repair adds diode cells, which the frozen base layers forbid.
+     - serious
+     - Spare groups hold antenna diodes. The ECO stage checks antennas after
+       its route and connects the nearest free spare diode to a net that
+       fails, then routes again.
+     - the sign-off's antenna check on the ECO layout, and the record of the
+       new nets' lengths and layers
+   * - DR-20
+     - If the base is rebuilt from RTL at a later commit, a changed flow
+       setting gives other hold buffers or spare places. The ECO is routed on
+       that base and the frozen check still passes, since its start came from
+       the same build, while the metal no longer fits the base masks.
+     - serious
+     - The base is built from its own commit out of the repository's history,
+       and a committed fingerprint (instances with master, place and
+       orientation, and a hash of each layer below Metal1) must equal the
+       rebuilt base, else the build stops.
+     - the fingerprint comparison in ``make signoff`` (``make base``), seen to
+       fail on a base built with one setting changed
+       (``make base-fingerprint-bad``)
+   * - DR-21
+     - Release 1.0 holds +0.023 ns of hold at the fast corner. An incremental
+       route moves neighbouring wires, and resizing a cell on a hold path
+       changes Activ and GatPoly, which the frozen base layers forbid.
+     - serious
+     - A metal-only ECO fixes timing with spare buffers and delay cells alone.
+       Spare groups hold ``sg13g2_dlygate4sd3_1``. Sizing waits for a new base.
+     - the sign-off's frozen check (base layers and placement) and its hold
+       slack at the fast corner on the ECO layout

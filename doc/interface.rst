@@ -291,10 +291,20 @@ a message's queue is full, or while the core or line domain is in reset.
 
 At each frame boundary the builder sends, in this order of priority: a GATE,
 another MPCP message, a data frame. While another MPCP message waits, at most
-4 GATEs are sent before it, and data frames sent in between do not restart
-that count. While a data frame waits, at most 4 MPCP messages are sent in a
-row before it. So a GATE flood can neither hold back other messages nor data.
-Messages of one queue leave in the order in which they arrived.
+``GATE_RUN_LIMIT`` GATEs (``MPCP_CTRL``, 4 after reset) are sent in a row
+before it, and data frames sent in between do not restart that count. At a
+limit of 0 the waiting message goes at the next frame boundary. While a data
+frame waits, at most 4 MPCP messages are sent in a row before it. So a GATE
+flood can neither hold back other messages nor data. Messages of one queue
+leave in the order in which they arrived.
+
+The GATE run count goes up by one for each GATE sent while another message
+waits, goes to 0 when another message is sent or a GATE is sent with no other
+message waiting, and never passes the limit. A GATE is held back while the
+count is at or above the limit. So a write that lowers the limit to the GATEs
+already sent in the current run, or below, takes effect at the next frame
+boundary: the waiting message goes next. A write that raises it lets the run
+continue up to the new limit.
 
 The block writes the timestamp field (bytes 16 to 19, big endian) of every
 message it sends with the local time at which the first destination address
@@ -485,6 +495,13 @@ Core registers
      - RO
      - all ones
      - bit i: index 32 + i (up to 47) is empty
+   * - 0x118
+     - ``MPCP_CTRL``
+     - RW
+     - 0x4
+     - bits 2:0 ``GATE_RUN_LIMIT``: GATEs sent in a row while another MPCP
+       message waits (see `DBA engine port`_). Bits 31:3 are reserved, read 0
+       and ignore writes.
    * - 0x200 + 4i
      - ``LLID[i]``
      - RW

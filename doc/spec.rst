@@ -369,10 +369,19 @@ Frame selection
 
 At each frame boundary the builder takes a waiting GATE first, then another
 MPCP message, then a data frame from the queue manager. While another MPCP
-message waits, at most 4 GATEs go before it, and data frames sent in between
-do not restart that count. While a data frame waits, at most 4 MPCP messages
-go in a row before it. A GATE flood (one every 58 ns against 77 ns to
-send each) therefore still leaves every fifth slot to a REGISTER (DR-11).
+message waits, at most ``GATE_RUN_LIMIT`` GATEs go before it (``MPCP_CTRL``
+bits 2:0, reset 4), and data frames sent in between do not restart that
+count. While a data frame waits, at most 4 MPCP messages go in a row before
+it. A GATE flood (one every 58 ns against 77 ns to send each) therefore still
+leaves every fifth slot to a REGISTER at the reset limit (DR-11).
+
+The GATE run count saturates at the limit, and a GATE is blocked while the
+count is at or above it. An equality test would let the count run past a
+limit lowered in mid-run and wrap, so the comparison is "at or above". A
+lowered limit therefore takes effect at the next pick. The limit has its own
+register at 0x118 rather than a field of ``CTRL``, because software written
+for release 1.0 writes ``CTRL`` as a whole word (DR-17). The field and the
+builder's selection are both in the core domain, so no crossing is added.
 
 The DBA engine delivers each MPCPDU without FCS, 60 bytes in 8 words. Each
 queue of the MPCP buffer holds 8 messages. The two 64x64 SRAMs hold 64

@@ -46,6 +46,7 @@ REG_IRQ_ENABLE = 0x108
 REG_FREE_CELLS = 0x10C
 REG_QUEUE_EMPTY0 = 0x110
 REG_QUEUE_EMPTY1 = 0x114
+REG_MPCP_CTRL = 0x118
 REG_LLID_BASE = 0x200
 REG_TX_FRAMES_BASE = 0x400
 REG_TX_OCTETS_BASE = 0x404
@@ -288,7 +289,7 @@ def round_robin(queues, start):
 
 # BUILDER SELECTION
 
-def builder_order(gates, others, data):
+def builder_order(gates, others, data, gate_limit=GATE_RUN_LIMIT, limit_writes=None):
     """Frame kinds sent when every message and frame waits at one boundary.
 
     The GATE run counts GATEs sent while another MPCP message waits. Another
@@ -296,17 +297,24 @@ def builder_order(gates, others, data):
     data frame leaves it as it is. The MPCP run counts MPCP messages sent while
     a data frame waits. A data frame ends it, and so does an MPCP message sent
     while no data frame waits.
+
+    `gate_limit` is GATE_RUN_LIMIT. `limit_writes` maps a pick, counted from 0
+    in the order returned, to the limit written before that pick. A GATE is
+    held back while the run is at or above the limit, so a limit lowered to
+    the run or below sends the other message next.
     """
     gates = list(gates)
     others = list(others)
     data = list(data)
+    limit_writes = dict(limit_writes or {})
     order = []
     gate_run = 0
     mpcp_run = 0
     while gates or others or data:
+        gate_limit = limit_writes.pop(len(order), gate_limit)
         if data and mpcp_run >= MPCP_RUN_LIMIT:
             kind = "data"
-        elif gates and not (others and gate_run >= GATE_RUN_LIMIT):
+        elif gates and not (others and gate_run >= gate_limit):
             kind = "gate"
         elif others:
             kind = "other"
@@ -326,6 +334,20 @@ def builder_order(gates, others, data):
             order.append(others.pop(0))
             gate_run = 0
     return order
+
+
+def gate_runs(kinds):
+    """GATEs sent before each other message since the one before it. Data
+    frames in between neither end nor count in a run."""
+    runs = []
+    count = 0
+    for kind in kinds:
+        if kind == KIND_GATE:
+            count += 1
+        elif kind == KIND_OTHER:
+            runs.append(count)
+            count = 0
+    return runs
 
 
 # LINE STREAM
@@ -532,6 +554,8 @@ class CaseWriter:
     MPCP = 0x07
     ORDER = 0x08
     WAIT_START = 0x09
+    WRITE_DURING = 0x0A
+    GATE_RUN = 0x0B
     END = 0xFF
 
     def __init__(self):
@@ -568,6 +592,12 @@ class CaseWriter:
 
     def wait_start(self):
         self._add(self.WAIT_START)
+
+    def write_during(self, position, address, value):
+        self._add(self.WRITE_DURING, index=position, value=address, seed=value)
+
+    def gate_run(self, length):
+        self._add(self.GATE_RUN, value=length)
 
     def end(self):
         self._add(self.END)
@@ -769,6 +799,90 @@ def mpcp_cases(seed=7):
     return writer
 
 
+# Limit written before the case (None keeps the reset value), GATEs, other
+# messages, data frame lengths, and register writes made while a data frame
+# (numbered from 1) is in the builder.
+GATE_LIMIT_SCENARIOS = (
+    (None, 14, 3, (60, 61, 64), ()),
+    (None, 10, 2, (60, MAX_BYTES, 64), ((2, REG_CTRL, 0), (2, REG_CTRL, 1))),
+    (0, 6, 4, (60, 65), ()),
+    (1, 7, 5, (), ()),
+    (7, 24, 3, (60, 64), ()),
+    (7, 12, 2, (MAX_BYTES, 60), ((1, REG_MPCP_CTRL, 2),)),
+    (7, 12, 2, (MAX_BYTES, 60), ((1, REG_MPCP_CTRL, 4),)),
+    (4, 12, 2, (MAX_BYTES,), ((1, REG_MPCP_CTRL, 6),)),
+)
+
+
+def gate_limit_cases(seed=11):
+    """GATE floods at several limits, with writes in mid-run. All other
+    messages and the first 8 GATEs wait behind a long data frame, and the
+    rest of the GATEs follow at the port's rate, which refills the GATE queue
+    faster than the line empties it."""
+    rng = Lcg(seed)
+    writer = CaseWriter()
+    number = 0
+    limit = GATE_RUN_LIMIT
+    for written, gates, others, lengths, writes in GATE_LIMIT_SCENARIOS:
+        if written is not None:
+            limit = written
+            writer.write(REG_MPCP_CTRL, limit)
+            writer.check(REG_MPCP_CTRL, limit)
+        long_frame = TmFrame(0, MAX_BYTES, rng.seed())
+        long_frame.fate = ACCEPTED
+        writer.frame(long_frame, data_llid(0))
+        data = []
+        for index, length in enumerate(lengths, start=1):
+            frame = TmFrame(index, length, rng.seed())
+            frame.fate = ACCEPTED
+            writer.frame(frame, data_llid(index))
+            data.append((KIND_DATA, data_llid(index)))
+        writer.wait_start()
+
+        gate_list = []
+        other_list = []
+        for slot in range(gates):
+            if slot < others:
+                number += 1
+                writer.mpcp(mpcp_llid(number), 0x0003 + slot % 3, rng.seed())
+                other_list.append((KIND_OTHER, mpcp_llid(number)))
+            number += 1
+            writer.mpcp(mpcp_llid(number), GATE_OPCODE, rng.seed())
+            gate_list.append((KIND_GATE, mpcp_llid(number)))
+        assert others <= MPCP_QUEUE_DEPTH and others < gates
+
+        # a write lands while its data frame is in the builder, so it acts from the next pick
+        order = builder_order(gate_list, other_list, data, limit)
+        limit_writes = {}
+        positions = []
+        final_limit = limit
+        for frame_number, address, value in writes:
+            assert lengths[frame_number - 1] == MAX_BYTES
+            pick = order.index(data[frame_number - 1])
+            positions.append(pick + 1)
+            if address == REG_MPCP_CTRL:
+                final_limit = value & 0x7
+                limit_writes[pick + 1] = final_limit
+        order = builder_order(gate_list, other_list, data, limit, limit_writes)
+        for kind, llid in order:
+            writer.order(kind, llid)
+        runs = gate_runs(kind for kind, _ in order)
+        if not writes:
+            assert runs == [limit] * others
+        for length in runs:
+            writer.gate_run(length)
+
+        # order positions count the long frame in front as 0
+        for position, (_, address, value) in zip(positions, writes):
+            writer.write_during(position, address, value)
+        writer.drain()
+        limit = final_limit
+        writer.check(REG_MPCP_CTRL, limit)
+    writer.check(REG_CTRL, 1)
+    writer.end()
+    return writer
+
+
 def write_cases(folder, llid_count):
     folder = pathlib.Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -776,6 +890,7 @@ def write_cases(folder, llid_count):
     (folder / "dsf_traffic.hex").write_text(
         traffic.text(f"Mixed traffic case for LLID_COUNT {llid_count}"))
     (folder / "dsf_mpcp.hex").write_text(mpcp_cases().text("MPCP priority case"))
+    (folder / "dsf_gatelimit.hex").write_text(gate_limit_cases().text("GATE run limit case"))
 
 
 def main(argv):

@@ -227,6 +227,46 @@ class SchedulerTest(unittest.TestCase):
         gates = [f"g{k}" for k in range(6)]
         self.assertEqual(model.builder_order(gates, [], []), gates)
 
+    @staticmethod
+    def kinds(order):
+        return [{"g": model.KIND_GATE, "o": model.KIND_OTHER, "d": model.KIND_DATA}[name[0]]
+                for name in order]
+
+    def test_gate_run_limits(self):
+        gates = [f"g{k}" for k in range(24)]
+        others = ["o0", "o1", "o2"]
+        for limit in (0, 1, 4, 7):
+            order = model.builder_order(gates, others, [], limit)
+            self.assertEqual(model.gate_runs(self.kinds(order)), [limit] * 3, f"limit {limit}")
+
+    def test_limit_zero(self):
+        self.assertEqual(model.builder_order(["g0", "g1"], ["o0", "o1"], [], 0),
+                         ["o0", "o1", "g0", "g1"])
+
+    def test_data_keeps_gate_run(self):
+        gates = [f"g{k}" for k in range(9)]
+        order = model.builder_order(gates, ["o0"], ["d0", "d1"], 7)
+        self.assertEqual("".join(name[0] for name in order), "ggggdgggodgg")
+        self.assertEqual(model.gate_runs(self.kinds(order)), [7])
+
+    def test_limit_lowered_in_mid_run(self):
+        # four GATEs have gone when the limit drops to 2, so the other message goes next
+        gates = [f"g{k}" for k in range(8)]
+        order = model.builder_order(gates, ["o0", "o1"], ["d0"], 7, {5: 2})
+        self.assertEqual("".join(name[0] for name in order), "ggggdoggogg")
+        order = model.builder_order(gates, ["o0", "o1"], ["d0"], 7, {5: 4})
+        self.assertEqual("".join(name[0] for name in order), "ggggdoggggo")
+
+    def test_limit_raised_in_mid_run(self):
+        gates = [f"g{k}" for k in range(8)]
+        order = model.builder_order(gates, ["o0"], ["d0"], 4, {5: 6})
+        self.assertEqual("".join(name[0] for name in order), "ggggdggogg")
+
+    def test_default_limit(self):
+        gates = [f"g{k}" for k in range(9)]
+        self.assertEqual(model.builder_order(gates, ["o0", "o1"], []),
+                         model.builder_order(gates, ["o0", "o1"], [], 4))
+
 
 class LineTest(unittest.TestCase):
 
@@ -366,6 +406,19 @@ class CaseTest(unittest.TestCase):
         writer = model.mpcp_cases()
         orders = [record for record in writer.values() if record >> 120 == writer.ORDER]
         self.assertEqual(len(orders), sum(sum(s) for s in model.MPCP_SCENARIOS))
+
+    def test_gate_limit_cases(self):
+        writer = model.gate_limit_cases()
+        records = writer.values()
+        orders = [record for record in records if record >> 120 == writer.ORDER]
+        runs = [record for record in records if record >> 120 == writer.GATE_RUN]
+        writes = [record for record in records if record >> 120 == writer.WRITE_DURING]
+        scenarios = model.GATE_LIMIT_SCENARIOS
+        self.assertEqual(len(orders), sum(s[1] + s[2] + len(s[3]) for s in scenarios))
+        self.assertEqual(len(runs), sum(s[2] for s in scenarios))
+        self.assertEqual(len(writes), sum(len(s[4]) for s in scenarios))
+        limits = {model.GATE_RUN_LIMIT if s[0] is None else s[0] for s in scenarios}
+        self.assertTrue({0, 1, 4, 7} <= limits)
 
 
 if __name__ == "__main__":
