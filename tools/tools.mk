@@ -15,6 +15,10 @@ SLOW_LIBS := $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tcl
 synthesize = mkdir -p $(1) && $(GATESYN) tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 
+# $(call synthesize_cone,FOLDER) maps an ECO's patch cone, FOLDER/cone.v, onto the spare cell types alone and
+# writes FOLDER/cone_mapped.v.
+synthesize_cone = $(GATESYN) tools/eco_cone.tcl $(1) > $(1)/cone_synth.log 2>&1 || { tail -20 $(1)/cone_synth.log; exit 1; }
+
 # LAYOUT
 # $(call route_stage,STAGE) runs flow/STAGE.tcl on the checkpoints in FLOW_DIR.
 route_stage = DSF_BUILD=$(FLOW_DIR) DSF_NETLIST=$(SYNTH_NETLIST) $(LAYPNR) -exit -no_init -threads $(THREADS) \
