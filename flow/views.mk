@@ -3,6 +3,7 @@
 # the build and the sign-off run in VIEWS_RUN that judged the layout.
 VIEWS_DIR ?= build/views
 VIEWS_RUN ?= build/signoff/dsf
+VIEWS_MAKE_FLAGS ?=
 READBACK_DIR = $(VIEWS_DIR)/readback
 READBACK_BAD_DIR = $(VIEWS_DIR)/readback_bad
 VIEW_CORNERS = slow typ fast
@@ -22,7 +23,7 @@ VIEW_FILES = dsf_top.gds dsf_top.lef dsf_top.v dsf_top_pg.v $(foreach corner,$(V
 views: $(VIEWS_DIR)/MANIFEST.txt
 
 views-layout:
-	@$(MAKE) --no-print-directory -q $(FLOW_DIR)/final.gds || { echo "views: $(FLOW_DIR) is older than its sources," \
+	@$(MAKE) --no-print-directory -q $(VIEWS_MAKE_FLAGS) $(FLOW_DIR)/final.gds || { echo "views: $(FLOW_DIR) is older than its sources," \
 	  "so its views would not be the current design's; rebuild the layout first (make gds)"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
 

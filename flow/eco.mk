@@ -1,0 +1,136 @@
+# RELEASE 1.1: BASE LAYOUT AND ECO
+# The base is RTL freeze with spare cells, laid out from one commit of this repository's history and held to
+# its committed fingerprint. The change is a patch in eco/ on a copy of the sources, and the ECO stage makes it
+# on the base's routed, filled database with spare cells and metal alone.
+BASE_FINGERPRINT = eco/base_fingerprint.txt
+BASE_COMMIT ?= $(shell awk '$$1 == "commit" { print $$2 }' $(BASE_FINGERPRINT) 2>/dev/null)
+BASE_SOURCE = build/base/source
+BASE_FLOW = $(BASE_SOURCE)/build/flow
+ECO_PATCH = eco/gate_run_limit.patch
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_FLOW = $(ECO_DIR)/flow
+
+.PHONY: base base-build base-fingerprint base-fingerprint-bad eco-source
+
+# BASE
+# The commit's own tree is extracted and built as it stands; a tree already extracted from the same commit is
+# only brought up to date. A missing commit stops the build: the new RTL is never laid out in its place.
+base-build:
+	@test -n "$(BASE_COMMIT)" || { echo "BASE STOP: $(BASE_FINGERPRINT) names no base commit"; exit 1; }
+	@git cat-file -e "$(BASE_COMMIT)^{commit}" 2>/dev/null \
+	  || { echo "BASE STOP: commit $(BASE_COMMIT) is not in this repository's history"; exit 1; }
+	@if [ "$$(cat $(BASE_SOURCE)/.commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	  rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE) && \
+	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE) && echo $(BASE_COMMIT) > $(BASE_SOURCE)/.commit; \
+	fi
+	$(MAKE) -C $(BASE_SOURCE) -j $(words $(FILL_LAYERS)) build/flow/final.gds build/flow/fingerprint.txt
+
+base: base-build
+	python3 scripts/base_fingerprint.py --def $(BASE_FLOW)/final.def --gds $(BASE_FLOW)/final.gds --lyp $(KIT_LAYERS) \
+	  --check $(BASE_FINGERPRINT) > $(BASE_FLOW)/fingerprint_check.txt \
+	  || { cat $(BASE_FLOW)/fingerprint_check.txt; echo "BASE STOP: the rebuilt base differs from its fingerprint"; exit 1; }
+	tail -1 $(BASE_FLOW)/fingerprint_check.txt
+
+# Written once, from the base built out of its commit: make base-fingerprint BASE_COMMIT=HASH
+base-fingerprint: base-build
+	python3 scripts/base_fingerprint.py --def $(BASE_FLOW)/final.def --gds $(BASE_FLOW)/final.gds --lyp $(KIT_LAYERS) \
+	  --commit $(BASE_COMMIT) --write $(BASE_FINGERPRINT)
+
+# ECO SOURCES
+# The tracked files are copied and the patch applied to the copy, whose design description names its files.
+ECO_INPUTS := $(shell git ls-files 2>/dev/null | grep -v '^eco/')
+$(ECO_DESIGN): $(ECO_PATCH) scripts/eco_design.py $(ECO_INPUTS)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	git ls-files | grep -v '^eco/' | tar -c -T - | tar -x -C $(ECO_SOURCE)
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+
+eco-source: $(ECO_DESIGN)
+
+# The comparison must fail on a base built from the same commit with one flow setting changed: here the hold
+# margin at global route, which gives other hold buffers.
+BASE_BAD = build/base_bad/source
+base-fingerprint-bad:
+	rm -rf $(BASE_BAD) && mkdir -p $(BASE_BAD)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_BAD)
+	sed -i 's/^set route_hold_margin 0.15 /set route_hold_margin 0.14 /' $(BASE_BAD)/flow/settings.tcl
+	grep -q '^set route_hold_margin 0.14 ' $(BASE_BAD)/flow/settings.tcl
+	$(MAKE) -C $(BASE_BAD) -j $(words $(FILL_LAYERS)) build/flow/final.gds
+	! python3 scripts/base_fingerprint.py --def $(BASE_BAD)/build/flow/final.def --gds $(BASE_BAD)/build/flow/final.gds \
+	  --lyp $(KIT_LAYERS) --check $(BASE_FINGERPRINT) > build/base_bad/fingerprint_check.txt
+	grep -q 'FINGERPRINT DIFFERS' build/base_bad/fingerprint_check.txt
+	grep -E '^(base|built): (instances|layer)' build/base_bad/fingerprint_check.txt | head -20 || true
+	tail -1 build/base_bad/fingerprint_check.txt
+
+# ECO SYNTHESIS
+# The patched RTL goes through the same synthesis as the base. Its netlist is what the ECO layout is proved
+# equal to. The design description is read when make starts, so synthesis runs in a make of its own.
+ECO_SYNTH = $(ECO_FLOW)/synth/dsf_synth.v
+.PHONY: eco-synth eco-patch eco eco-route eco-check eco-stop-bad eco-patch-bad
+eco-synth: $(ECO_DESIGN)
+	mkdir -p $(ECO_FLOW)
+	$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) FLOW_DIR=$(ECO_FLOW) $(ECO_SYNTH)
+
+# PATCH
+# Rectification points found by simulation of the base netlist against the new one, the cone behind them
+# synthesized again with spare cell types alone, and each of its cells mapped onto a free spare.
+ECO_PATCH_DIR = $(ECO_DIR)/patch
+STDCELL_LIB = $(firstword $(SLOW_LIBS))
+eco-patch: base eco-synth
+	rm -rf $(ECO_PATCH_DIR) && mkdir -p $(ECO_PATCH_DIR)
+	python3 scripts/eco_patch.py --old $(BASE_FLOW)/final.v --new $(ECO_SYNTH) --liberty $(SLOW_LIBS) \
+	  --hold scan_en=0 --skip-output scan_out --out $(ECO_PATCH_DIR) > $(ECO_PATCH_DIR)/patch.log 2>&1 \
+	  || { tail -20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
+	sed -n '/^Points chosen/,/^Self-check/p' $(ECO_PATCH_DIR)/report.txt
+	$(call synthesize_cone,$(ECO_PATCH_DIR))
+	python3 scripts/eco_patch.py --old $(BASE_FLOW)/final.v --new $(ECO_SYNTH) --liberty $(SLOW_LIBS) \
+	  --hold scan_en=0 --skip-output scan_out --out $(ECO_PATCH_DIR) --patch $(ECO_PATCH_DIR)/cone_mapped.v \
+	  > $(ECO_PATCH_DIR)/check_mapped.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/check_mapped.log; exit 1; }
+	tail -1 $(ECO_PATCH_DIR)/check_mapped.log
+	python3 scripts/eco_map.py --cone $(ECO_PATCH_DIR)/cone_mapped.v --map $(ECO_PATCH_DIR)/cone_ports.map \
+	  --netlist $(BASE_FLOW)/final.v --def $(BASE_FLOW)/final.def --lef $(PICTURE_LEFS) \
+	  --edits $(ECO_PATCH_DIR)/edits.txt --report $(ECO_PATCH_DIR)/map.txt
+	head -12 $(ECO_PATCH_DIR)/map.txt
+
+# STAGE
+# The base's final database is the start. The stage makes the edits, routes the touched nets, repairs antennas
+# with spare diodes and writes the routed views; fill and GDS follow as in the flow.
+eco: eco-patch
+	cp $(BASE_FLOW)/final.odb $(ECO_FLOW)/base.odb
+	mkdir -p $(ECO_FLOW)/reports && cp $(BASE_FLOW)/reports/scan_chains.txt $(ECO_FLOW)/reports/
+	DSF_PATCH=$(ECO_PATCH_DIR)/edits.txt $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) eco-route
+	python3 scripts/eco_nets.py --def $(ECO_FLOW)/routed.def --nets $(ECO_FLOW)/reports/eco_touched.txt \
+	  > $(ECO_FLOW)/reports/eco_nets.txt
+	cat $(ECO_FLOW)/reports/eco.txt $(ECO_FLOW)/reports/routed_slack.txt
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/routed.def -j $(words $(FILL_LAYERS)) $(ECO_FLOW)/final.gds
+	$(MAKE) --no-print-directory eco-check
+
+eco-route:
+	$(call route_stage,eco)
+
+# The ECO layout keeps the base's instances and every layer below Metal1, Activ fill included.
+eco-check:
+	python3 scripts/base_fingerprint.py --def $(ECO_FLOW)/final.def --gds $(ECO_FLOW)/final.gds --lyp $(KIT_LAYERS) \
+	  --check $(BASE_FINGERPRINT) > $(ECO_FLOW)/fingerprint_check.txt \
+	  || { cat $(ECO_FLOW)/fingerprint_check.txt; echo "ECO STOP: the ECO layout changed what a metal-only change keeps"; exit 1; }
+	tail -1 $(ECO_FLOW)/fingerprint_check.txt
+
+# The mapping must stop, and write no edit, on a cone that needs more spares of a type than the groups hold.
+eco-stop-bad:
+	rm -rf $(ECO_DIR)/stop_bad && mkdir -p $(ECO_DIR)/stop_bad
+	python3 scripts/eco_map.py --cone tests/cases/eco_cone_no_spare.v --map tests/cases/eco_cone_no_spare.map \
+	  --netlist $(BASE_FLOW)/final.v --def $(BASE_FLOW)/final.def --lef $(PICTURE_LEFS) \
+	  --edits $(ECO_DIR)/stop_bad/edits.txt --report $(ECO_DIR)/stop_bad/map.txt > $(ECO_DIR)/stop_bad/log.txt 2>&1; \
+	  test $$? -eq 2
+	cat $(ECO_DIR)/stop_bad/log.txt
+	grep -q '^ECO STOP: .* needs a free sg13g2_mux2_1 .* none is left' $(ECO_DIR)/stop_bad/log.txt
+	test ! -e $(ECO_DIR)/stop_bad/edits.txt
+
+# The patch's own check must fail on the resynthesized cone with one output inverted.
+eco-patch-bad:
+	python3 scripts/eco_patch.py --old $(BASE_FLOW)/final.v --new $(ECO_SYNTH) --liberty $(SLOW_LIBS) \
+	  --hold scan_en=0 --skip-output scan_out --out $(ECO_PATCH_DIR) --patch $(ECO_PATCH_DIR)/cone_mapped.v \
+	  --invert-output 0 > $(ECO_DIR)/patch_bad.log 2>&1; test $$? -eq 1
+	tail -3 $(ECO_DIR)/patch_bad.log

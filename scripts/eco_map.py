@@ -1,0 +1,530 @@
+"""Maps a resynthesized patch cone onto the base layout's free spare cells and writes the patch as edits.
+
+Each cell of the cone takes a free spare of its own type. A flop takes a spare flop of the same clock and
+reset source as the register it implements, and then, like every other cell, the nearest one to the logic that
+it joins. No cell is ever placed: where a type has no free spare in reach, the mapping stops.
+
+The edits are lines of: net NAME (make a net), connect INSTANCE PIN NET (move a pin onto a net) and
+disconnect INSTANCE PIN.
+"""
+
+import argparse
+import math
+import random
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, "scripts")
+from netlist import NetlistError, read_lef_pins, read_verilog  # noqa: E402
+
+# Flops of the cone land on the spare scan flops, whose scan pins stay as stitched
+TWINS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1"}
+
+# Where a simple gate has no spare of its own type in reach, a spare of another type can make its function:
+# the pins of the cone cell that feed each pin of the stand-in. A stand-in pin left out keeps its tie to 0.
+STAND_INS = {
+    "sg13g2_nor2_1": [("sg13g2_a21oi_1", {"A1": "A", "A2": "A", "B1": "B"})],
+    "sg13g2_nand2_1": [("sg13g2_a21oi_1", {"A1": "A", "A2": "B"}), ("sg13g2_o21ai_1", {"A1": "A", "A2": "A", "B1": "B"})],
+    "sg13g2_inv_1": [("sg13g2_nand2_1", {"A": "A", "B": "A"}), ("sg13g2_nor2_1", {"A": "A", "B": "A"}),
+                     ("sg13g2_a21oi_1", {"A1": "A", "A2": "A"})],
+}
+KEPT_PINS = {"SCE", "SCD"}
+BUFFER_CELL = "sg13g2_buf_4"
+CLOCK_PIN = "CLK"
+RESET_PIN = "RESET_B"
+PASSING = re.compile(r"sg13g2_(buf|dlygate|inv|clkbuf|clkinv|slgcp)")
+
+
+class MapStop(Exception):
+    pass
+
+
+def plain(name):
+    """A name as the database and the edits write it: no escape mark, brackets kept."""
+    return name[1:].rstrip() if name.startswith("\\") else name
+
+
+def read_positions(def_path):
+    positions = {}
+    units = 1000.0
+    with open(def_path) as source:
+        inside = False
+        for line in source:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                found = re.match(r"\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \)", line)
+                if found:
+                    name = found.group(1).replace("\\[", "[").replace("\\]", "]").replace("\\/", "/")
+                    positions[name] = (int(found.group(3)) / units, int(found.group(4)) / units)
+    if not positions:
+        raise MapStop(f"{def_path}: no placed components")
+    return positions
+
+
+class Base:
+    """The base netlist: pins by instance, pins by net, and each net's driver."""
+
+    def __init__(self, netlist_path, lef_pins):
+        modules = read_verilog(netlist_path)
+        top = list(modules.values())[-1]
+        self.cells = {}
+        self.pins = {}
+        self.loads = defaultdict(list)
+        self.driver = {}
+        self.ports = set(top.port_bits("input")) | set(top.port_bits("output"))
+        for cell, name, pins in top.instances:
+            name = plain(name)
+            self.cells[name] = cell
+            self.pins[name] = {}
+            directions = lef_pins.get(cell, {})
+            for pin, bits in pins.items():
+                if len(bits) != 1:
+                    continue
+                net = plain(bits[0])
+                self.pins[name][pin] = net
+                if directions.get(pin) == "output":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def source(self, net):
+        """The cell output or port that a net traces back to through buffers, inverters and clock gates, with
+        the count of inversions and whether a clock gate was passed."""
+        inversions = 0
+        gated = False
+        seen = set()
+        while net in self.driver and net not in seen:
+            seen.add(net)
+            name, pin = self.driver[net]
+            cell = self.cells[name]
+            if not PASSING.match(cell):
+                return f"{name}/{pin}", inversions % 2, gated
+            if "inv" in cell:
+                inversions += 1
+            if "slgcp" in cell:
+                gated = True
+            net = self.pins[name].get("CLK" if "slgcp" in cell else "A")
+            if net is None:
+                break
+        return net, inversions % 2, gated
+
+
+def read_map(path):
+    inputs, outputs, registers = {}, {}, {}
+    for line in open(path):
+        words = line.rstrip("\n").split("\t")
+        if words[0] == "input":
+            inputs[words[1]] = plain(words[2])
+        elif words[0] == "output":
+            outputs[words[1]] = (words[2], plain(words[3]))
+        elif words[0] == "register":
+            registers[words[1]] = words[2]
+        elif line.strip():
+            raise MapStop(f"{path}: line not understood: {line.strip()}")
+    return inputs, outputs, registers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cone", required=True, help="the cone resynthesized with spare cell types")
+    parser.add_argument("--map", required=True, help="the cone's ports and registers, named as in the base")
+    parser.add_argument("--netlist", required=True, help="the base layout's netlist")
+    parser.add_argument("--def", dest="def_path", required=True, help="the base layout's DEF, for places")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reach", type=float, default=1200.0, help="um from a cell's logic to its spare, at most")
+    parser.add_argument("--buffer-reach", type=float, default=400.0, help="um from a driver beyond which a net is buffered")
+    parser.add_argument("--buffer-near", type=float, default=150.0, help="um from the driver to its buffer, at most")
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    lef_pins, blocks = read_lef_pins(args.lef)
+    base = Base(args.netlist, lef_pins)
+    positions = read_positions(args.def_path)
+    inputs, outputs, registers = read_map(args.map)
+    cone = list(read_verilog(args.cone).values())[-1]
+    cone_ports = set(cone.port_bits("input")) | set(cone.port_bits("output"))
+
+    # FREE SPARES
+    # A spare is free while every input that an ECO would use is still on one of its group's tie nets.
+    def tied(net):
+        return net is None or re.fullmatch(r"spare_\w+_low", net) is not None
+
+    free = defaultdict(list)
+    for name, cell in base.cells.items():
+        if not name.startswith("spare_") or "_tie" in name:
+            continue
+        used = [pin for pin, net in base.pins[name].items()
+                if lef_pins.get(cell, {}).get(pin) == "input" and pin not in KEPT_PINS | {CLOCK_PIN, RESET_PIN}]
+        if all(tied(base.pins[name].get(pin)) for pin in used):
+            free[cell].append(name)
+
+    # CONE CELLS AND THEIR NETS
+    cells = []
+    net_pins = defaultdict(list)
+    for cell, name, pins in cone.instances:
+        name = plain(name)
+        connections = {}
+        for pin, bits in pins.items():
+            if len(bits) == 1:
+                connections[pin] = plain(bits[0])
+                net_pins[plain(bits[0])].append((name, pin))
+        cells.append((cell, name, connections))
+    for cell, name, connections in cells:
+        target = TWINS.get(cell, cell)
+        if target not in free and target not in {c for c in base.cells.values() if c.startswith("sg13g2")}:
+            raise MapStop(f"cone cell {name} is a {cell}, which no spare group holds")
+
+    # Where each cone cell belongs: the mean place of the base cells on its nets, then of its cone neighbours.
+    def places_of(net):
+        if net in inputs:
+            old = inputs[net]
+            found = [positions[base.driver[old][0]]] if old in base.driver and base.driver[old][0] in positions else []
+            return found
+        if net in outputs:
+            kind, target = outputs[net]
+            if kind == "pin":
+                instance = target.rsplit("/", 1)[0]
+                return [positions[instance]] if instance in positions else []
+            return [positions[name] for name, pin in base.loads.get(target, []) if name in positions]
+        return []
+
+    targets = {}
+    for cell, name, connections in cells:
+        found = [place for net in connections.values() for place in places_of(net)]
+        if found:
+            targets[name] = (sum(x for x, y in found) / len(found), sum(y for x, y in found) / len(found))
+    for _ in range(len(cells)):
+        changed = False
+        for cell, name, connections in cells:
+            if name in targets:
+                continue
+            found = [targets[other] for net in connections.values() for other, pin in net_pins[net]
+                     if other != name and other in targets]
+            if found:
+                targets[name] = (sum(x for x, y in found) / len(found), sum(y for x, y in found) / len(found))
+                changed = True
+        if not changed:
+            break
+    missing = [name for cell, name, connections in cells if name not in targets]
+    if missing:
+        raise MapStop(f"cone cells with no place to aim for: {', '.join(missing)}")
+
+    # ASSIGNMENT
+    # Flops first, each restricted to spares of its clock and reset source, then the scarcest types.
+    def requirement(cell, connections):
+        if CLOCK_PIN not in connections:
+            return None
+        clock = connections[CLOCK_PIN]
+        reset = connections.get(RESET_PIN)
+        if clock not in inputs:
+            raise MapStop(f"a cone flop is clocked by {clock}, which is not a net of the base")
+        clock_source = base.source(inputs[clock])
+        if clock_source[2]:
+            raise MapStop(f"a cone flop is clocked through a clock gate ({inputs[clock]}); spare flops run on the free clock")
+        reset_source = base.source(inputs[reset]) if reset in inputs else None
+        return clock_source[0], reset_source
+
+    def same_domain(spare, need):
+        if need is None:
+            return True
+        spare_clock = base.source(base.pins[spare].get(CLOCK_PIN))
+        spare_reset = base.source(base.pins[spare].get(RESET_PIN)) if RESET_PIN in base.pins[spare] else None
+        return spare_clock[0] == need[0] and not spare_clock[2] and spare_reset == need[1]
+
+    order = sorted(cells, key=lambda item: (CLOCK_PIN not in item[2], len(free.get(TWINS.get(item[0], item[0]), []))))
+    chosen = {}
+    notes = []
+    taken = set()
+    pin_plan = {}
+    spare_kind = {}
+    for cell, name, connections in order:
+        spare_cell = TWINS.get(cell, cell)
+        need = requirement(cell, connections)
+        tx, ty = targets[name]
+        best = None
+        # A spare of the cell's own type in reach, the nearest; else the nearest stand-in in reach.
+        for kind, pins in [(spare_cell, None)] + STAND_INS.get(cell, []):
+            for spare in free.get(kind, []):
+                if spare in taken:
+                    continue
+                if not same_domain(spare, need):
+                    continue
+                x, y = positions[spare]
+                distance = abs(x - tx) + abs(y - ty)
+                if distance <= args.reach and (best is None or distance < best[0]):
+                    best = (distance, spare, kind, pins)
+            if best is not None:
+                break
+        if best is None:
+            domain = f" clocked from {need[0]} with reset {need[1]}" if need else ""
+            raise MapStop(f"{name} needs a free {spare_cell}{domain} within {args.reach:.0f} um of "
+                          f"({tx:.1f}, {ty:.1f}), and none is left")
+        distance, spare, kind, pins = best
+        taken.add(spare)
+        chosen[name] = spare
+        pin_plan[name] = pins
+        spare_kind[name] = kind
+
+    # WIRE LENGTH
+    # The nearest-spare choice leaves chains of cells strung across groups. Cells are then moved, or swapped
+    # with each other, wherever that shortens the patch's wires: the half perimeter of each patch net, and for
+    # a net of the base, the distance from each new pin to the nearest pin it already has.
+    cell_of = {name: (cell, connections) for cell, name, connections in cells}
+    fixed = {}
+    for net in net_pins:
+        if net in inputs:
+            old = inputs[net]
+            members = ([base.driver[old][0]] if old in base.driver else []) + [name for name, pin in base.loads.get(old, [])]
+            fixed[net] = ("nearest", [positions[name] for name in members[:400] if name in positions])
+        elif net in outputs:
+            fixed[net] = ("span", places_of(net))
+        else:
+            fixed[net] = ("span", [])
+
+    # A wire's delay grows with the square of its length, so the cost is the sum of squared lengths, in
+    # hundreds of microns: one long hop costs more than two short ones.
+    def net_cost(net, place):
+        points = [place[name] for name, pin in net_pins[net] if name in place]
+        kind, others = fixed[net]
+        if kind == "nearest":
+            if not others:
+                return 0.0
+            return sum((min(abs(x - ox) + abs(y - oy) for ox, oy in others) / 100) ** 2 for x, y in points)
+        points = points + others
+        if len(points) < 2:
+            return 0.0
+        xs = [x for x, y in points]
+        ys = [y for x, y in points]
+        return ((max(xs) - min(xs) + max(ys) - min(ys)) / 100) ** 2
+
+    def options(name):
+        cell, connections = cell_of[name]
+        need = requirement(cell, connections)
+        found = []
+        for kind, pins in [(TWINS.get(cell, cell), None)] + STAND_INS.get(cell, []):
+            for spare in free.get(kind, []):
+                if not same_domain(spare, need):
+                    continue
+                tx, ty = targets[name]
+                x, y = positions[spare]
+                if abs(x - tx) + abs(y - ty) <= args.reach:
+                    found.append((spare, kind, pins))
+        return found
+
+    choices = {name: options(name) for name in chosen}
+    place = {name: positions[spare] for name, spare in chosen.items()}
+    nets_of = {name: sorted({net for net in cell_of[name][1].values() if net in net_pins}) for name in chosen}
+    holder = {spare: name for name, spare in chosen.items()}
+
+    def local_cost(names, trial):
+        nets = {net for name in names for net in nets_of[name]}
+        return sum(net_cost(net, trial) for net in nets)
+
+    # Annealing over moves and swaps, from a fixed seed so that the patch repeats, then a greedy finish.
+    distance_cache = {}
+
+    def cached_cost(net, trial):
+        kind, others = fixed[net]
+        if kind != "nearest":
+            return net_cost(net, trial)
+        total = 0.0
+        for name, pin in net_pins[net]:
+            if name not in trial:
+                continue
+            key = (net, trial[name])
+            if key not in distance_cache:
+                x, y = trial[name]
+                distance_cache[key] = (min((abs(x - ox) + abs(y - oy) for ox, oy in others), default=0.0) / 100) ** 2
+            total += distance_cache[key]
+        return total
+
+    def cost_of(names, trial):
+        return sum(cached_cost(net, trial) for net in {net for name in names for net in nets_of[name]})
+
+    generator = random.Random(1)
+    names = sorted(chosen)
+    temperature = 20.0
+    steps = 60000
+    for step in range(steps):
+        name = generator.choice(names)
+        if len(choices[name]) < 2:
+            continue
+        spare, kind, pins = generator.choice(choices[name])
+        if spare == chosen[name]:
+            continue
+        other = holder.get(spare)
+        back = None
+        if other is not None:
+            back = next((option for option in choices[other] if option[0] == chosen[name]), None)
+            if back is None:
+                continue
+        moved = [name] if other is None else [name, other]
+        before = cost_of(moved, place)
+        old_place = {item: place[item] for item in moved}
+        place[name] = positions[spare]
+        if other is not None:
+            place[other] = positions[back[0]]
+        delta = cost_of(moved, place) - before
+        if delta <= 0 or generator.random() < math.exp(-delta / temperature):
+            old_spare = chosen[name]
+            if other is not None:
+                chosen[other], pin_plan[other], spare_kind[other] = back[0], back[2], back[1]
+                holder[back[0]] = other
+            else:
+                del holder[old_spare]
+            chosen[name], pin_plan[name], spare_kind[name] = spare, pins, kind
+            holder[spare] = name
+        else:
+            place.update(old_place)
+        temperature = 20.0 * (1 - step / steps) + 0.01
+    sweep = steps
+    total_cost = sum(net_cost(net, place) for net in net_pins)
+    longest = sorted(((100 * math.sqrt(net_cost(net, place)), net) for net in net_pins if fixed[net][0] == "span"), reverse=True)[:5]
+
+    for cell, name, connections in cells:
+        spare_cell = TWINS.get(cell, cell)
+        tx, ty = targets[name]
+        x, y = positions[chosen[name]]
+        stand_in = f" as a {spare_kind[name]}" if spare_kind[name] != spare_cell else ""
+        notes.append(f"{name} ({cell}) on {chosen[name]}{stand_in}, {abs(x - tx) + abs(y - ty):.1f} um from ({tx:.1f}, {ty:.1f})")
+    notes.append(f"wire cost {total_cost:.0f} (squared hundreds of um) after {sweep} annealing steps; longest patch nets: "
+                 + ", ".join(f"{net} {length:.0f} um" for length, net in longest))
+
+    # LONG NETS
+    # A net that runs further than BUFFER_REACH from its driver gets a free spare buffer beside the driver,
+    # which then drives the far pins. The driver is a patch cell, or the base cell of a net that the patch reads.
+    taken_spares = set(chosen.values())
+    buffers = 0
+    for net in sorted(net_pins):
+        kind, others = fixed[net]
+        drivers = [name for name, pin in net_pins[net]
+                   if lef_pins.get(TWINS.get(cell_of[name][0], cell_of[name][0]), {}).get(pin) == "output"]
+        if drivers:
+            source = positions[chosen[drivers[0]]]
+        elif net in inputs and inputs[net] in base.driver and base.driver[inputs[net]][0] in positions:
+            source = positions[base.driver[inputs[net]][0]]
+        else:
+            continue
+        sinks = [(name, pin) for name, pin in net_pins[net] if name not in drivers]
+        far = [place[name] for name, pin in sinks]
+        if kind == "span":
+            far += others
+        if not far or max(abs(x - source[0]) + abs(y - source[1]) for x, y in far) <= args.buffer_reach:
+            continue
+        candidates = sorted((abs(positions[spare][0] - source[0]) + abs(positions[spare][1] - source[1]), spare)
+                            for spare in free.get(BUFFER_CELL, []) if spare not in taken_spares)
+        if not candidates or candidates[0][0] > args.buffer_near:
+            notes.append(f"net {net} runs {max(abs(x - source[0]) + abs(y - source[1]) for x, y in far):.0f} um with no free buffer near its driver")
+            continue
+        distance, spare = candidates[0]
+        buffers += 1
+        buffer_name = f"eco_buffer_{buffers}"
+        buffered = f"{net}_buffered"
+        taken_spares.add(spare)
+        chosen[buffer_name] = spare
+        pin_plan[buffer_name] = None
+        spare_kind[buffer_name] = BUFFER_CELL
+        place[buffer_name] = positions[spare]
+        # The far pins move to the buffer's output; an output port's loads move with them.
+        for index, (cell, name, connections) in enumerate(cells):
+            for pin, value in list(connections.items()):
+                if value == net and (name, pin) in sinks:
+                    connections[pin] = buffered
+        if net in outputs:
+            outputs[buffered] = outputs.pop(net)
+        cells.append((BUFFER_CELL, buffer_name, {"A": net, "X": buffered}))
+        net_pins[buffered] = [(buffer_name, "X")] + sinks
+        net_pins[net] = [(name, pin) for name, pin in net_pins[net] if name in drivers] + [(buffer_name, "A")]
+        notes.append(f"net {net}: {buffer_name} on {spare}, {distance:.1f} um from its driver, drives {len(sinks)} far pins")
+
+    # EDITS
+    # A flop's output keeps its own net, since its Q already drives the next flop of its scan chain.
+    edits = []
+    net_name = {}
+    for cell, name, connections in cells:
+        for pin, net in connections.items():
+            if lef_pins.get(TWINS.get(cell, cell), {}).get(pin) == "output" and CLOCK_PIN in connections:
+                net_name[net] = base.pins[chosen[name]]["Q"]
+    for net in sorted({net for cell, name, connections in cells for net in connections.values()}):
+        if net in inputs or net in net_name:
+            continue
+        if net in outputs:
+            kind, target = outputs[net]
+            if kind == "net" and target not in inputs.values():
+                net_name[net] = target
+                continue
+        net_name[net] = f"eco_{re.sub(r'[^A-Za-z0-9_]', '_', net)}"
+        edits.append(f"net {net_name[net]}")
+
+    for net, (kind, target) in sorted(outputs.items()):
+        new = net_name[net]
+        if kind == "pin":
+            instance, pin = target.rsplit("/", 1)
+            edits.append(f"connect {instance} {pin} {new}")
+        elif new == target:
+            # The cone no longer reads the old value, so its driver lets go of the net.
+            instance, pin = base.driver[target]
+            edits.append(f"disconnect {instance} {pin}")
+        else:
+            for instance, pin in base.loads.get(target, []):
+                edits.append(f"connect {instance} {pin} {new}")
+    for cell, name, connections in cells:
+        spare = chosen[name]
+        directions = lef_pins.get(TWINS.get(cell, cell), {})
+        for pin, net in sorted(connections.items()):
+            if pin in KEPT_PINS or (CLOCK_PIN in connections and pin in (CLOCK_PIN, RESET_PIN)):
+                continue
+            if directions.get(pin) == "output" and CLOCK_PIN in connections:
+                continue
+            target = inputs.get(net, net_name.get(net))
+            if pin_plan[name] is None:
+                edits.append(f"connect {spare} {pin} {target}")
+            elif directions.get(pin) == "output":
+                edits.append(f"connect {spare} Y {target}")
+            else:
+                for stand_in_pin, cone_pin in sorted(pin_plan[name].items()):
+                    if cone_pin == pin:
+                        edits.append(f"connect {spare} {stand_in_pin} {target}")
+
+    with open(args.edits, "w") as out:
+        out.write("# Patch as cell and net edits on the base layout, written by scripts/eco_map.py\n")
+        for note in notes:
+            out.write(f"# {note}\n")
+        for register, key in sorted(registers.items()):
+            flop = next((name for cell, name, connections in cells if register in name), None)
+            if flop:
+                out.write(f"# register {key} is {chosen[flop]}\n")
+        out.write("\n".join(edits) + "\n")
+    with open(args.report, "w") as out:
+        counts = defaultdict(int)
+        for cell, name, connections in cells:
+            counts[TWINS.get(cell, cell)] += 1
+        out.write(f"patch cells {len(cells)}, edits {len(edits)}\n")
+        for cell in sorted(counts):
+            out.write(f"  {cell:28s} {counts[cell]:3d} used, {len(free.get(cell, [])) - counts[cell]:3d} free left\n")
+        out.write("\n".join(notes) + "\n")
+        out.write("\nspares left by group (type: free)\n")
+        used = set(chosen.values())
+        groups = defaultdict(lambda: defaultdict(int))
+        for cell, names in free.items():
+            for name in names:
+                if name not in used:
+                    groups[re.match(r"(spare_[a-z]+_\d+)_", name).group(1)][cell.replace("sg13g2_", "")] += 1
+        for group in sorted(groups):
+            out.write(f"  {group}: " + ", ".join(f"{cell} {count}" for cell, count in sorted(groups[group].items())) + "\n")
+    print(f"eco map: {len(cells)} cells on spares, {len(edits)} edits")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (MapStop, NetlistError) as error:
+        print(f"ECO STOP: {error}")
+        sys.exit(2)

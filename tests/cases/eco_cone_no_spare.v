@@ -1,0 +1,46 @@
+// A patch cone that needs more two-input multiplexers than the spare groups hold (19), so that
+// the mapping must stop before any edit is written.
+module eco_cone(i_select, i_data, o_result);
+  input i_select;
+  input i_data;
+  output o_result;
+  wire w1;
+  wire w2;
+  wire w3;
+  wire w4;
+  wire w5;
+  wire w6;
+  wire w7;
+  wire w8;
+  wire w9;
+  wire w10;
+  wire w11;
+  wire w12;
+  wire w13;
+  wire w14;
+  wire w15;
+  wire w16;
+  wire w17;
+  wire w18;
+  wire w19;
+  sg13g2_mux2_1 m0 (.A0(i_data), .A1(i_data), .S(i_select), .X(w1));
+  sg13g2_mux2_1 m1 (.A0(w1), .A1(i_data), .S(i_select), .X(w2));
+  sg13g2_mux2_1 m2 (.A0(w2), .A1(i_data), .S(i_select), .X(w3));
+  sg13g2_mux2_1 m3 (.A0(w3), .A1(i_data), .S(i_select), .X(w4));
+  sg13g2_mux2_1 m4 (.A0(w4), .A1(i_data), .S(i_select), .X(w5));
+  sg13g2_mux2_1 m5 (.A0(w5), .A1(i_data), .S(i_select), .X(w6));
+  sg13g2_mux2_1 m6 (.A0(w6), .A1(i_data), .S(i_select), .X(w7));
+  sg13g2_mux2_1 m7 (.A0(w7), .A1(i_data), .S(i_select), .X(w8));
+  sg13g2_mux2_1 m8 (.A0(w8), .A1(i_data), .S(i_select), .X(w9));
+  sg13g2_mux2_1 m9 (.A0(w9), .A1(i_data), .S(i_select), .X(w10));
+  sg13g2_mux2_1 m10 (.A0(w10), .A1(i_data), .S(i_select), .X(w11));
+  sg13g2_mux2_1 m11 (.A0(w11), .A1(i_data), .S(i_select), .X(w12));
+  sg13g2_mux2_1 m12 (.A0(w12), .A1(i_data), .S(i_select), .X(w13));
+  sg13g2_mux2_1 m13 (.A0(w13), .A1(i_data), .S(i_select), .X(w14));
+  sg13g2_mux2_1 m14 (.A0(w14), .A1(i_data), .S(i_select), .X(w15));
+  sg13g2_mux2_1 m15 (.A0(w15), .A1(i_data), .S(i_select), .X(w16));
+  sg13g2_mux2_1 m16 (.A0(w16), .A1(i_data), .S(i_select), .X(w17));
+  sg13g2_mux2_1 m17 (.A0(w17), .A1(i_data), .S(i_select), .X(w18));
+  sg13g2_mux2_1 m18 (.A0(w18), .A1(i_data), .S(i_select), .X(w19));
+  sg13g2_mux2_1 m19 (.A0(w19), .A1(i_data), .S(i_select), .X(o_result));
+endmodule
