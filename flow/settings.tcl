@@ -92,18 +92,23 @@ set scan_enable_port scan_en
 
 # SPARE CELLS
 # One group: two scan flops with reset and a mix of small gates for functional and hold changes after the
-# masks. XNOR2 and XOR2 take turns between groups. Every input is tied low, at most 8 to a tie cell.
+# masks. XNOR2 and XOR2 take turns between groups. Every input is tied low, at most 8 to a tie cell. A new
+# register field took 25 gates and 6 buffers where the register block sits, which groups of one gate of each
+# kind could not hold within 500 um, so a group holds two of each simple gate and two buffers.
 set spare_share 0.003               ;# of the placed cell area
 set spare_group {
   flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1
-  nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 xnor2 {sg13g2_xnor2_1 sg13g2_xor2_1} mux2 sg13g2_mux2_1
-  aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 inv sg13g2_inv_1 inv sg13g2_inv_1 buf sg13g2_buf_4
+  nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1
+  xnor2 {sg13g2_xnor2_1 sg13g2_xor2_1} mux2 sg13g2_mux2_1
+  aoi sg13g2_a21oi_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 oai sg13g2_o21ai_1
+  inv sg13g2_inv_1 inv sg13g2_inv_1 buf sg13g2_buf_4 buf sg13g2_buf_4
   delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp diode sg13g2_antennanp
 }
 set spare_tie_cell sg13g2_tielo
 set spare_tie_loads 8
 set spare_least_unit_cells 100      ;# a unit this small gets no group of its own
 set spare_clearance 10.0            ;# um from blockages and macro halos
+set spare_reach 60.0                ;# um around a group's place over which its unit's cells are counted
 set spare_domains {clk_core core clk_line line clk_fabric fabric}
 
 # SCAN

@@ -141,7 +141,9 @@ while {[placed_groups] < $group_count} {
 
 # GROUP PLACES
 # A unit's cells are cut into as many parts as it has groups, each cut across the longer side at the share
-# of cells that its groups take. A group goes to the allowed cell nearest its part's centre.
+# of cells that its groups take. A group goes to the densest spot of its part: the allowed cell with the most
+# cells of the part within spare_reach, since a unit's centre can fall between its clusters and a change lands
+# where the logic is.
 proc split_points {points count} {
   if {$count == 1} { return [list $points] }
   set xs [lmap point $points { lindex $point 0 }]
@@ -156,22 +158,20 @@ proc split_points {points count} {
          [split_points [lrange $sorted $cut end] [expr {$count - $first}]]
 }
 proc group_place {points} {
-  set sx 0.0
-  set sy 0.0
-  foreach point $points {
-    set sx [expr {$sx + [lindex $point 0]}]
-    set sy [expr {$sy + [lindex $point 1]}]
-  }
-  set cx [expr {$sx / [llength $points]}]
-  set cy [expr {$sy / [llength $points]}]
+  set reach [ord::microns_to_dbu $::spare_reach]
+  set step [expr {max(1, [llength $points] / 400)}]
   set best ""
-  set best_distance 1e30
-  foreach point $points {
-    lassign $point x y
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$distance < $best_distance && [allowed $x $y]} {
-      set best $point
-      set best_distance $distance
+  set best_count -1
+  for {set index 0} {$index < [llength $points]} {incr index $step} {
+    lassign [lindex $points $index] x y
+    if {![allowed $x $y]} continue
+    set count 0
+    foreach point $points {
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} { incr count }
+    }
+    if {$count > $best_count} {
+      set best [list $x $y]
+      set best_count $count
     }
   }
   return $best
