@@ -12,7 +12,7 @@ ECO_SOURCE = $(ECO_DIR)/source
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_FLOW = $(ECO_DIR)/flow
 
-.PHONY: base base-build base-fingerprint base-fingerprint-bad eco-source
+.PHONY: base base-build base-signoff base-fingerprint base-fingerprint-bad eco-source
 
 # BASE
 # The commit's own tree is extracted and built as it stands; a tree already extracted from the same commit is
@@ -32,6 +32,10 @@ base: base-build
 	  --check $(BASE_FINGERPRINT) > $(BASE_FLOW)/fingerprint_check.txt \
 	  || { cat $(BASE_FLOW)/fingerprint_check.txt; echo "BASE STOP: the rebuilt base differs from its fingerprint"; exit 1; }
 	tail -1 $(BASE_FLOW)/fingerprint_check.txt
+
+# The base's own sign-off, with the configuration of the base (signoff/dsf_base.toml)
+base-signoff: base
+	$(SIGNOFF) run signoff/dsf_base.toml -j $(THREADS) --out build/signoff/base
 
 # Written once, from the base built out of its commit: make base-fingerprint BASE_COMMIT=HASH
 base-fingerprint: base-build

@@ -182,8 +182,19 @@ save_stage routed
 write_sdc [file join $::env(DSF_BUILD) routed.sdc]
 extract_parasitics -ext_model_file $extraction_rules
 write_spef [file join $::env(DSF_BUILD) routed.spef]
-read_spef [file join $::env(DSF_BUILD) routed.spef]
+
+# The sign-off times the slow corner with the nominal capacitance times 1.12 and the fast corner with 0.88, so
+# the stage's own timing and slew read the same, to judge the patch before the sign-off runs.
+foreach corner {slow fast} {
+  exec python3 scripts/view_spef.py --spef [file join $::env(DSF_BUILD) routed.spef] --corner $corner \
+    --out [file join $::env(DSF_BUILD) routed_$corner.spef]
+  read_spef -corner $corner [file join $::env(DSF_BUILD) routed_$corner.spef]
+}
 report_corner_slack [report_file routed_slack.txt]
+with_output_to_variable slews { report_check_types -max_slew -max_capacitance -violators }
+set slew_report [open [report_file eco_electrical.txt] w]
+puts $slew_report $slews
+close $slew_report
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3 > [report_file routed_setup_paths_$corner.txt]
   report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 > [report_file routed_hold_paths_$corner.txt]

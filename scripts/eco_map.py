@@ -30,7 +30,12 @@ STAND_INS = {
                      ("sg13g2_a21oi_1", {"A1": "A", "A2": "A"})],
 }
 KEPT_PINS = {"SCE", "SCD"}
-BUFFER_CELL = "sg13g2_buf_4"
+# A branch on a base net with a weak driver costs this many times its squared length
+WEAK_DRIVER_WEIGHT = 8.0
+
+# Spares that can buffer a net: the cell, its input pin, and a handicap in um against the BUF4
+BUFFERS = [("sg13g2_buf_4", "A", 0.0), ("sg13g2_xor2_1", "A", 40.0), ("sg13g2_mux2_1", "A0", 60.0),
+           ("sg13g2_dlygate4sd3_1", "A", 100.0)]
 CLOCK_PIN = "CLK"
 RESET_PIN = "RESET_B"
 PASSING = re.compile(r"sg13g2_(buf|dlygate|inv|clkbuf|clkinv|slgcp)")
@@ -138,8 +143,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the base layout's DEF, for places")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reach", type=float, default=1200.0, help="um from a cell's logic to its spare, at most")
-    parser.add_argument("--buffer-reach", type=float, default=400.0, help="um from a driver beyond which a net is buffered")
-    parser.add_argument("--buffer-near", type=float, default=150.0, help="um from the driver to its buffer, at most")
+    parser.add_argument("--buffer-reach", type=float, default=400.0, help="um from a patch cell beyond which its net is buffered")
+    parser.add_argument("--input-reach", type=float, default=150.0, help="um from a base cell beyond which its net is buffered")
+    parser.add_argument("--buffer-near", type=float, default=200.0, help="um from the driver to its buffer, at most")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -278,11 +284,15 @@ def main():
     # a net of the base, the distance from each new pin to the nearest pin it already has.
     cell_of = {name: (cell, connections) for cell, name, connections in cells}
     fixed = {}
+    weight = {}
     for net in net_pins:
         if net in inputs:
             old = inputs[net]
             members = ([base.driver[old][0]] if old in base.driver else []) + [name for name, pin in base.loads.get(old, [])]
             fixed[net] = ("nearest", [positions[name] for name in members[:400] if name in positions])
+            # A branch on a net of the base loads the base's own paths, unless a strong buffer drives that net.
+            driver_cell = base.cells.get(base.driver[old][0], "") if old in base.driver else ""
+            weight[net] = 1.0 if re.match(r"sg13g2_(buf|inv)_(4|8|16)$", driver_cell) else WEAK_DRIVER_WEIGHT
         elif net in outputs:
             fixed[net] = ("span", places_of(net))
         else:
@@ -296,7 +306,7 @@ def main():
         if kind == "nearest":
             if not others:
                 return 0.0
-            return sum((min(abs(x - ox) + abs(y - oy) for ox, oy in others) / 100) ** 2 for x, y in points)
+            return weight[net] * sum((min(abs(x - ox) + abs(y - oy) for ox, oy in others) / 100) ** 2 for x, y in points)
         points = points + others
         if len(points) < 2:
             return 0.0
@@ -341,7 +351,7 @@ def main():
             key = (net, trial[name])
             if key not in distance_cache:
                 x, y = trial[name]
-                distance_cache[key] = (min((abs(x - ox) + abs(y - oy) for ox, oy in others), default=0.0) / 100) ** 2
+                distance_cache[key] = weight[net] * (min((abs(x - ox) + abs(y - oy) for ox, oy in others), default=0.0) / 100) ** 2
             total += distance_cache[key]
         return total
 
@@ -398,39 +408,55 @@ def main():
                  + ", ".join(f"{net} {length:.0f} um" for length, net in longest))
 
     # LONG NETS
-    # A net that runs further than BUFFER_REACH from its driver gets a free spare buffer beside the driver,
-    # which then drives the far pins. The driver is a patch cell, or the base cell of a net that the patch reads.
+    # A net that runs far from its driver gets a free spare that buffers it beside the driver and drives the far
+    # pins. A net of the base is buffered once the patch takes it further than INPUT_REACH, so that the base's
+    # own paths keep their load; a net of the patch once it runs past BUFFER_REACH. A BUF4 serves first, then an
+    # XOR2, a MUX2 or a delay cell with their other inputs still tied low.
     taken_spares = set(chosen.values())
     buffers = 0
-    for net in sorted(net_pins):
+
+    def reach_of(net):
+        kind, others = fixed[net]
+        points = [place[name] for name, pin in net_pins[net] if name in place] + (others if kind == "span" else [])
+        if not points:
+            return 0.0
+        return max(abs(x - px) + abs(y - py) for x, y in points for px, py in points[:1])
+
+    for net in sorted(net_pins, key=lambda item: (-reach_of(item), item)):
         kind, others = fixed[net]
         drivers = [name for name, pin in net_pins[net]
                    if lef_pins.get(TWINS.get(cell_of[name][0], cell_of[name][0]), {}).get(pin) == "output"]
         if drivers:
             source = positions[chosen[drivers[0]]]
+            reach = args.buffer_reach
         elif net in inputs and inputs[net] in base.driver and base.driver[inputs[net]][0] in positions:
             source = positions[base.driver[inputs[net]][0]]
+            reach = args.input_reach
         else:
             continue
         sinks = [(name, pin) for name, pin in net_pins[net] if name not in drivers]
         far = [place[name] for name, pin in sinks]
         if kind == "span":
             far += others
-        if not far or max(abs(x - source[0]) + abs(y - source[1]) for x, y in far) <= args.buffer_reach:
+        length = max((abs(x - source[0]) + abs(y - source[1]) for x, y in far), default=0.0)
+        if length <= reach:
             continue
-        candidates = sorted((abs(positions[spare][0] - source[0]) + abs(positions[spare][1] - source[1]), spare)
-                            for spare in free.get(BUFFER_CELL, []) if spare not in taken_spares)
-        if not candidates or candidates[0][0] > args.buffer_near:
-            notes.append(f"net {net} runs {max(abs(x - source[0]) + abs(y - source[1]) for x, y in far):.0f} um with no free buffer near its driver")
+        candidates = sorted((abs(positions[spare][0] - source[0]) + abs(positions[spare][1] - source[1]) + penalty,
+                             spare, cell, in_pin)
+                            for cell, in_pin, penalty in BUFFERS for spare in free.get(cell, [])
+                            if spare not in taken_spares)
+        candidates = [entry for entry in candidates if entry[0] <= args.buffer_near]
+        if not candidates:
+            notes.append(f"net {net} runs {length:.0f} um with no free buffer near its driver")
             continue
-        distance, spare = candidates[0]
+        distance, spare, buffer_cell, in_pin = candidates[0]
         buffers += 1
         buffer_name = f"eco_buffer_{buffers}"
         buffered = f"{net}_buffered"
         taken_spares.add(spare)
         chosen[buffer_name] = spare
         pin_plan[buffer_name] = None
-        spare_kind[buffer_name] = BUFFER_CELL
+        spare_kind[buffer_name] = buffer_cell
         place[buffer_name] = positions[spare]
         # The far pins move to the buffer's output; an output port's loads move with them.
         for index, (cell, name, connections) in enumerate(cells):
@@ -439,10 +465,11 @@ def main():
                     connections[pin] = buffered
         if net in outputs:
             outputs[buffered] = outputs.pop(net)
-        cells.append((BUFFER_CELL, buffer_name, {"A": net, "X": buffered}))
+        cells.append((buffer_cell, buffer_name, {in_pin: net, "X": buffered}))
         net_pins[buffered] = [(buffer_name, "X")] + sinks
-        net_pins[net] = [(name, pin) for name, pin in net_pins[net] if name in drivers] + [(buffer_name, "A")]
-        notes.append(f"net {net}: {buffer_name} on {spare}, {distance:.1f} um from its driver, drives {len(sinks)} far pins")
+        net_pins[net] = [(name, pin) for name, pin in net_pins[net] if name in drivers] + [(buffer_name, in_pin)]
+        notes.append(f"net {net} ({length:.0f} um): {buffer_name} on {spare} ({buffer_cell}), "
+                     f"{distance:.1f} um from its driver, drives {len(sinks)} far pins")
 
     # EDITS
     # A flop's output keeps its own net, since its Q already drives the next flop of its scan chain.

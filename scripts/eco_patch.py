@@ -962,6 +962,13 @@ class Rectifier:
                                     and self.index.find(self.new_table[net], ()) is None], dtype=np.int64)
         self.log(f"{len(self.difference)} nets of the new netlist have no equal in the old one")
 
+        # Logic depth of each new net from the registers and inputs. Among sources that mend as much, the shallowest
+        # wins, so that a point reads a register's output rather than the logic of its next state.
+        self.new_depth = np.zeros(len(new.names), dtype=np.int64)
+        for gate in new.topological_order():
+            inputs = [self.new_depth[net] for net in new.gate_ins[gate] if net in new.driver]
+            self.new_depth[new.gate_out[gate]] = 1 + max(inputs, default=0)
+
         # POINTS
         self.analyses = {}
         self.committed = set()
@@ -1122,7 +1129,7 @@ class Rectifier:
                 if not len(rows):
                     continue
                 gains = np.unpackbits(hits.view(np.uint8), axis=1, bitorder="little") @ mends
-                for place in np.argsort(-gains, kind="stable")[:limit]:
+                for place in np.lexsort((self.new_depth[rows], -gains))[:limit]:
                     found.append({"terms": [(int(rows[place]), inverted)], "negate": False, "mode": mode,
                                   "gain": int(gains[place])})
                     single = max(single, int(gains[place]))
@@ -1145,7 +1152,8 @@ class Rectifier:
             return []
         values = np.stack([~table[row] if inverted else table[row] for row, inverted in candidates])
         spill = values & mask
-        order = np.argsort([ones(row) for row in spill], kind="stable")[:width]
+        depths = np.array([self.new_depth[row] for row, inverted in candidates])
+        order = np.lexsort(([ones(row) for row in spill], depths))[:width]
         values, spill = values[order], spill[order]
         candidates = [candidates[place] for place in order]
         pairs = []

@@ -35,8 +35,8 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/base/source/build/flow/final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "a metal-only ECO on the base layout of RTL freeze with spare cells, built from its own commit: only Metal1 to Metal5, their vias and their fill may change"
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "a metal-only ECO on the base layout of RTL freeze with spare cells, built from its own commit: cells, places, clock tree, pins and outline are kept, and of the metals only Metal1 to Metal5, their vias and their fill may change, so the grid's top metals are held too"
 
 [[allow]]
 what = "unread_input"
