@@ -41,9 +41,10 @@ eco-ci: $(ECO_DESIGN)
 # it, the sign-off command on the ECO layout, then our own checks and the dequeue rate on the patched copy, and
 # the hand-off views of the ECO layout, each read back.
 ECO_VIEWS = FLOW_DIR=$(ECO_FLOW) VIEWS_MAKE_FLAGS="-o $(ECO_FLOW)/routed.def"
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) eco
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -C $(ECO_SOURCE) checks rate FLOW_DIR=$(abspath $(ECO_FLOW)) SIGNOFF_RUN=$(abspath build/signoff/dsf) \
 	  CHECKS_DIR=$(abspath build/checks)
 	$(MAKE) views $(ECO_VIEWS)

@@ -555,6 +555,95 @@ The sign-off times the layout from a DEF read without its fill. The fill adds
 7.4% to the total wire capacitance in the router's extraction, and the timing
 with fill is bounded from that extraction (``make check-fill-timing``).
 
+Spare cells and ECOs
+--------------------
+
+Release 1.1 is a metal-only ECO on a base layout: the RTL of release 1.0 laid out with 15 spare groups, built
+from commit bba868db8881a48342263cdde4fccdfb9d41869e (``eco/base_fingerprint.txt``). Each group holds two scan
+flops with reset, two each of NAND2, NOR2, A21OI, O21AI, inverter and ``sg13g2_buf_4``, one XNOR2 or XOR2,
+one MUX2, one ``sg13g2_dlygate4sd3_1`` and two antenna diodes, with its inputs on tie cells. The flops are
+clocked by the domain of the logic around them and sit in that domain's chains. Cell names begin
+``spare_core_``, ``spare_line_`` or ``spare_fabric_`` and the group number. The GATE run limit of release 1.1
+took 47 of them. These are left for later changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+     - NAND2
+     - NOR2
+     - XNOR2 / XOR2
+     - MUX2
+     - A21OI
+     - O21AI
+     - INV
+     - BUF4
+     - DLY
+     - Diodes
+   * - core
+     - 17
+     - 15
+     - 14
+     - 5 / 5
+     - 8
+     - 14
+     - 15
+     - 16
+     - 14
+     - 10
+     - 20
+   * - line
+     - 6
+     - 4
+     - 5
+     - 2 / 1
+     - 3
+     - 4
+     - 4
+     - 5
+     - 4
+     - 3
+     - 6
+   * - fabric
+     - 4
+     - 4
+     - 4
+     - 1 / 1
+     - 2
+     - 4
+     - 4
+     - 4
+     - 4
+     - 2
+     - 4
+
+By unit, the builder and the transmit FIFO keep 38 spares each, the queue manager 31, the AHB slave, the line
+bridge, the line registers and the line transmitter 19 each, the core bridge 18, the MPCP buffer 17, local time
+9, the statistics 6 and the core registers 5. The register block at the west end of the south band is now the
+tightest: the next register field there will reach to the queue manager's and the bridges' groups, 100 to 800
+um away.
+
+An ECO is run as release 1.1 was:
+
+1. The change is written as a patch in ``eco/`` on the sources of RTL freeze (RTL, bench, proofs). ``make
+   eco-source`` applies it to a copy in ``build/eco/source``, whose bench and proofs run there as in the project.
+2. ``make eco`` rebuilds the base from its commit and holds it to its fingerprint, synthesizes the patched
+   RTL, and finds the patch: nets of the base whose new drive makes every register's next state and every
+   output equal the new netlist's on random patterns, and the cone of new logic behind them
+   (``scripts/eco_patch.py``, which checks the patch by simulation with a fresh seed). The cone is synthesized
+   again with the spare types alone, and each cell is mapped onto a free spare of its type (a NAND2, NOR2 or
+   inverter can also take an A21OI, O21AI or another gate with tied pins), flops first by clock and reset
+   source, then by wire length. A new net that runs over 400 um, or a branch of a base net over 150 um, gets a
+   spare buffer beside its driver. Where no spare of a type is free within 1,200 um, the mapping stops and
+   writes nothing. The stage times its route as the sign-off does, so a miss shows before the sign-off runs.
+3. ``flow/eco.tcl`` applies the edits (``build/eco/patch/edits.txt``), reroutes only the touched nets,
+   connects a spare diode to any net that breaks an antenna rule, and writes the routed database. Metal fill
+   is drawn again from the routed layout, Activ fill is kept, and the GDS is merged as in the flow. The ECO
+   layout must still equal the base's fingerprint.
+4. ``signoff run signoff/dsf.toml`` judges it, with ``[frozen]`` holding placement, base layers, clock tree,
+   pins and outline to the base, and equivalence against the new RTL's synthesis.
+
 What the chip top provides
 --------------------------
 

@@ -183,8 +183,11 @@ and against the worked values of the specification.
 Runs
 ----
 
-The bench has ten runs, each selected with ``+test``. All of them pass on the
-RTL in Verilator and in the project's simulator.
+The bench has ten runs, each selected with ``+test``, and release 1.1's patch in
+``eco/`` adds an eleventh, ``+test=gatelimit``, and moves the unlisted-address
+read of the ``registers`` run from 0x118 to 0x11C. The ten runs of release 1.0
+pass on its RTL in Verilator and in the project's simulator. All eleven pass on
+the patched RTL in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +272,18 @@ RTL in Verilator and in the project's simulator.
        empty.
      - DR-6, DR-9
      - 1.2
+   * - ``+test=gatelimit`` (release 1.1)
+     - GATE floods with other messages waiting, while a 1996-byte frame holds
+       the builder, at limits 0, 1, 4 (reset, never written) and 7, with data
+       frames waiting in some cases; the limit lowered from 7 to 2 and to 4
+       and raised from 4 to 6 in mid-run; ``CTRL`` written 0 and then 1 in
+       mid-run; ``MPCP_CTRL`` read after reset, after writes of all ones,
+       0xFFFFFFF8 and other values, with 0x114, 0x11C and ``CTRL`` held
+       apart from it, and after a core reset. Each run of GATEs and the order
+       of every frame are checked against the model's case file
+       (``tests/cases/dsf_gatelimit.hex``).
+     - DR-17
+     - 0.4
 
 All ten runs take about 5 s together in Verilator. ``make bench-seeds``
 runs each of them again from random start states under eight seeds, which also
