@@ -306,6 +306,37 @@ its rule's limit inside it. Its bad input, ``tests/cases/density_window_low.lyrd
 holds a window under its minimum and one that lies wholly inside the L, and
 must fail on both.
 
+Base fingerprint and ECO checks
+-------------------------------
+
+Release 1.1 adds three checks of the ECO flow, each with its bad case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Passes when
+     - Bad case, which must fail
+   * - the rebuilt base equals its committed fingerprint, and so does the ECO layout
+     - ``base``, ``eco-check`` (both in ``make eco``)
+     - instances with master, place and orientation, and the hash of every layer outside Metal1 to Metal5 and
+       their vias, Activ fill included, equal ``eco/base_fingerprint.txt``
+     - ``base-fingerprint-bad``: the base's commit built with the hold margin at global route at 0.14 ns
+   * - the patch, mapped onto spare types, gives the new netlist's next states and outputs
+     - ``eco-patch``
+     - every register and output equal on 16,384 patterns of a fresh seed, with every point and new register
+       seen to act
+     - ``eco-patch-bad``: one output of the mapped cone inverted
+   * - the mapping never places a cell
+     - ``eco-patch``
+     - every cone cell finds a free spare of its type (or a stand-in) in reach, else the mapping stops
+       with ``ECO STOP`` and writes no edit
+     - ``eco-stop-bad``: a cone of 20 MUX2 in a chain (``tests/cases/eco_cone_no_spare.v``)
+
+The patch's check is random simulation, not a proof. The sign-off's ``equiv`` and ``rtl`` then compare the
+ECO netlist with the new RTL's synthesis and with the new RTL.
+
 Left unchecked
 --------------
 
