@@ -40,7 +40,7 @@ eco-ci: $(ECO_DESIGN)
 # Release 1.1: the base rebuilt from its own commit and held to its fingerprint, the ECO stage of this commit on
 # it, the sign-off command on the ECO layout, then our own checks and the dequeue rate on the patched copy, and
 # the hand-off views of the ECO layout, each read back.
-ECO_VIEWS = FLOW_DIR=$(ECO_FLOW) VIEWS_MAKE_FLAGS="-o $(ECO_FLOW)/routed.def"
+ECO_VIEWS = FLOW_DIR=$(ECO_FLOW) VIEWS_MAKE_FLAGS="FLOW_ROUTED=eco"
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) eco

@@ -108,7 +108,7 @@ eco: eco-patch
 	python3 scripts/eco_nets.py --def $(ECO_FLOW)/routed.def --nets $(ECO_FLOW)/reports/eco_touched.txt \
 	  > $(ECO_FLOW)/reports/eco_nets.txt
 	cat $(ECO_FLOW)/reports/eco.txt $(ECO_FLOW)/reports/routed_slack.txt
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/routed.def -j $(words $(FILL_LAYERS)) $(ECO_FLOW)/final.gds
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FLOW_ROUTED=eco -j $(words $(FILL_LAYERS)) $(ECO_FLOW)/final.gds
 	$(MAKE) --no-print-directory eco-check
 
 eco-route:

@@ -191,7 +191,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner [file join $::env(DSF_BUILD) routed_$corner.spef]
 }
 report_corner_slack [report_file routed_slack.txt]
-with_output_to_variable slews { report_check_types -max_slew -max_capacitance -violators }
+with_output_to_variable slews { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set slew_report [open [report_file eco_electrical.txt] w]
 puts $slew_report $slews
 close $slew_report

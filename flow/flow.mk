@@ -63,8 +63,14 @@ $(FLOW_DIR)/route_detail.odb: flow/route_detail.tcl $(FLOW_DIR)/route_global.odb
 	$(call route_stage,route_detail)
 
 finish: $(FLOW_DIR)/routed.def
+ifeq ($(FLOW_ROUTED),eco)
+# An ECO's routed views come from the ECO stage, which make eco runs, and fill and GDS follow from them.
+$(FLOW_DIR)/routed.def:
+	@test -e $@ || { echo "$@ is missing: the ECO stage writes it (make eco)"; exit 1; }
+else
 $(FLOW_DIR)/routed.def: flow/finish.tcl $(FLOW_DIR)/route_detail.odb $(FLOW_CORNERS)
 	$(call route_stage,finish)
+endif
 
 # FILL
 # Each layer's fill is drawn from the routed GDS by a run of its own, and the runs go side by side. Metal fill then

@@ -147,16 +147,15 @@ instances with master, place and orientation (one hash and a count per master), 
 outside Metal1 to Metal5 and their vias, Activ fill included. The fingerprint was written from the build above,
 which then compared equal to it (``FINGERPRINT EQUAL: 84 lines``); the clean rebuild of release 1.1 compares a
 second build from the same commit (``runs/release_1_1.rst``). ``make base-fingerprint-bad`` builds the base's
-commit with the hold margin at global route at 0.14 ns instead of 0.15 ns, and the comparison fails. On the
-first base it read:
+commit with the hold margin at global route at 0.14 ns instead of 0.15 ns, and the comparison fails:
 
 ::
 
-   FINGERPRINT DIFFERS: 21 lines of the base, 21 of this layout
+   FINGERPRINT DIFFERS: 18 lines of the base, 18 of this layout
 
-The differing lines were the instance hash (241,852 instances against 242,422), the counts of buffers, delay
-cells, diodes and fillers, and the hashes of Activ, GatPoly, Cont, pSD, NWell, the cells' text and diode
-markers and their boundaries. Activ fill hashed equal in both.
+The differing lines are the instance hash (240,529 instances against 241,035), the counts of 11 masters
+(buffers, delay cells and fillers), and the hashes of Activ, GatPoly, Cont, pSD, NWell and the cells'
+boundaries. Activ fill hashed equal in both. On the first base the same case gave 21 differing lines.
 
 First base
 ----------

@@ -27,3 +27,10 @@ fulldeck-1,the kit's whole deck with extra rules on the fill of whole-6: filler 
 release-1.0,make signoff from a clean checkout of v1.0 (ff5191f): SIGNOFF OPEN on density windows over the notch; own checks pass,0.206,0.000,0.023,n/a,34,2698802
 fulldeck-2,the kit's whole deck with extra rules on the release layout: density windows over the notch only,0.206,0.000,0.023,n/a,34,2698802
 release-1.0-bars,signoff run --release on the v1.0 layout: FAIL on the density windows over the notch alone,0.206,0.000,0.023,n/a,34,2698802
+drc-retry-1.6d,sign-off drc on the release 1.0 layout with sign-off 1.6d: the same 34 density windows over the notch,0.206,0.000,0.023,n/a,34,2698802
+base-e999097,sign-off of the first release 1.1 base (19 spare groups of one gate each): 28 passed; drc open on the density windows; record failed on figures moved from 1.0,0.340,0.000,0.031,n/a,34,2715627
+eco-e999097-nearest,ECO route on the first base with nearest-spare mapping (router extraction),-0.523,-0.779,0.044,n/a,74 (notch pin shorts),2715627
+eco-e999097-annealed,ECO route on the first base with wire-length annealing (router extraction),-0.186,-0.186,0.044,n/a,74 (notch pin shorts),2715627
+eco-e999097-buffered,sign-off slack and electrical on the first base's ECO with long nets buffered: setup and five slew pins failed,-0.238,-0.238,n/a,n/a,n/a,2715627
+base-bba868d,sign-off of the release 1.1 base (15 spare groups of two gates each): 28 passed; drc failed only on the density windows (no rows for its configuration then); no record row,0.185,0.000,0.034,n/a,34,2706481
+eco-bba868d,ECO stage on the release 1.1 base (route timed with the sign-off's corner scaling),0.243,0.000,0.026,n/a,74 (notch pin shorts),2706481

@@ -30,6 +30,9 @@ STAND_INS = {
                      ("sg13g2_a21oi_1", {"A1": "A", "A2": "A"})],
 }
 KEPT_PINS = {"SCE", "SCD"}
+# Liberty's fanout limit, which the sign-off holds every net to
+MAX_FANOUT = 8
+
 # A branch on a base net with a weak driver costs this many times its squared length
 WEAK_DRIVER_WEIGHT = 8.0
 
@@ -180,6 +183,9 @@ def main():
         for pin, bits in pins.items():
             if len(bits) == 1:
                 connections[pin] = plain(bits[0])
+                # A flop keeps its spare's clock and reset, so those pins join no net of the patch.
+                if "CLK" in pins and pin in ("CLK", "RESET_B"):
+                    continue
                 net_pins[plain(bits[0])].append((name, pin))
         cells.append((cell, name, connections))
     for cell, name, connections in cells:
@@ -439,7 +445,9 @@ def main():
         if kind == "span":
             far += others
         length = max((abs(x - source[0]) + abs(y - source[1]) for x, y in far), default=0.0)
-        if length <= reach:
+        # A net of the base that would pass the fanout limit with the patch's pins is buffered however short.
+        crowded = not drivers and net in inputs and len(base.loads.get(inputs[net], [])) + len(sinks) > MAX_FANOUT
+        if not sinks or length <= reach and not crowded:
             continue
         candidates = sorted((abs(positions[spare][0] - source[0]) + abs(positions[spare][1] - source[1]) + penalty,
                              spare, cell, in_pin)
@@ -447,6 +455,9 @@ def main():
                             if spare not in taken_spares)
         candidates = [entry for entry in candidates if entry[0] <= args.buffer_near]
         if not candidates:
+            if crowded:
+                raise MapStop(f"net {inputs[net]} would drive {len(base.loads.get(inputs[net], [])) + len(sinks)} "
+                              f"loads, over {MAX_FANOUT}, and no free spare can buffer it near its driver")
             notes.append(f"net {net} runs {length:.0f} um with no free buffer near its driver")
             continue
         distance, spare, buffer_cell, in_pin = candidates[0]
