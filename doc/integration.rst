@@ -667,7 +667,8 @@ Hand-off
 
 The block is handed over at ``LLID_COUNT`` 16 with these views of the final
 database. ``make views`` writes them to ``build/views`` (``VIEWS_DIR``), from
-the layout in ``build/flow``, and ``MANIFEST.txt`` there lists each file with
+the layout in ``FLOW_DIR``; ``make signoff`` takes the ECO layout of release
+1.1 in ``build/eco/flow``, and ``MANIFEST.txt`` there lists each file with
 its size, the build's commit and the sign-off run that judged the layout
 (``VIEWS_RUN``, by default ``build/signoff/dsf``). Each view that the router
 writes comes from a session of its own, since with several corners loaded the
