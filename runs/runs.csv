@@ -34,3 +34,4 @@ eco-e999097-annealed,ECO route on the first base with wire-length annealing (rou
 eco-e999097-buffered,sign-off slack and electrical on the first base's ECO with long nets buffered: setup and five slew pins failed,-0.238,-0.238,n/a,n/a,n/a,2715627
 base-bba868d,sign-off of the release 1.1 base (15 spare groups of two gates each): 28 passed; drc failed only on the density windows (no rows for its configuration then); no record row,0.185,0.000,0.034,n/a,34,2706481
 eco-bba868d,ECO stage on the release 1.1 base (route timed with the sign-off's corner scaling),0.243,0.000,0.026,n/a,74 (notch pin shorts),2706481
+release-1.1,make signoff from a clean checkout of 1413ebe: base rebuilt from bba868d (fingerprint equal) and ECO; SIGNOFF OPEN on density windows over the notch; frozen; own checks; rate and read-back pass,0.186,0.000,0.034,n/a,34,2706481
