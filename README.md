@@ -7,50 +7,62 @@ buffer, sends them round-robin with the 10G-EPON preamble, splices in MPCP
 messages from the DBA engine, writes their timestamps, appends the FCS and
 drives XGMII at 156.25 MHz. Software reaches its registers over AHB-Lite.
 
-<img src="runs/layout.png" width="320" alt="Placed cells by unit, SRAMs and pin edges">
+<img src="runs/layout.png" width="320" alt="Placed cells by unit, SRAMs, spare groups and pin edges">
 
-**Status: release 1.0, not signed off.** Release 1.0 is commit `ff5191f`,
-tagged `v1.0`. `make signoff` from a clean checkout of it, with an empty build
-folder, rebuilt the filled layout and ended in SIGNOFF OPEN: 29 checks
-passed, and only `drc` is open, on markers of the kit's density deck that
-`signoff/pending` lists (`runs/release_1_0.rst`). Each marker is an 800 um
-window that reaches over the notch, which the deck judges by its coverage of
-the whole window, and the deck's own figures give every such window's
-coverage inside the L at 33.3% or more against 25%. Our own checks passed on
-the same layout, and every hand-off view was written and read back. Because
-items stand open, the block is not signed off, and `signoff run --release`
-fails on the same markers alone (29 passed, `drc` failed). The kit's whole deck, extra rules included, found nothing else
-on the release layout (`runs/drc_full_deck.rst`). DRC and LVS take the SRAMs as black boxes.
+**Status: release 1.1, not signed off.** Release 1.1 is commit `1413ebe`: the
+GATE run limit (`MPCP_CTRL` at 0x118) made as a metal-only ECO on a base
+layout, the RTL of release 1.0 with 15 spare groups, which is commit
+`bba868d` and is rebuilt from this repository's history and held to its
+fingerprint (`eco/base_fingerprint.txt`). `make signoff` from a clean checkout of
+`1413ebe`, with an empty build folder, rebuilt the base from `bba868d` (equal
+to its fingerprint), ran the ECO stage on it and ended in SIGNOFF OPEN: 29
+checks passed, among them `frozen` (no cell added, removed, moved or
+resized; 97 nets rerouted), `equiv` and `rtl` against the new RTL, and only
+`drc` is open, on the density windows over the notch that `signoff/pending`
+lists (`runs/release_1_1.rst`). Our own checks, the dequeue rate and the
+read-back of every hand-off view passed on the same layout. Because items
+stand open, the block is not signed off, and `signoff run --release` fails
+on the same markers alone (30 passed, `drc` failed). Each marker is an 800 um window that reaches over
+the notch, which the kit's deck judges by its coverage of the whole window;
+its own figures give every such window's coverage inside the L at 33.2% or
+more against 25% (`runs/fill.rst`). DRC and LVS take the SRAMs as black
+boxes. The kit's whole deck with its extra rules was run on release 1.0's
+layout (`runs/drc_full_deck.rst`), not on release 1.1's.
 
-**RTL freeze:** the RTL is frozen at commit `ec2c861` ("Declare one-bit
-register arrays as packed vectors, drop the unused FIFO stop flag and the
-buffer's never-read slot 7"). Later changes are to the layout flow, the fill,
-the testbench, the proofs, the hand-off views and the documents.
+Release 1.0 is commit `ff5191f` (`runs/release_1_0.rst`), and builds from its
+own checkout with its own `make signoff`.
+
+**RTL freeze:** the RTL in `rtl/` is frozen at commit `ec2c861` ("Declare
+one-bit register arrays as packed vectors, drop the unused FIFO stop flag and
+the buffer's never-read slot 7"), and the base is laid out from it. Release
+1.1's change to the RTL, the bench and the register proof is the patch
+`eco/gate_run_limit.patch`, which make applies to a copy in
+`build/eco/source` (`make eco-source`).
 
 ## Targets and results
 
-Figures from the release run (`make signoff` at `ff5191f`,
-`runs/release_1_0.rst`) at `LLID_COUNT` 16, unless a row names another run.
+Figures from the release run (`make signoff` at `1413ebe`,
+`runs/release_1_1.rst`) at `LLID_COUNT` 16, unless a row names another run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup, all three clocks, slow and fast, 5% OCV | 7.2727, 6.4 and 10 ns with 220, 190 and 300 ps uncertainty | +0.206 ns worst (func, slow) | met |
-| Hold, every clock, slow and fast | uncertainty 50 ps | +0.023 ns worst (fast) | met |
-| Timing with metal fill (the sign-off extracts without it) | slack above 0 | setup +0.073 ns, hold +0.023 ns (`make check-fill-timing`) | met, bounded by our own check |
-| Scan shift mode | 25 MHz | setup +1.730 ns, hold +0.023 ns | met |
+| Setup, all three clocks, slow and fast, 5% OCV | 7.2727, 6.4 and 10 ns with 220, 190 and 300 ps uncertainty | +0.186 ns worst (func, slow); through the ECO's logic +0.842 ns | met |
+| Hold, every clock, slow and fast | uncertainty 50 ps | +0.034 ns worst (fast) | met |
+| Timing with metal fill (the sign-off extracts without it) | slack above 0 | setup +0.085 ns, hold +0.034 ns (`make check-fill-timing`) | met, bounded by our own check |
+| Scan shift mode | 25 MHz | setup +1.273 ns, hold +0.034 ns | met |
 | Enqueue rate (virus, first 1,000 core cycles) | at least 17.4 Gb/s | 17.6 Gb/s (bench `+test=virus`) | met |
-| Dequeue rate, 60 to 1514 bytes | one word per core cycle | 1.000 (`make rate`) | met |
+| Dequeue rate, 60 to 1514 bytes | one word per core cycle | 1.000 (`make rate`, in `make signoff`) | met |
 | Timestamp write to XGMII output register | at most 6 line cycles | 5 (`make check-timestamp`) | met |
 | Outline (die area) | at most 5,906,000 um2 | 5,905,629 um2 | met |
-| Starting utilization over the L, with scan flops | 52% | 51.95% (`runs/route_first.rst`) | met |
-| Static IR drop per rail at 1.25 times the virus power | 2% (1.6% at the virus power) | VDD 0.385%, VSS 0.412% at 118.7 mW | met |
+| Starting utilization over the L, with scan flops | 52% | 51.97%, 52.08% with the spare groups (`runs/base_1_1.rst`) | met |
+| Static IR drop per rail at 1.25 times the virus power | 2% (1.6% at the virus power) | VDD 0.378%, VSS 0.409% at 119.4 mW | met |
 | DRC and LVS (kit decks, no waiver) | clean | LVS clean; DRC clean but for the density windows below | open |
-| Density (kit deck, in the sign-off) | kit's ranges | global: Activ 41.8%, Metal1 to Metal5 40.5% to 49.7% over the L (`runs/fill.rst`); 34 local markers on windows over the notch, at least 33.3% inside the L against 25% | open (`tool:` rows in `signoff/pending`) |
-| The kit's whole deck with its extra rules (run apart, `-D decks=full`) | clean | 862 rules, 0 markers but the 34 density windows above (`runs/drc_full_deck.rst`) | met but for the density windows |
-| Full scan, every clock gate testable | 8 chains | 8 chains, shift simulation clean (`make check-scan`) | met |
-| Netlist against the RTL and the synthesized netlist | every register | `rtl` and `equiv` pass | met |
-| Coverage, mutants | 90% of lines and branches | 98.5% lines, 97.95% branches, mutants 96.7% (control 85%) | met |
-| Register access rules | proved | core and line register blocks proved by k-induction (`make formal`) | met |
+| Density (kit deck, in the sign-off) | kit's ranges | global: Activ 41.9%, Metal1 to Metal5 40.8% to 49.8% over the L; 34 local markers on windows over the notch, at least 33.2% inside the L against 25% | open (`tool:` rows in `signoff/pending`) |
+| Metal-only ECO (`[frozen]` on the base) | no cell added, removed, moved or resized; base layers, clock tree, pins and outline kept | 0 added, 0 removed, 0 moved, 0 resized, 97 nets rerouted; the GDS equals the base's fingerprint below Metal1, Activ fill included | met |
+| Full scan, every clock gate testable | 8 chains | 8 chains with the spare flops, shift simulation clean (`make check-scan`) | met |
+| Netlist against the RTL and the synthesized netlist | every register | `rtl` and `equiv` pass against release 1.1's RTL | met |
+| Coverage, mutants | 90% of lines and branches | 98.51% lines, 97.96% branches, mutants 96.7% (control 85%) | met |
+| Register access rules | proved | core and line register blocks proved by k-induction, `MPCP_CTRL` included (`make eco-ci`) | met |
 
 At the first synthesis the design holds 63,993 cells (59,369 without buffers
 and ties) at `LLID_COUNT` 16, 70,893 at 32 and 77,507 at 48, about 380 cells
@@ -67,18 +79,22 @@ The project needs the sign-off command `signoff` and the tools described in
     make ci
 
 It lints the RTL, runs the register and queue manager proofs (and sees the
-register proof fail on a copy with reversed priority), runs sign-off's lock,
-design, bench, coverage and mutant checks, and runs the layout flow through
-global placement with its equivalence check, the early sign-off and our
-floorplan check. Other targets:
+register proof fail on a copy with reversed priority), does the same for the
+patched copy of release 1.1, runs sign-off's lock, design, bench, coverage and
+mutant checks on the patched copy, and runs the layout flow through global
+placement with its equivalence check, the early sign-off and our floorplan
+check. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | every bench run, the way sign-off runs them |
 | `make rate` | the dequeue-rate unit test |
 | `make model` | the Murphi models of the queue manager (outside CI) |
-| `make gds` | the layout flow from synthesis to GDS |
-| `make signoff` | the whole level from a clean build, sign-off, our own checks and the hand-off views |
+| `make gds` | the layout flow of this checkout from synthesis to GDS (RTL freeze with spare groups) |
+| `make signoff` | release 1.1 from a clean build: the base from its commit, the ECO, sign-off, our own checks and the dequeue rate on the patched copy, and the hand-off views of the ECO layout |
+| `make base` | the base rebuilt from its commit and compared with its fingerprint (`make base-fingerprint-bad` sees a changed setting fail) |
+| `make base-signoff` | the base's own sign-off (`signoff/dsf_base.toml`) |
+| `make eco` | the ECO stage on the base: patch, mapping onto spares, route, fill and GDS in `build/eco/flow` (`make eco-patch-bad` and `make eco-stop-bad` see its checks fail) |
 | `make checks` | our own checks on the final layout (`make checks-bad` on their bad inputs) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, virus stimulus, activity and IR maps, with a manifest |
 | `make views-readback` | each view read back by the tool that takes it |
