@@ -14,7 +14,7 @@ include scripts/checks.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: ci lint function-ci eco-ci signoff
+.PHONY: ci lint function-ci signoff
 
 # LINT
 lint:
@@ -22,8 +22,7 @@ lint:
 	  --top-module dsf_top $(DESIGN_FILES) tb/models/sg13g2_slgcp_1.sv $(filter %.v,$(MACRO_FILES))
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
-# The sign-off judges release 1.1, the patched copy of the sources.
-function-ci: $(ECO_DESIGN)
+function-ci:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
@@ -31,21 +30,13 @@ function-ci: $(ECO_DESIGN)
 ci:
 	bash scripts/ci.sh
 
-# The patched copy's own lint, register proofs and their bad case, and the ECO mapping's stop on a cone that
-# the spares cannot hold.
-eco-ci: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) lint formal formal-bad
-
 # WHOLE SIGN-OFF
-# Release 1.1: the base rebuilt from its own commit and held to its fingerprint, the ECO stage of this commit on
-# it, the sign-off command on the ECO layout, then our own checks and the dequeue rate on the patched copy, and
-# the hand-off views of the ECO layout, each read back.
-ECO_VIEWS = FLOW_DIR=$(ECO_FLOW) VIEWS_MAKE_FLAGS="FLOW_ROUTED=eco"
+# The level from a clean build to GDS, the sign-off command, then our own checks and the dequeue rate, and the
+# hand-off views of the same layout, each read back.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) eco
+	$(MAKE) -B -j $(words $(FILL_LAYERS)) $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -C $(ECO_SOURCE) checks rate FLOW_DIR=$(abspath $(ECO_FLOW)) SIGNOFF_RUN=$(abspath build/signoff/dsf) \
-	  CHECKS_DIR=$(abspath build/checks)
-	$(MAKE) views $(ECO_VIEWS)
-	$(MAKE) views-readback $(ECO_VIEWS)
+	$(MAKE) checks rate
+	$(MAKE) views
+	$(MAKE) views-readback

@@ -78,7 +78,8 @@
     ],
     "data": [
       "tests/cases/dsf_traffic.hex",
-      "tests/cases/dsf_mpcp.hex"
+      "tests/cases/dsf_mpcp.hex",
+      "tests/cases/dsf_gatelimit.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -91,7 +92,8 @@
       "+test=disable",
       "+test=timeload",
       "+test=traffic +seed=1",
-      "+test=queue"
+      "+test=queue",
+      "+test=gatelimit"
     ]
   },
   "spec": "doc/spec.rst",

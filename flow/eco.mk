@@ -1,18 +1,18 @@
-# RELEASE 1.1: BASE LAYOUT AND ECO
-# The base is RTL freeze with spare cells, laid out from one commit of this repository's history and held to
-# its committed fingerprint. The change is a patch in eco/ on a copy of the sources, and the ECO stage makes it
-# on the base's routed, filled database with spare cells and metal alone.
+# METAL-ONLY ECO
+# The base is a released layout with spare cells, laid out again from its commit in this repository's history
+# and held to its committed fingerprint. A change is a patch in eco/ on a copy of the sources, named by
+# ECO_PATCH, and the ECO stage makes it on the base's routed, filled database with spare cells and metal alone.
 BASE_FINGERPRINT = eco/base_fingerprint.txt
 BASE_COMMIT ?= $(shell awk '$$1 == "commit" { print $$2 }' $(BASE_FINGERPRINT) 2>/dev/null)
 BASE_SOURCE = build/base/source
 BASE_FLOW = $(BASE_SOURCE)/build/flow
-ECO_PATCH = eco/gate_run_limit.patch
+ECO_PATCH ?=
 ECO_DIR = build/eco
 ECO_SOURCE = $(ECO_DIR)/source
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_FLOW = $(ECO_DIR)/flow
 
-.PHONY: base base-build base-signoff base-fingerprint base-fingerprint-bad eco-source
+.PHONY: base base-build base-fingerprint base-fingerprint-bad eco-source
 
 # BASE
 # The commit's own tree is extracted and built as it stands; a tree already extracted from the same commit is
@@ -33,10 +33,6 @@ base: base-build
 	  || { cat $(BASE_FLOW)/fingerprint_check.txt; echo "BASE STOP: the rebuilt base differs from its fingerprint"; exit 1; }
 	tail -1 $(BASE_FLOW)/fingerprint_check.txt
 
-# The base's own sign-off, with the configuration of the base (signoff/dsf_base.toml)
-base-signoff: base
-	$(SIGNOFF) run signoff/dsf_base.toml -j $(THREADS) --out build/signoff/base
-
 # Written once, from the base built out of its commit: make base-fingerprint BASE_COMMIT=HASH
 base-fingerprint: base-build
 	python3 scripts/base_fingerprint.py --def $(BASE_FLOW)/final.def --gds $(BASE_FLOW)/final.gds --lyp $(KIT_LAYERS) \
@@ -46,6 +42,7 @@ base-fingerprint: base-build
 # The tracked files are copied and the patch applied to the copy, whose design description names its files.
 ECO_INPUTS := $(shell git ls-files 2>/dev/null | grep -v '^eco/')
 $(ECO_DESIGN): $(ECO_PATCH) scripts/eco_design.py $(ECO_INPUTS)
+	@test -n "$(ECO_PATCH)" || { echo "ECO STOP: no patch named (make eco ECO_PATCH=eco/NAME.patch)"; exit 1; }
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	git ls-files | grep -v '^eco/' | tar -c -T - | tar -x -C $(ECO_SOURCE)
 	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)

@@ -19,6 +19,7 @@ module dsf_core_regs_props (
   localparam logic [11:0] FREE_CELLS   = 12'h10C;
   localparam logic [11:0] QUEUE_EMPTY0 = 12'h110;
   localparam logic [11:0] QUEUE_EMPTY1 = 12'h114;
+  localparam logic [11:0] MPCP_CTRL    = 12'h118;
   localparam logic [11:0] LLID_BASE    = 12'h200;
 
   // RESET
@@ -44,6 +45,7 @@ module dsf_core_regs_props (
   logic [LLID_COUNT-1:0]    index_enable;
   logic [16*LLID_COUNT-1:0] index_llid;
   logic                     sched_enable;
+  logic [2:0]               gate_run_limit;
   logic                     core_irq;
 
   // test_enable is scan_en, which must be 0 in functional operation.
@@ -64,6 +66,7 @@ module dsf_core_regs_props (
     .index_enable   (index_enable),
     .index_llid     (index_llid),
     .sched_enable   (sched_enable),
+    .gate_run_limit (gate_run_limit),
     .index_empty    (index_empty),
     .free_cells     (free_cells),
     .core_irq       (core_irq)
@@ -110,6 +113,7 @@ module dsf_core_regs_props (
   logic                  ctrl_write;
   logic                  status_write;
   logic                  irq_enable_write;
+  logic                  mpcp_ctrl_write;
   logic [LLID_COUNT-1:0] llid_write;
   logic                  writable;
   logic [6:0]            clear;
@@ -118,13 +122,14 @@ module dsf_core_regs_props (
   assign ctrl_write = write && reg_addr == CTRL;
   assign status_write = write && reg_addr == STATUS;
   assign irq_enable_write = write && reg_addr == IRQ_ENABLE;
+  assign mpcp_ctrl_write = write && reg_addr == MPCP_CTRL;
   assign clear = status_write ? reg_wdata[6:0] : 7'd0;
 
   for (genvar i = 0; i < LLID_COUNT; i++) begin : g_llid_decode
     assign llid_write[i] = write && reg_addr == LLID_BASE + 12'(4 * i);
   end
 
-  assign writable = ctrl_write || status_write || irq_enable_write || |llid_write;
+  assign writable = ctrl_write || status_write || irq_enable_write || mpcp_ctrl_write || |llid_write;
 
   // READ MAP
   // Every core address as the register table gives it, for the address of the last request.
@@ -148,6 +153,8 @@ module dsf_core_regs_props (
       read_value = {16'hFFFF, index_empty};
     end else if (last_addr == QUEUE_EMPTY1) begin
       read_value = 32'hFFFF_FFFF;
+    end else if (last_addr == MPCP_CTRL) begin
+      read_value = {29'd0, gate_run_limit};
     end
     for (int i = 0; i < LLID_COUNT; i++) begin
       if (last_addr == LLID_BASE + 12'(4 * i)) begin
@@ -165,6 +172,7 @@ module dsf_core_regs_props (
   logic                     last_ctrl_write;
   logic                     last_status_write;
   logic                     last_irq_enable_write;
+  logic                     last_mpcp_ctrl_write;
   logic [LLID_COUNT-1:0]    last_llid_write;
   logic                     last_writable;
   logic                     last_write;
@@ -173,6 +181,7 @@ module dsf_core_regs_props (
   logic                     last_sched_enable;
   logic [6:0]               last_status;
   logic [6:0]               last_irq_enable;
+  logic [2:0]               last_gate_run_limit;
   logic [LLID_COUNT-1:0]    last_index_enable;
   logic [16*LLID_COUNT-1:0] last_index_llid;
   logic                     answer_due;
@@ -192,6 +201,7 @@ module dsf_core_regs_props (
       last_ctrl_write <= 1'b0;
       last_status_write <= 1'b0;
       last_irq_enable_write <= 1'b0;
+      last_mpcp_ctrl_write <= 1'b0;
       last_llid_write <= '0;
       last_writable <= 1'b0;
       last_set <= '0;
@@ -199,6 +209,7 @@ module dsf_core_regs_props (
       last_sched_enable <= 1'b1;
       last_status <= '0;
       last_irq_enable <= '0;
+      last_gate_run_limit <= 3'd4;
       last_index_enable <= '0;
       last_index_llid <= '0;
       answer_due <= 1'b0;
@@ -216,6 +227,7 @@ module dsf_core_regs_props (
       last_ctrl_write <= ctrl_write;
       last_status_write <= status_write;
       last_irq_enable_write <= irq_enable_write;
+      last_mpcp_ctrl_write <= mpcp_ctrl_write;
       last_llid_write <= llid_write;
       last_writable <= writable;
       last_set <= stats_counting;
@@ -223,6 +235,7 @@ module dsf_core_regs_props (
       last_sched_enable <= sched_enable;
       last_status <= status;
       last_irq_enable <= irq_enable;
+      last_gate_run_limit <= gate_run_limit;
       last_index_enable <= index_enable;
       last_index_llid <= index_llid;
       answer_due <= last_request;
@@ -240,6 +253,7 @@ module dsf_core_regs_props (
       a_reset_ctrl: assert (sched_enable == 1'b1);
       a_reset_status: assert (status == 7'd0);
       a_reset_irq_enable: assert (irq_enable == 7'd0);
+      a_reset_mpcp_ctrl: assert (gate_run_limit == 3'd4);
       a_reset_irq: assert (!core_irq);
       a_reset_done: assert (!reg_done && !stats_read);
     end
@@ -258,6 +272,21 @@ module dsf_core_regs_props (
     end
     if (history_valid && !last_irq_enable_write) begin
       a_irq_enable_hold: assert (irq_enable == last_irq_enable);
+    end
+  end
+
+  // MPCP_CTRL, READ-WRITE IN BITS 2:0
+  // The read map takes the builder's port, so a read must return the limit that the builder sees.
+  // Writes to any other address, 0x114 and 0x11C among them, leave it alone.
+  always_comb begin
+    if (history_valid && last_mpcp_ctrl_write) begin
+      a_mpcp_ctrl_write: assert (gate_run_limit == last_wdata[2:0]);
+    end
+    if (history_valid && !last_mpcp_ctrl_write) begin
+      a_mpcp_ctrl_hold: assert (gate_run_limit == last_gate_run_limit);
+    end
+    if (answer_due && answer_read && answer_addr == MPCP_CTRL) begin
+      a_mpcp_ctrl_reserved: assert (reg_rdata[31:3] == 29'd0);
     end
   end
 
@@ -323,6 +352,7 @@ module dsf_core_regs_props (
     if (history_valid && last_write && !last_writable) begin
       a_write_elsewhere_ignored: assert (sched_enable == last_sched_enable
                                          && irq_enable == last_irq_enable
+                                         && gate_run_limit == last_gate_run_limit
                                          && status == (last_status | last_set)
                                          && index_enable == last_index_enable
                                          && index_llid == last_index_llid);
@@ -366,6 +396,16 @@ module dsf_core_regs_props (
     c_read_free_cells: cover (answer_due && answer_read && !answer_stats && answer_value == 32'h0000_0100);
     c_write_elsewhere: cover (history_valid && last_write && !last_writable
                               && last_wdata == 32'hFFFF_FFFF);
+    c_mpcp_ctrl_written: cover (history_valid && last_mpcp_ctrl_write && last_wdata == 32'hFFFF_FFF8
+                                && gate_run_limit == 3'd0 && last_gate_run_limit == 3'd4);
+    c_read_mpcp_ctrl: cover (answer_due && answer_read && answer_addr == MPCP_CTRL
+                             && reg_rdata == 32'h0000_0007);
+    c_write_below_mpcp_ctrl: cover (history_valid && last_write && last_addr == QUEUE_EMPTY1
+                                    && last_wdata[2:0] != last_gate_run_limit);
+    c_write_above_mpcp_ctrl: cover (history_valid && last_write && last_addr == MPCP_CTRL + 12'h004
+                                    && last_wdata[2:0] != last_gate_run_limit);
+    c_read_above_mpcp_ctrl: cover (answer_due && answer_read && answer_addr == MPCP_CTRL + 12'h004
+                                   && gate_run_limit != 3'd0);
   end
 
 endmodule

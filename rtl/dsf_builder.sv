@@ -22,6 +22,7 @@ module dsf_builder #(
   // MPCP buffer
   input  logic                     mpcp_gate_waiting,
   input  logic                     mpcp_other_waiting,
+  input  logic [2:0]               gate_run_limit,
   output logic                     mpcp_take,
   output logic                     mpcp_take_gate,
   output logic [1:0]               mpcp_in_flight,
@@ -267,6 +268,7 @@ module dsf_builder #(
 
   logic pick_window;
   logic mpcp_allowed;
+  logic gate_run_full;
   logic pick_gate;
   logic pick_other;
   logic pick_data;
@@ -275,7 +277,9 @@ module dsf_builder #(
   always_comb begin
     pick_window = !selected && !line_down && !dropping && (!busy || remaining <= 11'd32);
     mpcp_allowed = !(data_waiting && mpcp_run == 3'd4) && !stage_busy;
-    pick_gate = pick_window && mpcp_allowed && mpcp_gate_waiting && !(mpcp_other_waiting && gate_run == 3'd4);
+    // At or above, because a limit lowered below the current run must stop it at the next pick
+    gate_run_full = gate_run >= gate_run_limit;
+    pick_gate = pick_window && mpcp_allowed && mpcp_gate_waiting && !(mpcp_other_waiting && gate_run_full);
     pick_other = pick_window && mpcp_allowed && mpcp_other_waiting && !pick_gate;
     pick_data = pick_window && data_waiting && !pick_gate && !pick_other;
   end
@@ -476,7 +480,7 @@ module dsf_builder #(
       end
       // A data frame leaves the GATE run as it is, so that a GATE flood with data waiting still lets the other queue through
       if (pick_gate) begin
-        gate_run <= mpcp_other_waiting ? gate_run + {2'd0, gate_run != 3'd4} : 3'd0;
+        gate_run <= mpcp_other_waiting ? gate_run + {2'd0, !gate_run_full} : 3'd0;
       end else if (pick_other) begin
         gate_run <= 3'd0;
       end

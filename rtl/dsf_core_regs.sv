@@ -24,6 +24,7 @@ module dsf_core_regs #(
   output logic [LLID_COUNT-1:0]    index_enable,
   output logic [16*LLID_COUNT-1:0] index_llid,
   output logic                     sched_enable,
+  output logic [2:0]               gate_run_limit,
   input  logic [LLID_COUNT-1:0]    index_empty,
   input  logic [8:0]               free_cells,
   output logic                     core_irq
@@ -36,12 +37,14 @@ module dsf_core_regs #(
   localparam logic [9:0] FREE_CELLS_WORD   = 10'h043;
   localparam logic [9:0] QUEUE_EMPTY0_WORD = 10'h044;
   localparam logic [9:0] QUEUE_EMPTY1_WORD = 10'h045;
+  localparam logic [9:0] MPCP_CTRL_WORD    = 10'h046;
 
   // WRITE DECODE
   logic       write_request;
   logic       ctrl_write;
   logic       status_write;
   logic       irq_enable_write;
+  logic       mpcp_ctrl_write;
   logic       llid_write;
   logic [6:0] llid_write_index;
 
@@ -49,6 +52,7 @@ module dsf_core_regs #(
   assign ctrl_write = write_request && reg_addr[11:2] == CTRL_WORD;
   assign status_write = write_request && reg_addr[11:2] == STATUS_WORD;
   assign irq_enable_write = write_request && reg_addr[11:2] == IRQ_ENABLE_WORD;
+  assign mpcp_ctrl_write = write_request && reg_addr[11:2] == MPCP_CTRL_WORD;
   assign llid_write = write_request && reg_addr[11:9] == 3'b001;
   assign llid_write_index = reg_addr[8:2];
 
@@ -62,12 +66,16 @@ module dsf_core_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sched_enable <= 1'b1;
+      gate_run_limit <= 3'd4;
       irq_enable <= '0;
       status <= '0;
       core_irq <= 1'b0;
     end else begin
       if (ctrl_write) begin
         sched_enable <= reg_wdata[0];
+      end
+      if (mpcp_ctrl_write) begin
+        gate_run_limit <= reg_wdata[2:0];
       end
       if (irq_enable_write) begin
         irq_enable <= reg_wdata[6:0];
@@ -134,6 +142,7 @@ module dsf_core_regs #(
       FREE_CELLS_WORD:   local_value = {23'd0, free_cells};
       QUEUE_EMPTY0_WORD: local_value = empty_bits[31:0];
       QUEUE_EMPTY1_WORD: local_value = empty_bits[63:32];
+      MPCP_CTRL_WORD:    local_value = {29'd0, gate_run_limit};
       default: begin
         for (int i = 0; i < LLID_COUNT; i++) begin
           if (access_word == 10'h080 + 10'(i)) begin

@@ -127,6 +127,7 @@ module dsf_top #(
   logic [16*LLID_COUNT-1:0] index_llid;
   logic [LLID_COUNT-1:0]    index_empty;
   logic                     sched_enable;
+  logic [2:0]               gate_run_limit;
   logic [8:0]               free_cells;
   logic                     deq_valid;
   logic [127:0]             deq_data;
@@ -235,6 +236,7 @@ module dsf_top #(
     .line_down          (line_down),
     .mpcp_gate_waiting  (mpcp_gate_waiting),
     .mpcp_other_waiting (mpcp_other_waiting),
+    .gate_run_limit     (gate_run_limit),
     .mpcp_take          (mpcp_take),
     .mpcp_take_gate     (mpcp_take_gate),
     .mpcp_in_flight     (mpcp_in_flight),
@@ -363,6 +365,7 @@ module dsf_top #(
     .index_enable   (index_enable),
     .index_llid     (index_llid),
     .sched_enable   (sched_enable),
+    .gate_run_limit (gate_run_limit),
     .index_empty    (index_empty),
     .free_cells     (free_cells),
     .core_irq       (core_irq)

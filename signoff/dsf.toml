@@ -1,6 +1,5 @@
 include = ["signoff/dsf.limits.toml", "signoff/dsf_decks_$decks.toml"]
-# Release 1.1: the RTL and bench of RTL freeze with the GATE run limit patch, in the copy that make eco-source makes
-design = "build/eco/design.json"
+design = "design.json"
 
 [vars]
 # The deck settings: "routine" for every run, "full" for the run of the kit's whole deck (-D decks=full).
@@ -26,17 +25,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# The ECO layout, and the synthesis of the patched RTL that its equivalence is proved against
 [files]
-synth = "build/eco/flow/synth/dsf_synth.v"
-def = "build/eco/flow/final.def"
-gds = "build/eco/flow/final.gds"
-
-[frozen]
-start = "build/base/source/build/flow/final.def"
-keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "a metal-only ECO on the base layout of RTL freeze with spare cells, built from its own commit: cells, places, clock tree, pins and outline are kept, and of the metals only Metal1 to Metal5, their vias and their fill may change, so the grid's top metals are held too"
+synth = "build/flow/synth/dsf_synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[allow]]
 what = "unread_input"

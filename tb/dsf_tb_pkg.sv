@@ -10,6 +10,7 @@ package dsf_tb_pkg;
   localparam logic [11:0] REG_FREE_CELLS            = 12'h10C;
   localparam logic [11:0] REG_QUEUE_EMPTY0          = 12'h110;
   localparam logic [11:0] REG_QUEUE_EMPTY1          = 12'h114;
+  localparam logic [11:0] REG_MPCP_CTRL             = 12'h118;
   localparam logic [11:0] REG_LLID_BASE             = 12'h200;
   localparam logic [11:0] REG_TX_FRAMES_BASE        = 12'h400;
   localparam logic [11:0] REG_TX_OCTETS_BASE        = 12'h404;
@@ -32,6 +33,7 @@ package dsf_tb_pkg;
 
   localparam logic [31:0] ID_VALUE    = 32'h4453_4601;
   localparam logic [31:0] LLID_ENABLE = 32'h0001_0000;
+  localparam logic [31:0] MPCP_CTRL_RESET = 32'h0000_0004;
 
   // STATUS BITS
   localparam int ST_LENGTH     = 0;

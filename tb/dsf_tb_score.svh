@@ -32,6 +32,11 @@
   int          lost_octets [MAX_INDEX][$];   // octets of each data frame lost, oldest first
   realtime     cut_allowed_until = -1.0;
 
+  // GATE runs: GATEs sent since the last other message, data frames ignored, and the run
+  // lengths due at the next other messages
+  int          gate_run_due [$];
+  int          gate_run_seen = 0;
+
   // Frame starts on the line, for tests that wait on them
   longint      line_starts = 0;
   int          last_kind = 0;
@@ -292,6 +297,7 @@
     opcode = {body[14], body[15]};
     gate = opcode == GATE_OPCODE;
     compare_order(gate ? KIND_GATE : KIND_OTHER, llid);
+    gate_run_step(gate, llid);
     forever begin
       if ((gate ? expect_gate.size() : expect_other.size()) == 0) begin
         fail($sformatf("MPCPDU LLID 0x%04h opcode 0x%04h that was not expected", llid, opcode));
@@ -320,6 +326,20 @@
     line_mpcp_seen++;
     seen_mpcp++;
     if (gate) seen_gates++;
+  endtask
+
+  task automatic gate_run_step(bit gate, logic [15:0] llid);
+    if (gate) begin
+      gate_run_seen++;
+      return;
+    end
+    if (gate_run_due.size() > 0) begin
+      if (gate_run_seen != gate_run_due[0])
+        fail($sformatf("%0d GATEs in a row before the other message LLID 0x%04h, %0d due",
+                       gate_run_seen, llid, gate_run_due[0]));
+      void'(gate_run_due.pop_front());
+    end
+    gate_run_seen = 0;
   endtask
 
   // A frame cut with /E/ must be a true beginning of the frame due. A cut MPCPDU counts as

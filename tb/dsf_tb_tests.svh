@@ -215,11 +215,19 @@
 
   longint case_starts_mark = 0;
 
+  task automatic case_write(logic [11:0] address, logic [31:0] value);
+    reg_write(address, value);
+    if (address == REG_CTRL) sched_on = value[0];
+    if (address >= REG_LLID_BASE && address < REG_LLID_BASE + 12'h100 && value[16])
+      llid_index[value[15:0]] = (address - REG_LLID_BASE) / 4;
+  endtask
+
   // Runs the records of a case file, from `first`, and returns where it stopped
   task automatic run_cases(int first, output int stop);
     logic [127:0] record;
     int kind;
     int k;
+    int position;
     logic [11:0] address;
     logic [31:0] value;
     k = first;
@@ -236,10 +244,7 @@
           value = record[63:32];
           wait_tm_idle();
           core_tick(64);
-          reg_write(address, value);
-          if (address == REG_CTRL) sched_on = value[0];
-          if (address >= REG_LLID_BASE && address < REG_LLID_BASE + 12'h100 && value[16])
-            llid_index[value[15:0]] = (address - REG_LLID_BASE) / 4;
+          case_write(address, value);
         end
         8'h04: reg_check(12'(field(record, 96, 16)), record[63:32],
                          $sformatf("case record %0d", k - 1));
@@ -248,6 +253,10 @@
           if (sched_on) drain($sformatf("case record %0d", k - 1));
           else core_tick(400);
           case_starts_mark = line_starts;
+          if (gate_run_due.size() > 0) begin
+            fail($sformatf("case record %0d: %0d GATE runs never ended", k - 1, gate_run_due.size()));
+            gate_run_due.delete();
+          end
         end
         8'h06: robin_start();
         8'h07: begin
@@ -268,7 +277,26 @@
           order_kind.push_front(KIND_DATA);
           order_llid.push_front(data_llid(0));
           order_active = 1'b1;
+          gate_run_seen = 0;
         end
+        8'h0A: begin
+          // Frame `position` of the order is a 1996-byte frame of about 250 line cycles, and the
+          // builder picks the next frame only near its end. A write that ends in its first 100
+          // line cycles therefore lands before that pick.
+          position = field(record, 112, 8);
+          address = 12'(field(record, 96, 16));
+          value = record[63:32];
+          wait (line_starts > case_starts_mark + position);
+          #(SKEW);
+          case_write(address, value);
+          $display("write of 0x%03h ended %0d line cycles into frame %0d of the order", address,
+                   line_cycle - frame_start_cycle, position);
+          if (line_starts != case_starts_mark + position + 1 || !in_frame ||
+              line_cycle - frame_start_cycle > 100)
+            fail($sformatf("case record %0d: write of 0x%03h ended too late in frame %0d of the order",
+                           k - 1, address, position));
+        end
+        8'h0B: gate_run_due.push_back(field(record, 96, 16));
         default: break;
       endcase
     end
@@ -393,6 +421,51 @@
     if (lost_frames == lost_before) fail("the line reset cut no MPCP message");
   endtask
 
+  // GATE RUN LIMIT
+  task automatic test_gatelimit();
+    int stop;
+    enable_all();
+    open_stamps();
+    reg_check(REG_MPCP_CTRL, MPCP_CTRL_RESET, "MPCP_CTRL after reset");
+
+    // floods at the reset limit and at 0, 1 and 7, whole-word CTRL writes and limits moved in mid-run
+    load_cases("tests/cases/dsf_gatelimit.hex");
+    run_cases(0, stop);
+    if (order_active || order_kind.size() != 0) fail("the GATE limit cases left frames unseen");
+    check_tx_counters("after the GATE limit cases");
+    check_line_counters("after the GATE limit cases");
+    check_drop_counters("after the GATE limit cases");
+    close_stamps(1'b0);
+
+    // reserved bits and read-back
+    mpcp_ctrl_case(32'hFFFF_FFFF, 32'h7);
+    mpcp_ctrl_case(32'hFFFF_FFF8, 32'h0);
+    mpcp_ctrl_case(32'h0000_0003, 32'h3);
+    mpcp_ctrl_case(32'hA5A5_5A5D, 32'h5);
+
+    // writes to the neighbours and to CTRL leave the limit alone
+    reg_write(REG_QUEUE_EMPTY1, 32'h0);
+    reg_write(12'h11C, 32'hFFFF_FFFF);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    reg_check(REG_MPCP_CTRL, 32'h5, "MPCP_CTRL after writes to 0x100, 0x114 and 0x11C");
+
+    // a core reset restores the reset value
+    core_reset_pulse();
+    clear_core_counts();
+    llid_index.delete();
+    fabric_tick(18);
+    reg_check(REG_MPCP_CTRL, MPCP_CTRL_RESET, "MPCP_CTRL after a core reset");
+  endtask
+
+  task automatic mpcp_ctrl_case(logic [31:0] written, logic [31:0] expected);
+    reg_write(REG_MPCP_CTRL, written);
+    reg_check(REG_MPCP_CTRL, expected, $sformatf("MPCP_CTRL after writing 0x%08h", written));
+    reg_check(REG_QUEUE_EMPTY1, 32'hFFFF_FFFF, $sformatf("QUEUE_EMPTY1 after writing 0x%08h to MPCP_CTRL", written));
+    reg_check(12'h11C, 32'h0, $sformatf("unlisted 0x11C after writing 0x%08h to MPCP_CTRL", written));
+    reg_check(REG_CTRL, 32'h1, $sformatf("CTRL after writing 0x%08h to MPCP_CTRL", written));
+  endtask
+
   // Loads local time and watches dba_time through it
   task automatic time_load(logic [31:0] load_value);
     reg_write(REG_TIME_LOAD_VALUE, load_value);
@@ -441,7 +514,7 @@
   endtask
 
   // REGISTERS AND AHB-LITE
-  logic [11:0] unlisted [] = '{12'h00C, 12'h0FC, 12'h118, 12'h1FC, 12'h2C0, 12'h3FC, 12'h580,
+  logic [11:0] unlisted [] = '{12'h00C, 12'h0FC, 12'h11C, 12'h1FC, 12'h2C0, 12'h3FC, 12'h580,
                                12'h620, 12'h7FC, 12'h820, 12'hFFC};
 
   task automatic test_registers();
@@ -1496,8 +1569,8 @@
 
   // TEST PROCESSES
   // Each test runs in a process of its own, which keeps the simulator's functions small.
-  string test_names [10] = '{"virus", "mixed", "mpcp", "registers", "resets", "bridge", "disable",
-                            "timeload", "traffic", "queue"};
+  string test_names [11] = '{"virus", "mixed", "mpcp", "registers", "resets", "bridge", "disable",
+                            "timeload", "traffic", "queue", "gatelimit"};
   int    test_number = -2;
   bit    test_finished = 1'b0;
 
@@ -1511,3 +1584,4 @@
   initial begin wait (test_number == 7); test_timeload(); test_finished = 1'b1; end
   initial begin wait (test_number == 8); test_traffic(); test_finished = 1'b1; end
   initial begin wait (test_number == 9); test_queue(); test_finished = 1'b1; end
+  initial begin wait (test_number == 10); test_gatelimit(); test_finished = 1'b1; end

@@ -95,6 +95,7 @@ module dsf_rate_tb;
     .line_down          (1'b0),
     .mpcp_gate_waiting  (1'b0),
     .mpcp_other_waiting (1'b0),
+    .gate_run_limit     (3'd4),
     .mpcp_take          (mpcp_take),
     .mpcp_take_gate     (mpcp_take_gate),
     .mpcp_in_flight     (mpcp_in_flight),

@@ -30,14 +30,17 @@ boxes. The kit's whole deck with its extra rules was run on release 1.0's
 layout (`runs/drc_full_deck.rst`), not on release 1.1's.
 
 Release 1.0 is commit `ff5191f` (`runs/release_1_0.rst`), and builds from its
-own checkout with its own `make signoff`.
+own checkout with its own `make signoff`. Release 1.1 rebuilds the same way
+from a checkout of `1413ebe`, with its own `make signoff`. The sign-off's lock
+check now fails there by design, because the bench of release 1.1 that the
+lock holds is the one in this tree, while `1413ebe` keeps release 1.0's bench
+in `tb/` and applies the change to a copy.
 
-**RTL freeze:** the RTL in `rtl/` is frozen at commit `ec2c861` ("Declare
-one-bit register arrays as packed vectors, drop the unused FIFO stop flag and
-the buffer's never-read slot 7"), and the base is laid out from it. Release
-1.1's change to the RTL, the bench and the register proof is the patch
-`eco/gate_run_limit.patch`, which make applies to a copy in
-`build/eco/source` (`make eco-source`).
+**Release 1.2 (in progress):** the GATE run limit, which release 1.1 made as a
+metal-only ECO, is now part of the RTL, the bench, the register proof and
+`design.json` of this tree, and `make signoff` lays out and judges the RTL of
+its own checkout on all layers. The figures below are still those of release
+1.1 until release 1.2's run replaces them.
 
 ## Targets and results
 
@@ -79,9 +82,8 @@ The project needs the sign-off command `signoff` and the tools described in
     make ci
 
 It lints the RTL, runs the register and queue manager proofs (and sees the
-register proof fail on a copy with reversed priority), does the same for the
-patched copy of release 1.1, runs sign-off's lock, design, bench, coverage and
-mutant checks on the patched copy, and runs the layout flow through global
+register proof fail on a copy with reversed priority), runs sign-off's lock,
+design, bench, coverage and mutant checks, and runs the layout flow through global
 placement with its equivalence check, the early sign-off and our floorplan
 check. Other targets:
 
@@ -90,11 +92,10 @@ check. Other targets:
 | `make bench` | every bench run, the way sign-off runs them |
 | `make rate` | the dequeue-rate unit test |
 | `make model` | the Murphi models of the queue manager (outside CI) |
-| `make gds` | the layout flow of this checkout from synthesis to GDS (RTL freeze with spare groups) |
-| `make signoff` | release 1.1 from a clean build: the base from its commit, the ECO, sign-off, our own checks and the dequeue rate on the patched copy, and the hand-off views of the ECO layout |
-| `make base` | the base rebuilt from its commit and compared with its fingerprint (`make base-fingerprint-bad` sees a changed setting fail) |
-| `make base-signoff` | the base's own sign-off (`signoff/dsf_base.toml`) |
-| `make eco` | the ECO stage on the base: patch, mapping onto spares, route, fill and GDS in `build/eco/flow` (`make eco-patch-bad` and `make eco-stop-bad` see its checks fail) |
+| `make gds` | the layout flow of this checkout from synthesis to GDS, with spare groups |
+| `make signoff` | this checkout from a clean build: layout, sign-off, our own checks, the dequeue rate, and the hand-off views, each read back |
+| `make base` | the base of a metal-only ECO rebuilt from its commit and compared with its fingerprint (`make base-fingerprint-bad` sees a changed setting fail) |
+| `make eco ECO_PATCH=eco/NAME.patch` | the ECO stage on the base: patch, mapping onto spares, route, fill and GDS in `build/eco/flow` (`make eco-patch-bad` and `make eco-stop-bad` see its checks fail) |
 | `make checks` | our own checks on the final layout (`make checks-bad` on their bad inputs) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, virus stimulus, activity and IR maps, with a manifest |
 | `make views-readback` | each view read back by the tool that takes it |
