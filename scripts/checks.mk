@@ -15,12 +15,13 @@ RTL_COPY = $(foreach file,$(DESIGN_FILES),$(CHECKS_DIR)/four_state_bad/$(file))
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-four-state check-four-state-bad check-timestamp \
         check-timestamp-bad check-final-layout check-clocks check-clocks-bad check-clock-slew check-fill-timing \
-        check-fill-timing-bad check-density-windows check-density-windows-bad
+        check-fill-timing-bad check-density-windows check-density-windows-bad check-power-summary \
+        check-power-summary-bad power-hold-search check-gate-open check-gate-open-bad
 
 checks: check-scan check-four-state check-timestamp check-final-layout check-clocks check-clock-slew check-fill-timing \
-        check-density-windows
+        check-density-windows check-gate-open check-power-summary
 checks-bad: check-scan-bad check-four-state-bad check-timestamp-bad check-clocks-bad check-floorplan-bad \
-            check-fill-timing-bad check-density-windows-bad
+            check-fill-timing-bad check-density-windows-bad check-power-summary-bad check-gate-open-bad
 
 # $(call expect,LOG,LINE) passes when LOG holds a line that starts with LINE and no line with FAIL or FAULT.
 expect = grep -q '^$(2)' $(1) && ! grep -q 'FAIL\|FAULT\|CANNOT RUN' $(1) \
@@ -131,6 +132,37 @@ check-density-windows-bad:
 	! python3 scripts/density_windows.py tests/cases/density_window_low.lyrdb > $(CHECKS_DIR)/density_windows_bad.txt
 	$(call expect_failure,$(CHECKS_DIR)/density_windows_bad.txt,DENSITY WINDOWS FAIL: 2 of 2 markers)
 
+# POWER BY UNIT AND CLASS
+# The power check's per-instance report of the sign-off run in POWER_RUN, summed by unit and cell class. The sums
+# must meet the run's own power figures, and the traced clock network its clock groups. POWER_NETLIST is the
+# netlist of that run's layout with its fill cells, which the report lists too.
+POWER_RUN ?= build/signoff/dsf
+POWER_NETLIST ?= $(CHECK_NETLIST)
+POWER_DIR = $(CHECKS_DIR)/power
+POWER_LIBS = $(shell printf 'source flow/settings.tcl\nputs $$typ_libs\n' | tclsh)
+POWER_INPUTS = --netlist $(POWER_NETLIST) --liberty $(POWER_LIBS) --activity $(POWER_RUN)/activity/activity.tcl
+check-power-summary:
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power_summary.py --power $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json \
+	  --clocks $(POWER_RUN)/power/clocks.log $(POWER_INPUTS) > $(POWER_DIR)/summary.txt; \
+	  status=$$?; cat $(POWER_DIR)/summary.txt; exit $$status
+
+# The same report with its thousandth line cut short must fail.
+check-power-summary-bad:
+	mkdir -p $(POWER_DIR)
+	awk 'BEGIN { FS = OFS = "\t" } NR == 1000 { NF = 5 } { print }' $(POWER_RUN)/power/instances.tsv \
+	  > $(POWER_DIR)/instances_cut.tsv
+	! python3 scripts/power_summary.py --power $(POWER_DIR)/instances_cut.tsv --report $(POWER_RUN)/report.json \
+	  $(POWER_INPUTS) > $(POWER_DIR)/summary_bad.txt
+	cat $(POWER_DIR)/summary_bad.txt
+	$(call expect_failure,$(POWER_DIR)/summary_bad.txt,unparsed line 1000)
+
+# Registers that hold through a multiplexer of their own output, by enable, and the budget of gating each group
+power-hold-search:
+	mkdir -p $(POWER_DIR)
+	python3 scripts/hold_mux_search.py --power $(POWER_RUN)/power/instances.tsv $(POWER_INPUTS) \
+	  > $(POWER_DIR)/hold_search.txt; status=$$?; cat $(POWER_DIR)/hold_search.txt; exit $$status
+
 # A window of 10 ps, which no tree of this size meets, must fail.
 check-clocks-bad:
 	mkdir -p $(CHECKS_DIR)/clocks_bad
@@ -146,4 +178,40 @@ check-clock-slew:
 	  echo "CHECK CANNOT RUN: the constraints limit clock-path slew, and no check measures it"; exit 1; \
 	fi
 	@echo "clock-tree slew: the constraints set no set_max_transition -clock_path, nothing to measure"
+
+# CLOCK GATES IN THE POWER WORKLOAD
+# Each clock gate's open fraction over the sign-off's power window and the registers behind it. A gate that
+# never opens must be listed with its reason in the known gaps, and a listed gate that opens fails. Another
+# run is checked by giving its SIGNOFF_RUN and FLOW_DIR on the make line.
+GATE_ACTIVITY = $(SIGNOFF_RUN)/activity/activity.tcl
+GATE_GAPS = tb/virus_gaps.txt
+gate_open = python3 scripts/gate_open.py --netlist $(FLOW_DIR)/final.v --liberty $(SLOW_LIBS) --gaps $(GATE_GAPS) \
+  --activity $(1)
+
+check-gate-open:
+	mkdir -p $(CHECKS_DIR)
+	$(call gate_open,$(GATE_ACTIVITY)) > $(CHECKS_DIR)/gate_open.txt; status=$$?; \
+	  if grep -q '^gaps of' $(CHECKS_DIR)/gate_open.txt; then sed -n '/^gaps of/,$$p' $(CHECKS_DIR)/gate_open.txt; \
+	  else cat $(CHECKS_DIR)/gate_open.txt; fi; exit $$status
+
+# The same activity with one opening gate of the transmit FIFO, or of the builder where the FIFO has none, held
+# closed must fail on that gate alone. The entry keeps its Tcl escapes, so awk reads it from a file.
+GATE_BAD = $(CHECKS_DIR)/gate_open_bad
+GATE_BAD_COUNTS = unlisted gaps 1, stale entries 0, unmatched patterns 0, faults 0$$
+check-gate-open-bad:
+	mkdir -p $(GATE_BAD)
+	awk '$$1 == "set" && $$2 ~ /\.u_cell\.GCLK\)"$$/ && substr($$3, 2) + 0 > 0 { \
+	  if (!fifo && $$2 ~ /^"::so::activity\(u_tx_fifo\./) fifo = $$2; \
+	  if (!builder && $$2 ~ /^"::so::activity\(u_builder\./) builder = $$2 } \
+	  END { key = fifo ? fifo : builder; if (key) print key }' $(GATE_ACTIVITY) > $(GATE_BAD)/entry.txt
+	test -s $(GATE_BAD)/entry.txt \
+	  || { echo "no opening gate of the transmit FIFO or the builder in $(GATE_ACTIVITY)"; exit 1; }
+	sed 's/^"::so::activity(//; s/\.u_cell\.GCLK)"$$//; s/\\//g' $(GATE_BAD)/entry.txt > $(GATE_BAD)/gate.txt
+	awk 'NR == FNR { key = $$0; next } $$1 == "set" && $$2 == key { $$0 = "set " key " {0 0}" } { print }' \
+	  $(GATE_BAD)/entry.txt $(GATE_ACTIVITY) > $(GATE_BAD)/activity.tcl
+	! $(call gate_open,$(GATE_BAD)/activity.tcl) > $(GATE_BAD)/result.txt
+	grep '^FAIL\|^FAULT\|^GATE-OPEN' $(GATE_BAD)/result.txt
+	grep -qF "FAIL unlisted gap: $$(cat $(GATE_BAD)/gate.txt) never opens" $(GATE_BAD)/result.txt \
+	  || { echo "the check did not name $$(cat $(GATE_BAD)/gate.txt)"; exit 1; }
+	$(call expect_failure,$(GATE_BAD)/result.txt,$(GATE_BAD_COUNTS))
 endif
