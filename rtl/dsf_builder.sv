@@ -618,6 +618,7 @@ module dsf_builder #(
   dsf_realign u_realign (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .flush            (line_down),
     .chunk_load       (emit),
     .chunk_ready      (chunk_ready),

@@ -112,9 +112,20 @@ module dsf_enqueue #(
     end else if (head_from_port) begin
       head <= port_word;
     end
-    if (spill_from_port) begin
-      spill <= port_word;
-    end
+  end
+
+  // The spill register loads only for a word that arrives behind a held head, so it is clock-gated on its load.
+  logic spill_clk;
+
+  dsf_clock_gate u_spill_gate (
+    .clk         (clk),
+    .enable      (spill_from_port),
+    .test_enable (test_enable),
+    .gated_clk   (spill_clk)
+  );
+
+  always_ff @(posedge spill_clk) begin
+    spill <= port_word;
   end
 
   // FRAME STATE

@@ -2,6 +2,7 @@
 module dsf_line_tx (
   input  logic                 clk_line,
   input  logic                 rst_n,
+  input  logic                 test_enable,
 
   // TRANSMIT FIFO
   output logic                 read_ready,
@@ -68,11 +69,17 @@ module dsf_line_tx (
   // change at that edge, so an entry is taken whole or not at all.
   line_word_t [3:0] fetch_words;
   logic             fetch_valid;
+  logic             fetch_clk;
 
-  always_ff @(posedge clk_line) begin
-    if (read_ready) begin
-      fetch_words <= read_words;
-    end
+  dsf_clock_gate u_fetch_gate (
+    .clk         (clk_line),
+    .enable      (read_ready),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_words <= read_words;
   end
 
   always_ff @(posedge clk_line or negedge rst_n) begin

@@ -2,6 +2,7 @@
 module dsf_realign (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic                 flush,
 
   // Chunk from the generator, four bytes a quad
@@ -69,19 +70,28 @@ module dsf_realign (
   assign accept = in_valid && (!completes || out_free);
   assign chunk_ready = !in_valid || accept;
 
-  always_ff @(posedge clk) begin
-    if (chunk_load && chunk_ready) begin
-      in_data <= chunk_data;
-      in_class <= chunk_class;
-      in_start <= chunk_start;
-      in_timestamp <= chunk_timestamp;
-      in_terminate <= chunk_terminate;
-      in_quads <= chunk_quads;
-      in_fill <= chunk_fill;
-      in_mpcp <= chunk_mpcp;
-      in_index <= chunk_index;
-      in_octets <= chunk_octets;
-    end
+  // Input and output registers are clock-gated on their loads in place of
+  // hold multiplexers.
+  logic in_clk;
+
+  dsf_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (chunk_load && chunk_ready),
+    .test_enable (test_enable),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data <= chunk_data;
+    in_class <= chunk_class;
+    in_start <= chunk_start;
+    in_timestamp <= chunk_timestamp;
+    in_terminate <= chunk_terminate;
+    in_quads <= chunk_quads;
+    in_fill <= chunk_fill;
+    in_mpcp <= chunk_mpcp;
+    in_index <= chunk_index;
+    in_octets <= chunk_octets;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -201,13 +211,20 @@ module dsf_realign (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && completes) begin
-      fifo_entry <= entry;
-      out_mpcp <= terminate_here ? in_mpcp : buffer_mpcp;
-      out_index <= terminate_here ? in_index : buffer_index;
-      out_octets <= terminate_here ? in_octets : buffer_octets;
-    end
+  logic out_clk;
+
+  dsf_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (accept && completes),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    fifo_entry <= entry;
+    out_mpcp <= terminate_here ? in_mpcp : buffer_mpcp;
+    out_index <= terminate_here ? in_index : buffer_index;
+    out_octets <= terminate_here ? in_octets : buffer_octets;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -259,18 +259,19 @@ module dsf_top #(
   dsf_pkg::line_word_t [3:0] read_words;
 
   dsf_tx_fifo u_tx_fifo (
-    .clk_core   (clk_core),
-    .rst_core_n (core_rst_n),
-    .line_down  (line_down),
-    .fifo_write (fifo_write),
-    .fifo_entry (fifo_entry),
-    .fifo_full  (fifo_full),
-    .clk_line   (clk_line),
-    .rst_line_n (line_rst_n),
-    .test_mode  (test_mode),
-    .read_ready (read_ready),
-    .read_valid (read_valid),
-    .read_words (read_words)
+    .clk_core    (clk_core),
+    .rst_core_n  (core_rst_n),
+    .line_down   (line_down),
+    .fifo_write  (fifo_write),
+    .fifo_entry  (fifo_entry),
+    .fifo_full   (fifo_full),
+    .clk_line    (clk_line),
+    .rst_line_n  (line_rst_n),
+    .test_mode   (test_mode),
+    .test_enable (scan_en),
+    .read_ready  (read_ready),
+    .read_valid  (read_valid),
+    .read_words  (read_words)
   );
 
   // LINE TRANSMIT
@@ -282,6 +283,7 @@ module dsf_top #(
   dsf_line_tx u_line_tx (
     .clk_line     (clk_line),
     .rst_n        (line_rst_n),
+    .test_enable  (scan_en),
     .read_ready   (read_ready),
     .read_valid   (read_valid),
     .read_words   (read_words),

@@ -12,6 +12,7 @@ module dsf_tx_fifo (
   input  logic                      clk_line,
   input  logic                      rst_line_n,
   input  logic                      test_mode,
+  input  logic                      test_enable,
   input  logic                      read_ready,
   output logic                      read_valid,
   output dsf_pkg::line_word_t [3:0] read_words
@@ -22,8 +23,8 @@ module dsf_tx_fifo (
   localparam int DEPTH = 8;
 
   // STORAGE
-  line_word_t [3:0] storage_words [DEPTH];
-  logic [DEPTH-1:0] storage_start;
+  line_word_t [3:0] entry_words [DEPTH];
+  logic [DEPTH-1:0] entry_start;
 
   // Core side
   logic [3:0] write_binary;
@@ -52,11 +53,27 @@ module dsf_tx_fifo (
 
   assign write_enable = fifo_write & ~fifo_full;
 
-  always_ff @(posedge clk_core) begin
-    if (write_enable) begin
-      storage_words[write_binary[2:0]] <= fifo_entry.word;
-      storage_start[write_binary[2:0]] <= fifo_entry.start;
+  // One clock gate per entry takes the place of the hold multiplexers, so an
+  // entry is clocked only in the cycle that writes it.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    line_word_t [3:0] storage_words;
+    logic             storage_start;
+    logic             entry_clk;
+
+    dsf_clock_gate u_entry_gate (
+      .clk         (clk_core),
+      .enable      (write_enable & (write_binary[2:0] == entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage_words <= fifo_entry.word;
+      storage_start <= fifo_entry.start;
     end
+
+    assign entry_words[entry] = storage_words;
+    assign entry_start[entry] = storage_start;
   end
 
   // CORE SIDE POINTERS
@@ -119,7 +136,7 @@ module dsf_tx_fifo (
     read_binary_next = read_binary + {3'd0, load};
     read_gray_next = read_binary_next ^ (read_binary_next >> 1);
     head_held_next = load | (head_held & ~take);
-    head_start_next = load ? storage_start[read_binary[2:0]] : head_start;
+    head_start_next = load ? entry_start[read_binary[2:0]] : head_start;
     more_next = read_gray_next != write_gray_line;
   end
 
@@ -141,11 +158,18 @@ module dsf_tx_fifo (
 
   // HEAD ENTRY
   // Loaded only from an entry below the synchronized write pointer
-  always_ff @(posedge clk_line) begin
-    if (load) begin
-      read_words <= storage_words[read_binary[2:0]];
-      head_start <= storage_start[read_binary[2:0]];
-    end
+  logic head_clk;
+
+  dsf_clock_gate u_head_gate (
+    .clk         (clk_line),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    read_words <= entry_words[read_binary[2:0]];
+    head_start <= entry_start[read_binary[2:0]];
   end
 
 endmodule

@@ -73,7 +73,7 @@ reason = "a domain's own released reset reaches its peers only through their syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tx_fifo.storage_words", "u_tx_fifo.storage_start"]
+from = ["u_tx_fifo.g_entry*.storage_words", "u_tx_fifo.g_entry*.storage_start"]
 to = ["u_tx_fifo.read_words", "u_tx_fifo.head_start", "u_tx_fifo.read_valid"]
 reason = "a FIFO entry is read only once the Gray write pointer, synchronised into the line domain, shows it written"
 
