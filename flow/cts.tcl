@@ -31,9 +31,11 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 
 # CLOCK TREES
-# The SRAMs' clock pins are sinks of the same trees as the flops, so that they are balanced with them.
+# The SRAMs' clock pins are sinks of the same trees as the flops, so that they are balanced with them. The tree
+# is built from buffers of drive 4 and up: a tree that balanced its branches with sg13g2_buf_1 and buf_2 (459
+# of them) read 0.4 ns later on the routed wires in one part of the die than the tree had planned.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -buf_list $clock_buffers
 report_cts -out_file [report_file cts.txt]
 
 # A clock with few registers can be left without a tree, its port driving the registers. One buffer after the
@@ -54,13 +56,13 @@ foreach clock $clock_nets {
 # CLOCK BUFFER SPREAD
 # Leaf inverters crowd around their flops, and the virus's worst VDD drop sat in a group of 15 clk_line
 # inverters within 60 um. Free sites beside every clock buffer spread such groups as they are legalized.
-set clock_buffers {}
+set tree_cells {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} { lappend clock_buffers [$inst getName] }
+  if {[string match clkbuf_* [$inst getName]]} { lappend tree_cells [$inst getName] }
 }
-set_placement_padding -instances $clock_buffers -left $clock_buffer_padding -right $clock_buffer_padding
+set_placement_padding -instances $tree_cells -left $clock_buffer_padding -right $clock_buffer_padding
 detailed_placement
-puts "clock buffers spread: [llength $clock_buffers]"
+puts "clock buffers spread: [llength $tree_cells]"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival of each clock, so the constraints are read again on the tree.

@@ -3,13 +3,61 @@ source flow/stage.tcl
 set_thread_count $thread_count
 load_stage pdn
 
+# PORT FLOPS
+# The traffic manager's word goes into the skid buffer's registers, but placement pulls them toward the banks
+# that they feed, up to 2 mm from their pins, which leaves the 3.3 ns input budget short. So each such register
+# is set beside the input pin that its D cone reads and held there through global placement, which then places
+# its multiplexer and select tree around it, and its path to the banks takes the whole cycle instead.
+proc input_ports_of {inst depth} {
+  set ports {}
+  set frontier [list $inst]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      foreach pin [$cell getITerms] {
+        if {[$pin getIoType] ne "INPUT" || [$pin getNet] eq "NULL" || [[$pin getMTerm] getName] in {CLK SCD SCE RESET_B}} continue
+        set net [$pin getNet]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        foreach bterm [$net getBTerms] { dict set ports [$bterm getName] $bterm }
+        foreach driver [$net getITerms] {
+          if {[$driver getIoType] ne "OUTPUT"} continue
+          set source [$driver getInst]
+          if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]} continue
+          lappend next $source
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $ports
+}
+set block [ord::get_db_block]
+set port_flops {}
+foreach inst [$block getInsts] {
+  if {![string match $port_flop_pattern [$inst getName]]} continue
+  set ports [input_ports_of $inst $port_flop_depth]
+  set data_ports [dict filter $ports script {name bterm} {
+    expr {[llength [lmap pattern $port_flop_ports { expr {[string match $pattern $name] ? 1 : [continue]} }]] > 0}
+  }]
+  if {[dict size $data_ports] != 1} continue
+  set bterm [lindex [dict values $data_ports] 0]
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} continue
+  $inst setLocation [expr {$x + [ord::microns_to_dbu $port_flop_inset]}] $y
+  $inst setPlacementStatus FIRM
+  lappend port_flops $inst
+}
+puts "held [llength $port_flops] skid buffer registers beside their input pins"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+foreach inst $port_flops { $inst setPlacementStatus PLACED }
 
 # SRAM OUTPUT FLOPS
 # The SRAMs take over 5 ns from clock to output at the slow corner, which leaves about a nanosecond for the wire.
 # So the flop that each output feeds is moved to the pin, just outside the halo, and the buffers that placement
-# put between them go.
+# put between them go. Timing-driven placement also leaves inverter pairs on such nets; those move to the pin
+# with the flop.
 proc only_load {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -18,7 +66,6 @@ proc only_load {net} {
   expr {[llength $loads] == 1 && ![llength [$net getBTerms]] ? [lindex $loads 0] : ""}
 }
 
-set block [ord::get_db_block]
 set buffers {}
 set moves {}
 foreach macro [$block getInsts] {
@@ -27,9 +74,17 @@ foreach macro [$block getInsts] {
   foreach iterm [$macro getITerms] {
     if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
     set chain {}
+    set inverters {}
     set load [only_load [$iterm getNet]]
-    while {$load ne "" && [get_property [get_lib_cells [[[$load getInst] getMaster] getName]] is_buffer]} {
-      lappend chain [[$load getInst] getName]
+    while {$load ne ""} {
+      set cell [get_lib_cells [[[$load getInst] getMaster] getName]]
+      if {[get_property $cell is_buffer]} {
+        lappend chain [[$load getInst] getName]
+      } elseif {[get_property $cell is_inverter]} {
+        lappend inverters [$load getInst]
+      } else {
+        break
+      }
       set out [lindex [lmap pin [[$load getInst] getITerms] { expr {[$pin getIoType] eq "OUTPUT" ? $pin : [continue]} }] 0]
       set load [only_load [$out getNet]]
     }
@@ -39,6 +94,7 @@ foreach macro [$block getInsts] {
     set away [ord::microns_to_dbu [expr {$macro_halo + 2 * $row_height}]]
     set y [expr {$y < ([$macro_box yMin] + [$macro_box yMax]) / 2 ? [$macro_box yMin] - $away : [$macro_box yMax] + $away}]
     lappend moves [$load getInst] $x $y
+    foreach inverter $inverters { lappend moves $inverter $x $y }
     lappend buffers {*}$chain
   }
 }
@@ -50,7 +106,8 @@ if {[llength $found]} {
 foreach {flop x y} $moves {
   $flop setLocation $x $y
 }
-puts "placed [expr {[llength $moves] / 3}] SRAM output flops beside their pins, [llength $buffers] buffers removed"
+puts "placed [expr {[llength $moves] / 3}] SRAM output flops and inverters beside their pins, [llength $buffers] buffers removed"
+
 estimate_parasitics -placement
 
 # DESIGN RULES

@@ -28,3 +28,7 @@ puts $summary "antenna_violations $antenna_faults"
 close $summary
 puts "detailed route: $drc_count violations, $antenna_faults antenna faults"
 save_stage route_detail
+
+# The route's extraction for the repair that follows, made after the save since it drops the router's patches
+extract_parasitics -ext_model_file $extraction_rules
+write_spef [file join $::env(DSF_BUILD) route_detail.spef]

@@ -42,12 +42,27 @@ proc second_stage {inst} {
 }
 
 # ORDER
-# Flops are taken in bands of a few rows, east-going and west-going in turn, so that neighbours in a chain
-# are neighbours on the die. Each chain of a clock then takes one stretch of that path.
+# Flops are grouped by the clock gate that drives them, or by the free clock. Within a group they are taken
+# in bands of a few rows, east-going and west-going in turn, so that neighbours in a chain are neighbours on
+# the die, and the groups follow each other in the same order by their centres. A chain then leaves a gated
+# sub-tree once, where hopping between sub-trees would add hold repair in shift.
 set band [expr {5 * $row_height}]
 proc location {inst} {
   set box [$inst getBBox]
   list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc path_key {x y} {
+  set row [expr {int($y / $::band)}]
+  list $row [expr {$row % 2 ? -$x : $x}]
+}
+
+proc subtree {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return [[$iterm getInst] getName] }
+  }
+  return [$net getName]
 }
 
 set chain_report [open [report_file scan_chains.txt] w]
@@ -63,16 +78,31 @@ dict for {clock members} $flops {
       dict set seconds [$second getName] 1
     }
   }
-  set units {}
+  set groups {}
   foreach inst $members {
     if {[dict exists $seconds [$inst getName]]} continue
     set unit [list $inst]
     if {[dict exists $pairs [$inst getName]]} { lappend unit [dict get $pairs [$inst getName]] }
     lassign [location $inst] x y
-    set row [expr {int($y / $band)}]
-    lappend units [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+    dict lappend groups [subtree $inst] [list {*}[path_key $x $y] $unit $x $y]
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $units]] { lindex $entry 2 }]
+  set group_order {}
+  dict for {source units} $groups {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach entry $units {
+      set x_sum [expr {$x_sum + [lindex $entry 3]}]
+      set y_sum [expr {$y_sum + [lindex $entry 4]}]
+    }
+    set count [llength $units]
+    set units [lsort -integer -index 0 [lsort -real -index 1 $units]]
+    lappend group_order [list {*}[path_key [expr {$x_sum / $count}] [expr {$y_sum / $count}]] $units]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 0 [lsort -real -index 1 $group_order]] {
+    foreach entry [lindex $group 2] { lappend ordered [lindex $entry 2] }
+  }
+  puts "scan: clock $clock, [llength $members] flops in [dict size $groups] clock sub-trees"
 
   # BALANCE
   # Chains of a clock differ by at most two flops, since a synchroniser's two stages stay together.

@@ -88,6 +88,10 @@ set tap_depth 2.0                   ;# of a tap pin into the die
 
 # GLOBAL PLACEMENT
 set place_density 0.62
+set port_flop_pattern u_queue_manager.u_enqueue.head*  ;# skid buffer head, fed by the traffic manager's word
+set port_flop_ports {tm_data* tm_bytes* tm_llid* tm_sof tm_eof}
+set port_flop_depth 4               ;# cells between a pin and the register
+set port_flop_inset 30.0            ;# um from the west pins
 set scan_enable_port scan_en
 
 # SPARE CELLS
@@ -95,7 +99,7 @@ set scan_enable_port scan_en
 # masks. XNOR2 and XOR2 take turns between groups. Every input is tied low, at most 8 to a tie cell. A new
 # register field took 25 gates and 6 buffers where the register block sits, which groups of one gate of each
 # kind could not hold within 500 um, so a group holds two of each simple gate and two buffers.
-set spare_share 0.003               ;# of the placed cell area
+set spare_share 0.0025              ;# of the placed cell area, register block groups aside
 set spare_group {
   flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1
   nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1
@@ -103,6 +107,25 @@ set spare_group {
   aoi sg13g2_a21oi_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 oai sg13g2_o21ai_1
   inv sg13g2_inv_1 inv sg13g2_inv_1 buf sg13g2_buf_4 buf sg13g2_buf_4
   delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp diode sg13g2_antennanp
+}
+# Each register block also gets a group sized for two new register fields: their flops, decode and read
+# multiplexing, and buffers for the long wires to the logic that they control.
+set spare_register_units {u_core_regs u_line_regs}
+set spare_register_group {
+  flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1
+  flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1
+  nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1
+  nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1
+  nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1
+  aoi sg13g2_a21oi_1 aoi sg13g2_a21oi_1 aoi sg13g2_a21oi_1 aoi sg13g2_a21oi_1 aoi sg13g2_a21oi_1 aoi sg13g2_a21oi_1
+  oai sg13g2_o21ai_1 oai sg13g2_o21ai_1 oai sg13g2_o21ai_1 oai sg13g2_o21ai_1 oai sg13g2_o21ai_1 oai sg13g2_o21ai_1
+  mux2 sg13g2_mux2_1 mux2 sg13g2_mux2_1 mux2 sg13g2_mux2_1 mux2 sg13g2_mux2_1
+  xnor2 sg13g2_xnor2_1 xnor2 sg13g2_xor2_1
+  inv sg13g2_inv_1 inv sg13g2_inv_1 inv sg13g2_inv_1 inv sg13g2_inv_1
+  buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4
+  buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4
+  delay sg13g2_dlygate4sd3_1 delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp diode sg13g2_antennanp
 }
 set spare_tie_cell sg13g2_tielo
 set spare_tie_loads 8
@@ -121,6 +144,7 @@ set setup_goal {clk_core -0.36 clk_line -0.32 clk_fabric -0.50}
 # Liberty limits every net to 8 loads, clock nets too, so the leaf clusters hold 8 sinks at most.
 set clock_cluster_size 8
 set clock_max_skew 0.15
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_buffer_padding 10         ;# sites on either side, the width of an sg13g2_inv_8
 set clock_nets {clk_core clk_line clk_fabric}
 set hold_margin 0.1                 ;# the SRAMs' data pins need it at both corners
@@ -134,6 +158,8 @@ set max_wire_length 800             ;# um between repeaters: one sg13g2_buf_1 on
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 set route_hold_margin 0.15          ;# extraction at sign-off read an SRAM data pin 0.12 ns earlier than the route
 set route_setup_margin 0.55         ;# 0.25 for sign-off's 12% more capacitance at the slow corner, 0.30 for metal fill
+set repair_setup_margin 0.1          ;# on the routed wires, scaled as the sign-off reads them
+set repair_hold_margin 0.04
 
 # DETAILED ROUTE
 set antenna_cell sg13g2_antennanp

@@ -92,20 +92,25 @@ proc allowed {x y} {
 # GROUPS PER UNIT
 # The budget sets the number of groups. Each unit of some size gets one, so that a change anywhere has spares
 # in reach, and the rest go by share of cells.
-set group_area 0
-set group_cells 0
-set group_inputs 0
-foreach {role masters} $spare_group {
-  set master [[ord::get_db] findMaster [lindex $masters 0]]
-  set group_area [expr {$group_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  incr group_cells
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ni {CLK RESET_B SCE SCD}} { incr group_inputs }
-  }
-}
-set ties_per_group [expr {($group_inputs + $spare_tie_loads - 1) / $spare_tie_loads}]
 set tie_master [[ord::get_db] findMaster $spare_tie_cell]
-set group_area [expr {$group_area + $ties_per_group * [ord::dbu_to_microns [$tie_master getWidth]] * [ord::dbu_to_microns [$tie_master getHeight]]}]
+proc group_size {group} {
+  set area 0
+  set cells 0
+  set inputs 0
+  foreach {role masters} $group {
+    set master [[ord::get_db] findMaster [lindex $masters 0]]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    incr cells
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ni {CLK RESET_B SCE SCD}} { incr inputs }
+    }
+  }
+  set ties [expr {($inputs + $::spare_tie_loads - 1) / $::spare_tie_loads}]
+  set tie [[ord::get_db] findMaster $::spare_tie_cell]
+  set area [expr {$area + $ties * [ord::dbu_to_microns [$tie getWidth]] * [ord::dbu_to_microns [$tie getHeight]]}]
+  list $area $cells $ties
+}
+lassign [group_size $spare_group] group_area group_cells ties_per_group
 set group_count [expr {max(1, round($spare_share * $cell_area / $group_area))}]
 
 set total_cells 0
@@ -201,13 +206,105 @@ proc nearest_registers {unit x y count} {
 }
 
 # CREATE
+# A group takes the clock of its unit's registers nearby and the reset of the nearest of them, and its cells
+# are set in three rows around its place, ties first.
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set report [open [report_file spares.txt] w]
 puts $report [format "placed cell area %.0f um2, group %.1f um2 of %d cells and %d ties, budget %.2f%%: %d groups" \
   $cell_area $group_area $group_cells $ties_per_group [expr {100 * $spare_share}] $group_count]
 set number 0
 set spare_area 0.0
+set spare_cells 0
 set counts {}
+proc make_group {unit x y group} {
+  global block spare_domains scan_enable tie_master spare_tie_loads spare_tie_cell row_height number spare_area spare_cells counts report
+  set near [nearest_registers $unit $x $y 16]
+  set clocks {}
+  foreach inst $near { dict incr clocks [clock_source [$inst findITerm CLK]] }
+  set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clocks] 0]
+  if {![dict exists $spare_domains $clock]} {
+    stop_on_faults [list "spare group near $unit: registers clocked by '$clock', which has no domain"]
+  }
+  set domain [dict get $spare_domains $clock]
+  set reset "NULL"
+  set enable_net "NULL"
+  foreach inst $near {
+    if {[clock_source [$inst findITerm CLK]] ne $clock} continue
+    set pin [$inst findITerm RESET_B]
+    if {$reset eq "NULL" && $pin ne "NULL" && [$pin getNet] ne "NULL"} { set reset [$pin getNet] }
+    set pin [$inst findITerm SCE]
+    if {$enable_net eq "NULL" && $pin ne "NULL" && [$pin getNet] ne "NULL"} { set enable_net [$pin getNet] }
+  }
+  if {$reset eq "NULL"} {
+    stop_on_faults [list "spare group near $unit: no reset net of $clock nearby"]
+  }
+  if {$enable_net eq "NULL"} { set enable_net $scan_enable }
+  set clock_net [clock_root $clock]
+  set prefix [format "spare_%s_%02d" $domain $number]
+
+  set ties {}
+  for {set index 0} {$index < [lindex [group_size $group] 2]} {incr index} {
+    set tie [odb::dbInst_create $block $tie_master "${prefix}_tie$index"]
+    set tie_net [odb::dbNet_create $block "${prefix}_tie${index}_low"]
+    [$tie findITerm L_LO] connect $tie_net
+    lappend ties $tie
+  }
+  set cells $ties
+  set tie_index 0
+  set tie_loads 0
+  set roles {}
+  foreach {role masters} $group {
+    set master [[ord::get_db] findMaster [lindex $masters [expr {$number % [llength $masters]}]]]
+    set name "${prefix}_$role[expr {[dict exists $roles $role] ? [dict get $roles $role] : 0}]"
+    dict incr roles $role
+    set inst [odb::dbInst_create $block $master $name]
+    lappend cells $inst
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+      switch [$mterm getName] {
+        CLK { $iterm connect $clock_net }
+        RESET_B { $iterm connect $reset }
+        SCE { $iterm connect $enable_net }
+        SCD { }
+        default {
+          if {$tie_loads == $spare_tie_loads} {
+            incr tie_index
+            set tie_loads 0
+          }
+          $iterm connect [[[lindex $ties $tie_index] findITerm L_LO] getNet]
+          incr tie_loads
+        }
+      }
+    }
+    if {$role ne "flop"} { $inst setDoNotTouch 1 }
+    dict incr counts "$domain [$master getName]"
+    set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  foreach tie $ties {
+    $tie setDoNotTouch 1
+    [[$tie findITerm L_LO] getNet] setDoNotTouch 1
+    dict incr counts "$domain $spare_tie_cell"
+    set spare_area [expr {$spare_area + [ord::dbu_to_microns [$tie_master getWidth]] * [ord::dbu_to_microns [$tie_master getHeight]]}]
+  }
+  incr spare_cells [llength $cells]
+
+  set row_pitch [ord::microns_to_dbu $row_height]
+  set offsets {0 0 0}
+  set index 0
+  foreach inst $cells {
+    set row [expr {$index % 3}]
+    set dx [lindex $offsets $row]
+    $inst setLocation [expr {$x + $dx}] [expr {$y + ($row - 1) * $row_pitch}]
+    $inst setPlacementStatus PLACED
+    lset offsets $row [expr {$dx + [[$inst getMaster] getWidth]}]
+    incr index
+  }
+  puts $report [format "%s unit %s at %.1f %.1f clock %s reset %s cells %d" $prefix $unit [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns $y] $clock [$reset getName] [llength $cells]]
+  incr number
+}
+
 foreach unit [lsort [dict keys $shares]] {
   set count [lindex [dict get $shares $unit] 0]
   set points [lmap inst [dict get $unit_cells $unit] { center $inst }]
@@ -216,94 +313,24 @@ foreach unit [lsort [dict keys $shares]] {
     if {$place eq ""} {
       stop_on_faults [list "no allowed place for a spare group of $unit"]
     }
-    lassign $place x y
-    set near [nearest_registers $unit $x $y 16]
-    set clocks {}
-    foreach inst $near { dict incr clocks [clock_source [$inst findITerm CLK]] }
-    set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clocks] 0]
-    if {![dict exists $spare_domains $clock]} {
-      stop_on_faults [list "spare group near $unit: registers clocked by '$clock', which has no domain"]
-    }
-    set domain [dict get $spare_domains $clock]
-    set reset "NULL"
-    set enable_net "NULL"
-    foreach inst $near {
-      if {[clock_source [$inst findITerm CLK]] ne $clock} continue
-      set pin [$inst findITerm RESET_B]
-      if {$reset eq "NULL" && $pin ne "NULL" && [$pin getNet] ne "NULL"} { set reset [$pin getNet] }
-      set pin [$inst findITerm SCE]
-      if {$enable_net eq "NULL" && $pin ne "NULL" && [$pin getNet] ne "NULL"} { set enable_net [$pin getNet] }
-    }
-    if {$reset eq "NULL"} {
-      stop_on_faults [list "spare group near $unit: no reset net of $clock nearby"]
-    }
-    if {$enable_net eq "NULL"} { set enable_net $scan_enable }
-    set clock_net [clock_root $clock]
-    set prefix [format "spare_%s_%02d" $domain $number]
-
-    # Ties first, then the group's cells in three rows around its place.
-    set ties {}
-    for {set index 0} {$index < $ties_per_group} {incr index} {
-      set tie [odb::dbInst_create $block $tie_master "${prefix}_tie$index"]
-      set tie_net [odb::dbNet_create $block "${prefix}_tie${index}_low"]
-      [$tie findITerm L_LO] connect $tie_net
-      lappend ties $tie
-    }
-    set cells $ties
-    set tie_index 0
-    set tie_loads 0
-    set roles {}
-    foreach {role masters} $spare_group {
-      set master [[ord::get_db] findMaster [lindex $masters [expr {$number % [llength $masters]}]]]
-      set name "${prefix}_$role[expr {[dict exists $roles $role] ? [dict get $roles $role] : 0}]"
-      dict incr roles $role
-      set inst [odb::dbInst_create $block $master $name]
-      lappend cells $inst
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
-        switch [$mterm getName] {
-          CLK { $iterm connect $clock_net }
-          RESET_B { $iterm connect $reset }
-          SCE { $iterm connect $enable_net }
-          SCD { }
-          default {
-            if {$tie_loads == $spare_tie_loads} {
-              incr tie_index
-              set tie_loads 0
-            }
-            $iterm connect [[[lindex $ties $tie_index] findITerm L_LO] getNet]
-            incr tie_loads
-          }
-        }
-      }
-      if {$role ne "flop"} { $inst setDoNotTouch 1 }
-      dict incr counts "$domain [$master getName]"
-      set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-    foreach tie $ties {
-      $tie setDoNotTouch 1
-      [[$tie findITerm L_LO] getNet] setDoNotTouch 1
-      dict incr counts "$domain $spare_tie_cell"
-      set spare_area [expr {$spare_area + [ord::dbu_to_microns [$tie_master getWidth]] * [ord::dbu_to_microns [$tie_master getHeight]]}]
-    }
-    set row_pitch [ord::microns_to_dbu $row_height]
-    set offsets {0 0 0}
-    set index 0
-    foreach inst $cells {
-      set row [expr {$index % 3}]
-      set dx [lindex $offsets $row]
-      $inst setLocation [expr {$x + $dx}] [expr {$y + ($row - 1) * $row_pitch}]
-      $inst setPlacementStatus PLACED
-      lset offsets $row [expr {$dx + [[$inst getMaster] getWidth]}]
-      incr index
-    }
-    puts $report [format "%s unit %s at %.1f %.1f clock %s reset %s" $prefix $unit [ord::dbu_to_microns $x] \
-      [ord::dbu_to_microns $y] $clock [$reset getName]]
-    incr number
+    make_group $unit {*}$place $spare_group
   }
 }
-puts $report [format "spare cells %d, area %.1f um2 (%.3f%% of the placed cell area)" [expr {$number * ($group_cells + $ties_per_group)}] \
+
+# REGISTER BLOCKS
+# A register field added after the masks needs its flops, its decode and long buffered wires where the
+# register block sits, so each register block gets a group of its own sized for two such fields.
+foreach unit $spare_register_units {
+  if {![dict exists $unit_cells $unit]} {
+    stop_on_faults [list "register block $unit holds no placed cells"]
+  }
+  set place [group_place [lmap inst [dict get $unit_cells $unit] { center $inst }]]
+  if {$place eq ""} {
+    stop_on_faults [list "no allowed place for the register group of $unit"]
+  }
+  make_group $unit {*}$place $spare_register_group
+}
+puts $report [format "spare cells %d, area %.1f um2 (%.3f%% of the placed cell area)" $spare_cells \
   $spare_area [expr {100 * $spare_area / $cell_area}]]
 dict for {key count} $counts {
   puts $report "count $key $count"
