@@ -6,7 +6,8 @@ it and recomputing its budgets. Each fault below is shown by its failing case.
 DR-1 to DR-11 come from that review. DR-12 to DR-16 come from a second reading
 while the plan was turned into the specification (:doc:`spec`), which settles
 them. DR-17 to DR-21 come from the review of release 1.1 (spare cells, the ECO
-stage and the GATE run limit). Later work that changes the architecture is
+stage and the GATE run limit), and DR-22 to DR-24 from the review of release
+1.2 (power recovery on all layers). Later work that changes the architecture is
 reviewed the same way and added here.
 
 .. list-table::
@@ -242,3 +243,45 @@ reviewed the same way and added here.
        Spare groups hold ``sg13g2_dlygate4sd3_1``. Sizing waits for a new base.
      - the sign-off's frozen check (base layers and placement) and its hold
        slack at the fast corner on the ECO layout
+   * - DR-22
+     - Release 1.1 holds 2,463,246 um2 of cells and macros over an L of
+       4,739,746 um2 (51.97%). Removing the FIFO's 2,920 hold multiplexers
+       (about 53,000 um2) leaves 50.85% on the same outline, and the
+       floorplan check, which faults more than 0.01 from 0.52, fails.
+     - serious
+     - The floorplan derives the outline from the new cell area at 52% over
+       the L, as at RTL freeze, with the notch at 45% by 40%. The box shrinks
+       by about 1% a side, within the die-area goal, and the pins keep their
+       edges. The integration notes give the new outline and pin positions.
+     - the floorplan check in CI and the die-area goal in the sign-off
+   * - DR-23
+     - Every SRAM wrapper already drives its chip enable only on a read or a
+       write, so gating the SRAMs saves nothing. The FIFO's 17.1 mW include
+       the line-side head register, and the listed changes come to about
+       18.4 mW against the 19.4 mW that 100 mW needs, before the gates' own
+       cost.
+     - serious
+     - The SRAMs are not a candidate. The netlist of release 1.1 is searched
+       for registers that hold through a multiplexer of their own output, and
+       each group is budgeted at its enable's duty before the RTL changes
+       (about 24 mW identified for the FIFO storage and head, the fetch
+       register, and 28.5 mW with the realignment's registers).
+     - the budget table in ``runs/power_1_1.rst`` and the sign-off's power
+       figure on release 1.2 against its goal of 100 mW
+   * - DR-24
+     - The virus is defined with every clock gate open, but the eight FIFO
+       entry gates can never be open together, since one entry is written at
+       a time. Held open they would give back about 15 mW. In release 1.1
+       the statistics' error-counter gates never open in the virus at all.
+     - serious
+     - "Every clock gate open" is read as every gate opened by the traffic as
+       often as the function allows at the stated rates, since most gates
+       stand in for hold multiplexers and forcing them would change what the
+       flops hold. No override is added. A check gives each gate's open
+       fraction in the virus window and fails on a gate that never opens
+       unless it is listed with its reason as a gap of the virus
+       (``tb/virus_gaps.txt``).
+     - ``make check-gate-open`` on release 1.1 (``runs/gate_open_1_1.rst``)
+       and on release 1.2, seen to fail on a FIFO gate held closed
+       (``make check-gate-open-bad``), and the sign-off's IR check at the
+       virus power

@@ -872,6 +872,13 @@ The builder writes the whole byte stream of the line, the idle gaps included.
 It leaves the FCS slot for the line side, which computes the CRC-32 over the
 covered lanes and writes the FCS into the slot lanes.
 
+Each entry's storage (365 flops) is clocked through its own clock gate,
+enabled in the cycle that writes that entry, and holds its value without a
+multiplexer. The enable comes from core flops (``fifo_write``, ``fifo_full``
+and the write pointer), so the gate's enable path is a whole core cycle. The
+line-side head register loads through a gate of its own, enabled by the load
+of the next entry. Neither gate changes when an entry is written or read.
+
 Register blocks
 ~~~~~~~~~~~~~~~
 
@@ -912,6 +919,83 @@ Every flop is a scan flop (``sg13g2_sdfrbpq_1`` after the swap), and every
 clock gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``, so every
 clock gate is testable. In test mode the reset synchronizers are bypassed, so
 the reset ports control the flops.
+
+Clock gates
+~~~~~~~~~~~
+
+A clock gate stands in for a hold multiplexer on a register of 8 bits or more
+that loads in a minority of cycles. Every gate is a ``dsf_clock_gate``, and
+its enable is the register's load condition, so the register holds exactly
+what the multiplexer made it hold. The tree gives each gate a sub-tree of its
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Enable
+     - Flops each
+   * - ``dsf_tx_fifo``, storage
+     - 8, one per entry
+     - write of that entry
+     - 365
+   * - ``dsf_tx_fifo``, head register (line)
+     - 1
+     - load of the next entry
+     - 365
+   * - ``dsf_line_tx``, fetch register (line)
+     - 1
+     - ``read_ready``, one line cycle in four
+     - 364
+   * - ``dsf_realign``, input and output registers
+     - 2
+     - chunk taken, entry completed
+     - 356, 384
+   * - ``dsf_enqueue``, spill register of the skid buffer
+     - 1
+     - word taken behind a held head
+     - 147
+   * - ``dsf_enqueue``, free bitmap contexts
+     - 3
+     - context update
+     - 262
+   * - ``dsf_cell_bank`` (each of 4)
+     - 4: write data, read data, write-queue entries 0 and 1
+     - write, read, entry load
+     - 128, 128, 136, 136
+   * - ``dsf_queue_store``
+     - 2
+     - link and descriptor read data
+     - 8, 26
+   * - ``dsf_queue_table``
+     - 16, one per index
+     - commit, pop or refresh of that index
+     - 25
+   * - ``dsf_dequeue``
+     - 1
+     - dequeue word
+     - 128
+   * - ``dsf_mpcp_buffer``
+     - 1
+     - read data
+     - 128
+   * - ``dsf_builder``
+     - 4 stage and 22 row gates
+     - stage load, row write
+     - 128
+   * - ``dsf_stats``
+     - 16 per index, 8 per event counter
+     - frame done on that index, event
+     - 64, 32
+   * - ``dsf_core_regs``
+     - 16, one per LLID table entry
+     - write of that entry
+     - 17
+
+The gate-open check (``make check-gate-open``) gives each gate's open
+fraction in the virus window and lists the gates that the virus never opens
+(see Virus power).
 
 There are eight chains, balanced within a domain. No chain crosses a domain or
 ends on the first stage of a synchronizer.
@@ -1167,7 +1251,19 @@ Virus power
 The power virus is the bench run ``+test=virus``: back-to-back minimum frames
 with random payload across all indices, enqueue and dequeue together, MPCP
 messages at their highest rate, every clock gate open, under 50,000 core
-cycles. Once the buffer is full, the MPCP flood takes four of every five frame
+cycles. Most clock gates here stand in for a hold multiplexer, so forcing one
+open would change what its flops hold. "Every clock gate open" therefore
+means every gate opened by the traffic as often as the function allows at
+these rates, and no override is added. A per-entry or per-index gate opens
+only when its entry or index is written (a FIFO entry gate in about 3.5% of
+core cycles). A gate that the virus never opens is a gap of the virus and is
+listed with its reason in ``tb/virus_gaps.txt``: the statistics' error
+counters (only valid frames are sent), the banks' second write-queue entries
+(minimum frames of exactly four words never need them), the counters of
+index 0 (no data frame on index 0 ends within the window) and the skid
+buffer's spill register (the buffer has room all through the window, so the
+enqueue takes a word in every cycle). Closing the first
+kind needs error events in the virus. Once the buffer is full, the MPCP flood takes four of every five frame
 slots and the enqueue follows the line, so the later part of the run is lighter
 than ordinary traffic. The virus power is therefore taken over the window from
 the first traffic to the first time the buffer is full, which the run prints as

@@ -53,6 +53,10 @@ from = ["rst_core_n", "rst_line_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronisers, so the reset ports drive the flops directly"
 
+[[goal]]
+figure = "power_mw"   # virus window at the typical corner, release 1.2's power target (release 1.1: 119.4)
+max = 100
+
 [power]
 # The window runs from the first traffic until the buffer first fills, while the enqueue still takes one word
 # per cycle; after that the line sets the pace and the banks idle most of the time.
