@@ -9,11 +9,21 @@ registers are specified in :doc:`interface`, and the design in :doc:`spec`.
 Outline
 -------
 
-The block is an L: a box of 2,429.76 um by 2,430.54 um less its north-east
-corner, a notch of 1,093.44 um by 971.46 um (45% of the width by 40% of the
-height) whose inner corner lies at x 1,336.32, y 1,459.08. The L covers
-4.84 mm2. The notch is left to the PCS and FEC encoder, which abuts the
-notch's east-facing edge at x 1,336.32, where the XGMII pins are.
+The block is an L: a box of 2,385.12 um by 2,385.18 um less its north-east
+corner, a notch of 1,073.28 um by 952.56 um (45% of the width by 40% of the
+height) whose inner corner lies at x 1,311.84, y 1,432.62. The L covers
+4.67 mm2. The notch is left to the PCS and FEC encoder, which abuts the
+notch's east-facing edge at x 1,311.84, where the XGMII pins are.
+
+Release 1.2 derives the outline from its cell area at 52% utilization over
+the L, as release 1.0 did. The clock gates of release 1.2 removed about
+53,000 um2 of hold multiplexers, so the box is 44.6 um narrower and 45.4 um
+lower than release 1.1's (2,429.76 um by 2,430.54 um, notch corner at
+x 1,336.32, y 1,459.08, 4.84 mm2). Every pin keeps its edge and its order
+along it, and the pins scale with their edge: the west signal pins moved
+down by 8 to 23 um, the XGMII pins by 37 to 46 um with the notch, the south
+supply taps west by 8, 24 and 39 um, and the north arm's west taps down by
+26 um. The west taps of the lower L stayed where they were.
 
 The abstract's size is the bounding box. Its obstructions and an OVERLAP
 shape follow the L, so the notch stays free. The three clock pins are marked
@@ -30,15 +40,15 @@ nothing across it.
      - Span (um from the south-west corner)
    * - west
      - ``tm_*``, ``clk_core``, ``rst_core_n``, supply taps
-     - signals at y 423 to 1,236, taps at y 781 to 837 and 1,912 to 1,964
+     - signals at y 415 to 1,213, taps at y 781 to 837 and 1,886 to 1,938
    * - south
      - ``dba_*``, ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``,
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, supply taps
-     - the whole edge, taps at x 447 to 487, 1,265 to 1,305 and 2,083 to
-       2,123
+     - the whole edge, taps at x 439 to 479, 1,241 to 1,281 and 2,044 to
+       2,084
    * - notch, east-facing
      - ``xgmii_*``, ``clk_line``, ``rst_line_n``
-     - y 1,989 to 2,417
+     - y 1,952 to 2,371
    * - notch, north-facing, north and east
      - none
      -
@@ -558,13 +568,19 @@ with fill is bounded from that extraction (``make check-fill-timing``).
 Spare cells and ECOs
 --------------------
 
-Release 1.1 is a metal-only ECO on a base layout: the RTL of release 1.0 laid out with 15 spare groups, built
-from commit bba868db8881a48342263cdde4fccdfb9d41869e (``eco/base_fingerprint.txt``). Each group holds two scan
-flops with reset, two each of NAND2, NOR2, A21OI, O21AI, inverter and ``sg13g2_buf_4``, one XNOR2 or XOR2,
-one MUX2, one ``sg13g2_dlygate4sd3_1`` and two antenna diodes, with its inputs on tie cells. The flops are
-clocked by the domain of the logic around them and sit in that domain's chains. Cell names begin
-``spare_core_``, ``spare_line_`` or ``spare_fabric_`` and the group number. The GATE run limit of release 1.1
-took 47 of them. These are left for later changes:
+Release 1.2 is laid out with 14 spare groups, the base for later metal-only
+ECOs. Twelve are ordinary groups, one at the densest spot of each unit of 100
+cells or more: two scan flops with reset, two each of NAND2, NOR2, A21OI,
+O21AI, inverter and ``sg13g2_buf_4``, one XNOR2 or XOR2, one MUX2, one
+``sg13g2_dlygate4sd3_1`` and two antenna diodes, with five tie cells. The core
+and line register blocks each hold one more group sized for two new register
+fields (release 1.1's one field took 25 gates and 6 buffers at the core
+register block): six scan flops, ten each of NAND2 and NOR2, six each of A21OI
+and O21AI, four MUX2, one XNOR2, one XOR2, four inverters, twelve
+``sg13g2_buf_4``, two delay cells and two diodes. The 446 spare cells take
+6,111 um2, 0.39% of the placed cell area. The flops are clocked by the domain
+of the logic around them and sit in that domain's chains. Cell names begin
+``spare_core_``, ``spare_line_`` or ``spare_fabric_`` and the group number.
 
 .. list-table::
    :header-rows: 1
@@ -582,34 +598,34 @@ took 47 of them. These are left for later changes:
      - DLY
      - Diodes
    * - core
-     - 17
-     - 15
-     - 14
-     - 5 / 5
-     - 8
-     - 14
-     - 15
-     - 16
-     - 14
-     - 10
+     - 22
+     - 26
+     - 26
+     - 4 / 6
+     - 12
+     - 22
+     - 22
      - 20
+     - 28
+     - 10
+     - 18
    * - line
+     - 10
+     - 14
+     - 14
+     - 2 / 2
      - 6
+     - 10
+     - 10
+     - 8
+     - 16
      - 4
-     - 5
-     - 2 / 1
-     - 3
-     - 4
-     - 4
-     - 5
-     - 4
-     - 3
      - 6
    * - fabric
      - 4
      - 4
      - 4
-     - 1 / 1
+     - 2 / 0
      - 2
      - 4
      - 4
@@ -618,16 +634,17 @@ took 47 of them. These are left for later changes:
      - 2
      - 4
 
-By unit, the builder and the transmit FIFO keep 38 spares each, the queue manager 31, the AHB slave, the line
-bridge, the line registers and the line transmitter 19 each, the core bridge 18, the MPCP buffer 17, local time
-9, the statistics 6 and the core registers 5. The register block at the west end of the south band is now the
-tightest: the next register field there will reach to the queue manager's and the bridges' groups, 100 to 800
-um away.
+By unit, the core and line register blocks hold 103 spares each (a group of
+each kind), and the AHB slave, builder, core bridge, line bridge, line
+transmitter, local time, MPCP buffer, queue manager, statistics and transmit
+FIFO one ordinary group of 24 cells each.
 
-An ECO is run as release 1.1 was:
+An ECO on this layout is run as release 1.1's was on its base:
 
-1. The change is written as a patch in ``eco/`` on the sources of RTL freeze (RTL, bench, proofs). ``make
-   eco-source`` applies it to a copy in ``build/eco/source``, whose bench and proofs run there as in the project.
+1. ``eco/base_fingerprint.txt`` names the base's commit and holds its fingerprint. The change is written as a
+   patch in ``eco/`` on the sources of that commit (RTL, bench, proofs). ``make eco-source
+   ECO_PATCH=eco/NAME.patch`` applies it to a copy in ``build/eco/source``, whose bench and proofs run there as
+   in the project.
 2. ``make eco`` rebuilds the base from its commit and holds it to its fingerprint, synthesizes the patched
    RTL, and finds the patch: nets of the base whose new drive makes every register's next state and every
    output equal the new netlist's on random patterns, and the cone of new logic behind them
@@ -641,8 +658,9 @@ An ECO is run as release 1.1 was:
    connects a spare diode to any net that breaks an antenna rule, and writes the routed database. Metal fill
    is drawn again from the routed layout, Activ fill is kept, and the GDS is merged as in the flow. The ECO
    layout must still equal the base's fingerprint.
-4. ``signoff run signoff/dsf.toml`` judges it, with ``[frozen]`` holding placement, base layers, clock tree,
-   pins and outline to the base, and equivalence against the new RTL's synthesis.
+4. The ECO's own sign-off configuration judges it, with ``[frozen]`` holding placement, base layers, clock
+   tree, pins and outline to the base, and equivalence against the new RTL's synthesis. Release 1.1 kept such a
+   configuration as ``signoff/dsf.toml`` at commit 1413ebe.
 
 What the chip top provides
 --------------------------
