@@ -43,7 +43,7 @@ check that cannot read its inputs fails.
      - ``check-clocks``
      - final database and its SPEF, slow and fast corner
      - every sink within the sign-off's window of the mean
-     - largest offset 0.218 ns of 0.300 ns
+     - largest offset 0.207 ns of 0.300 ns (release 1.2)
    * - clock-tree slew
      - ``check-clock-slew``
      - constraints
@@ -53,12 +53,12 @@ check that cannot read its inputs fails.
      - ``check-fill-timing``
      - final database, its extraction before and with fill, the sign-off run's endpoint slack
      - every endpoint's sign-off slack, less 1.12 times its loss with fill, above 0
-     - +0.073 ns setup, +0.023 ns hold (whole-6)
+     - +0.171 ns setup, +0.078 ns hold (release 1.2)
    * - density windows over the notch
      - ``check-density-windows``
      - the sign-off run's density deck markers
      - each marker a window that reaches over the notch and meets its limit inside the L
-     - 33 markers, lowest coverage 33.3% against 25% (whole-6)
+     - 21 markers, lowest coverage 30.46% against 25% (release 1.2)
 
 ``make checks`` runs all of them, and ``make checks-bad`` runs each on its bad
 input, where it must fail with the fault named below. ``CHECK_STAGE`` names
@@ -119,7 +119,7 @@ rest on its event order.
      - 284
      - 0
 
-The shift takes 5,202 cycles and about 11 s.
+The shift takes 5,210 cycles and about 11 s (release 1.2).
 
 Four-state outputs
 ------------------
@@ -337,6 +337,40 @@ Release 1.1 adds three checks of the ECO flow, each with its bad case.
 The patch's check is random simulation, not a proof. The sign-off's ``equiv`` and ``rtl`` then compare the
 ECO netlist with the new RTL's synthesis and with the new RTL.
 
+Clock gates and power
+---------------------
+
+Release 1.2 adds two checks that read the sign-off run's power and activity
+(``SIGNOFF_RUN``) and the final netlist. Both are in ``make checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Passes when
+     - Bad case, which must fail
+   * - every clock gate opens in the virus window, or is a listed gap
+     - ``check-gate-open``
+     - each gate's open fraction (GCLK toggles over CLK toggles in the window) is above 0, or the gate is
+       listed with its reason in ``tb/virus_gaps.txt``; no listed gate opens and every pattern matches a gate
+     - ``check-gate-open-bad``: the first opening gate of the transmit FIFO held closed in a copy of the
+       activity
+   * - the power report summed by unit and cell class
+     - ``check-power-summary``
+     - every instance of the report is in the netlist and parsed, and the sums by class meet the sign-off's
+       own total, flop, clock, SRAM and logic figures to 0.001 mW
+     - ``check-power-summary-bad``: the report with its thousandth line cut short
+
+``scripts/gate_open.py`` traces each gate's output through the clock tree to
+the registers behind it and prints each gate with its open fraction and its
+registers. ``scripts/power_summary.py`` gives a unit to each cell by its name,
+or by the cells that it drives, and a class by its function in the clock
+network (``runs/power_1_1.rst``). ``scripts/hold_mux_search.py``
+(``make power-hold-search``) lists the registers that still hold through a
+multiplexer of their own output, with the budget of gating each group; it
+informs the design and judges nothing.
+
 Left unchecked
 --------------
 
@@ -346,6 +380,9 @@ Left unchecked
   ``dba_time``, ``ahb_hrdata`` and ``scan_out`` are not judged.
 - The timestamp count rests on register names. A renamed ``stamp_time`` makes
   the check fail as unable to run, never pass.
+- The gate-open check reads toggles, not the gate's enable: a gate that
+  opens for glitches alone would count as open. The activity comes from a run
+  without cell delays, where no glitch is seen.
 - The TopMetal2 check reads the DEF's two-point special wires. Every
   TopMetal2 wire of the current DEF is one, but a ring written as a path of
   more points, or shapes added to the GDS after the DEF, would not be read.

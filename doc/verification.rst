@@ -183,11 +183,14 @@ and against the worked values of the specification.
 Runs
 ----
 
-The bench has ten runs, each selected with ``+test``, and release 1.1's patch in
-``eco/`` adds an eleventh, ``+test=gatelimit``, and moves the unlisted-address
-read of the ``registers`` run from 0x118 to 0x11C. The ten runs of release 1.0
-pass on its RTL in Verilator and in the project's simulator. All eleven pass on
-the patched RTL in Verilator.
+The bench has eleven runs, each selected with ``+test``. Release 1.1 added
+``+test=gatelimit`` and moved the unlisted-address read of the ``registers``
+run from 0x118 to 0x11C, first as a patch on a copy and, from release 1.2, in
+``tb/`` itself. The bench of release 1.1 is held fixed for release 1.2, whose
+clock gates change nothing at the ports, cycle for cycle: all eleven runs pass
+on release 1.2's RTL in Verilator, unchanged. The virus window spans the same
+core cycles in both releases (3,133.8 to 11,300.3 ns of the run, 1,123 core
+cycles).
 
 .. list-table::
    :header-rows: 1

@@ -35,3 +35,10 @@ eco-e999097-buffered,sign-off slack and electrical on the first base's ECO with 
 base-bba868d,sign-off of the release 1.1 base (15 spare groups of two gates each): 28 passed; drc failed only on the density windows (no rows for its configuration then); no record row,0.185,0.000,0.034,n/a,34,2706481
 eco-bba868d,ECO stage on the release 1.1 base (route timed with the sign-off's corner scaling),0.243,0.000,0.026,n/a,74 (notch pin shorts),2706481
 release-1.1,make signoff from a clean checkout of 1413ebe: base rebuilt from bba868d (fingerprint equal) and ECO; SIGNOFF OPEN on density windows over the notch; frozen; own checks; rate and read-back pass,0.186,0.000,0.034,n/a,34,2706481
+r12-t1,routed (FIFO entry and head gates and the fetch gate; power 98.2 mW at the sign-off's power check),0.005,0.000,0.026,0 raw (2254 edges over adjusted),74 (notch pin shorts),2623988
+r12-t2,routed (t1 with the realignment and spill gates; power 93.2 mW; MPCP SRAM flop left far from its pin),-0.211,-0.211,-0.024,0 raw (3981 edges over adjusted),74 (notch pin shorts),2611474
+r12-t3,routed (skid buffer head held at its pins; SRAM flops moved with inverter pairs; clk_core skew 0.555 ns routed); sign-off slack -0.644 on 12 endpoints,-0.315,-0.478,0.027,0 raw (5002 edges over adjusted),74 (notch pin shorts),2628674
+r12-t4,t3 with the route repair stage (sign-off scaling -0.722 before and -0.034 after),0.355,0.000,0.126,0 raw (5002 edges over adjusted),74 (notch pin shorts),2628968
+r12-t5,t4 from t3's placement with a tree of buf_4 to buf_16 (skew 0.330 ns); whole sign-off: 28 passed; drc open on the notch windows; record against release 1.1's figures failed,0.227,0.000,0.079,0 raw (4986 edges over adjusted),21,2614923
+r12-t6,t5's flow without the head registers held at the pins (route repair -0.208 to +0.120 at sign-off scaling),0.395,0.000,0.116,0 raw (3764 edges over adjusted),74 (notch pin shorts),2607934
+release-1.2,make signoff from a clean checkout of 28c60e9 (layout equal to t5); SIGNOFF OPEN on density windows over the notch; power 94.3 mW; own checks; rate and read-back pass,0.227,0.000,0.079,0 raw,21,2614923

@@ -136,7 +136,7 @@ check-density-windows-bad:
 # The power check's per-instance report of the sign-off run in POWER_RUN, summed by unit and cell class. The sums
 # must meet the run's own power figures, and the traced clock network its clock groups. POWER_NETLIST is the
 # netlist of that run's layout with its fill cells, which the report lists too.
-POWER_RUN ?= build/signoff/dsf
+POWER_RUN ?= $(SIGNOFF_RUN)
 POWER_NETLIST ?= $(CHECK_NETLIST)
 POWER_DIR = $(CHECKS_DIR)/power
 POWER_LIBS = $(shell printf 'source flow/settings.tcl\nputs $$typ_libs\n' | tclsh)
