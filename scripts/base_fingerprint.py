@@ -114,7 +114,7 @@ def main():
     lines = fingerprint(args.def_path, args.gds, args.lyp, args.instances)
     if args.write:
         with open(args.write, "w") as out:
-            out.write("# Fingerprint of the release 1.1 base layout, written by scripts/base_fingerprint.py; do not edit.\n")
+            out.write("# Fingerprint of the base layout for metal-only ECOs, written by scripts/base_fingerprint.py; do not edit.\n")
             if args.commit:
                 out.write(f"commit {args.commit}\n")
             out.write("\n".join(lines) + "\n")
