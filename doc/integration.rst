@@ -19,11 +19,13 @@ Release 1.2 derives the outline from its cell area at 52% utilization over
 the L, as release 1.0 did. The clock gates of release 1.2 removed about
 53,000 um2 of hold multiplexers, so the box is 44.6 um narrower and 45.4 um
 lower than release 1.1's (2,429.76 um by 2,430.54 um, notch corner at
-x 1,336.32, y 1,459.08, 4.84 mm2). Every pin keeps its edge and its order
-along it, and the pins scale with their edge: the west signal pins moved
+x 1,336.32, y 1,459.08, 4.84 mm2). Every pin keeps its edge, every signal pin
+its order along it, and the pins scale with their edge: the west signal pins moved
 down by 8 to 23 um, the XGMII pins by 37 to 46 um with the notch, the south
 supply taps west by 8, 24 and 39 um, and the north arm's west taps down by
-26 um. The west taps of the lower L stayed where they were.
+26 um. The north arm's taps follow its straps, which now put VSS below VDD
+(release 1.1 had VDD below VSS there), so the chip top's supply wires to that
+pair must follow. The west taps of the lower L stayed where they were.
 
 The abstract's size is the bounding box. Its obstructions and an OVERLAP
 shape follow the L, so the notch stays free. The three clock pins are marked
@@ -94,16 +96,16 @@ propagate its clocks through them.
      - Mean at the port registers
    * - ``clk_core``
      - slow, typical, fast
-     - 1.753 to 2.339, 1.092 to 1.431, 0.735 to 0.944 ns
-     - 2.117, 1.367, 0.945 ns
+     - 2.142 to 2.756, 1.350 to 1.713, 0.901 to 1.126 ns
+     - 2.515, 1.625, 1.113 ns
    * - ``clk_line``
      - slow, typical, fast
-     - 0.772 to 0.972, 0.507 to 0.600, 0.346 to 0.409 ns
-     - 0.971, 0.634, 0.447 ns
+     - 1.404 to 1.612, 0.874 to 1.038, 0.580 to 0.719 ns
+     - 1.616, 1.044, 0.723 ns
    * - ``clk_fabric``
      - slow, typical, fast
-     - 0.646 to 0.733, 0.406 to 0.459, 0.266 to 0.300 ns
-     - 0.817, 0.525, 0.354 ns
+     - 0.583 to 0.661, 0.372 to 0.419, 0.253 to 0.285 ns
+     - 0.719, 0.477, 0.336 ns
 
 The insertion delays are the router's ``report_clock_latency`` on the final
 database with each corner's parasitics view, over every register and SRAM
@@ -180,7 +182,7 @@ the router in a top that holds only the block, and the block's own figures
 come from the router on the final database with the same corner's parasitics
 view and the 5% derates of the constraints. Both are written by
 ``make views-readback`` (``readback/port_timing.rst``). The figures are those
-of release 1.0 (``runs/release_1_0.rst``).
+of release 1.2 (``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -193,139 +195,140 @@ of release 1.0 (``runs/release_1_0.rst``).
      - Clock to output, min (ns)
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - slow
-     - 0.968 / 0.968
-     - 0.208 / 0.208
-     - 2.397 / 2.516
-     - 1.282 / 1.217
-   * - ``ahb_*``, ``irq``, ``rst_fabric_n``
-     - typ
-     - 0.568 / 0.568
+     - 1.071 / 1.066
      - 0.133 / 0.133
-     - 1.435 / 1.506
-     - 0.795 / 0.755
+     - 2.021 / 2.122
+     - 1.286 / 1.221
+   * - ``ahb_*``, ``irq``, ``rst_fabric_n``
+     - typ
+     - 0.637 / 0.628
+     - 0.095 / 0.095
+     - 1.215 / 1.275
+     - 0.802 / 0.762
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - fast
-     - 0.363 / 0.363
-     - 0.078 / 0.078
-     - 0.887 / 0.931
-     - 0.516 / 0.490
+     - 0.403 / 0.399
+     - 0.074 / 0.074
+     - 0.761 / 0.799
+     - 0.532 / 0.505
    * - ``dba_*``
      - slow
-     - 0.848 / 0.848
-     - 1.577 / 1.577
-     - 3.997 / 4.197
-     - 3.023 / 2.874
+     - 0.288 / 0.287
+     - 1.861 / 1.861
+     - 4.254 / 4.467
+     - 3.084 / 2.931
    * - ``dba_*``
      - typ
-     - 0.501 / 0.501
-     - 0.968 / 0.968
-     - 2.398 / 2.518
-     - 1.849 / 1.757
+     - 0.124 / 0.123
+     - 1.171 / 1.171
+     - 2.592 / 2.722
+     - 1.926 / 1.830
    * - ``dba_*``
      - fast
-     - 0.297 / 0.297
-     - 0.638 / 0.638
-     - 1.493 / 1.567
-     - 1.193 / 1.134
+     - 0.044 / 0.043
+     - 0.784 / 0.784
+     - 1.647 / 1.730
+     - 1.271 / 1.208
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - slow
-     - 0.296 / 0.296
-     - 1.141 / 1.141
-     - 5.080 / 5.329
-     - 3.381 / 3.212
+     - 1.042 / 1.042
+     - 1.151 / 1.151
+     - 6.241 / 6.545
+     - 4.662 / 4.428
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - typ
-     - 0.104 / 0.104
-     - 0.754 / 0.754
-     - 3.004 / 3.154
-     - 2.030 / 1.928
+     - 0.450 / 0.450
+     - 0.783 / 0.783
+     - 3.759 / 3.945
+     - 2.776 / 2.637
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - fast
-     - -0.019 / -0.019
-     - 0.533 / 0.533
-     - 1.884 / 1.978
-     - 1.311 / 1.246
+     - 0.170 / 0.170
+     - 0.567 / 0.567
+     - 2.361 / 2.478
+     - 1.767 / 1.679
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - slow
-     - 0.780 / 0.780
-     - -0.409 / -0.409
-     - 1.567 / 1.645
-     - 1.514 / 1.438
+     - 0.395 / 0.395
+     - -0.115 / -0.115
+     - 1.947 / 2.044
+     - 1.842 / 1.750
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - typ
-     - 0.423 / 0.423
-     - -0.191 / -0.191
-     - 0.957 / 1.005
-     - 0.919 / 0.874
+     - 0.187 / 0.187
+     - -0.016 / -0.016
+     - 1.176 / 1.235
+     - 1.101 / 1.046
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - fast
-     - 0.222 / 0.222
-     - -0.081 / -0.081
-     - 0.611 / 0.641
-     - 0.592 / 0.562
+     - 0.083 / 0.083
+     - 0.022 / 0.022
+     - 0.744 / 0.781
+     - 0.707 / 0.672
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - slow
-     - 0.366 / 0.366
-     - -0.097 / -0.097
-     - 4.115 / 4.315
-     - 3.907 / 3.712
+     - 0.228 / 0.228
+     - 0.198 / 0.198
+     - 4.391 / 4.611
+     - 4.148 / 3.941
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - typ
-     - 0.181 / 0.181
-     - -0.011 / -0.011
-     - 2.448 / 2.569
-     - 2.312 / 2.197
+     - 0.113 / 0.113
+     - 0.149 / 0.149
+     - 2.646 / 2.777
+     - 2.481 / 2.357
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - fast
-     - 0.080 / 0.080
-     - 0.027 / 0.027
-     - 1.518 / 1.593
-     - 1.452 / 1.379
+     - 0.048 / 0.048
+     - 0.109 / 0.109
+     - 1.664 / 1.746
+     - 1.580 / 1.501
    * - ``tm_*``
      - slow
-     - 1.486 / 1.486
-     - 1.376 / 1.376
-     - 3.002 / 3.151
-     - 2.941 / 2.794
+     - 0.281 / 0.281
+     - 1.901 / 1.901
+     - 3.538 / 3.713
+     - 3.517 / 3.342
    * - ``tm_*``
      - typ
-     - 0.790 / 0.790
-     - 0.853 / 0.853
-     - 1.839 / 1.930
-     - 1.797 / 1.707
+     - 0.065 / 0.065
+     - 1.186 / 1.186
+     - 2.187 / 2.295
+     - 2.167 / 2.059
    * - ``tm_*``
      - fast
-     - 0.408 / 0.408
-     - 0.565 / 0.565
-     - 1.196 / 1.255
-     - 1.176 / 1.117
+     - -0.046 / -0.046
+     - 0.781 / 0.781
+     - 1.419 / 1.490
+     - 1.414 / 1.344
    * - ``xgmii_*``
      - slow
      - 
      - 
-     - 1.827 / 1.917
-     - 1.524 / 1.448
+     - 2.558 / 2.685
+     - 2.088 / 1.984
    * - ``xgmii_*``
      - typ
      - 
      - 
-     - 1.106 / 1.161
-     - 0.941 / 0.894
+     - 1.555 / 1.632
+     - 1.298 / 1.233
    * - ``xgmii_*``
      - fast
      - 
      - 
-     - 0.705 / 0.740
-     - 0.614 / 0.583
+     - 1.006 / 1.055
+     - 0.861 / 0.818
 
-Setup and hold of the models equal the block's own to within 1 ps at every
-corner. Their clock-to-output delays are 5% shorter at the maximum and 5%
+Setup and hold of the models equal the block's own to within 9 ps at every
+corner (the AHB address-phase inputs, whose paths pass a gate or two, are the
+widest). Their clock-to-output delays are 5% shorter at the maximum and 5%
 longer at the minimum, because the router keeps the derates of the
 constraints in the models' checks but not in their delay arcs. A top that
 derates the model's cell delays by 0.95 early and 1.05 late gets the block's
-own figures again, within 7 ps at slow and 2 ps at the other corners over
+own figures again, within 9 ps at slow and typical and 4 ps at fast over
 every port (``make views-readback``, ``readback/summary.txt``). The hold figures are large on the ``tm_*`` and ``dba_*`` inputs
-(1.30 and 1.52 ns at slow), since their paths are short against the core
+(1.90 and 1.86 ns at slow), since their paths are short against the core
 tree's insertion delay, and the top's hold margin at these ports comes from
 its own clock insertion to the sending registers.
 
@@ -409,9 +412,8 @@ The block has one supply net, VDD at 1.20 V (1.08 V at the slow corner and
 1.32 V at the fast corner), and its ground VSS. The SRAMs' array supply is
 joined to VDD inside the block. Each rail enters at five TopMetal2 taps, and
 the two rails' taps sit side by side. The currents are those of the
-sign-off's IR check at the virus power of 118.7 mW (``dsf_top_taps.txt`` of
-the views, from ``build/signoff/dsf/ir``, the figures of release 1.0, which
-equal those of whole-4 before fill).
+sign-off's IR check at the virus power of 94.3 mW (``dsf_top_taps.txt`` of
+the views, from ``build/signoff/dsf/ir`` of the release 1.2 run).
 
 .. list-table::
    :header-rows: 1
@@ -428,50 +430,50 @@ equal those of whole-4 before fill).
      - y 821 to 837
      - y 781 to 797
      - 16 um
-     - 21.1 mA
-     - 21.9 mA
+     - 16.9 mA
+     - 17.1 mA
    * - W2
      - west, north arm
-     - y 1,912 to 1,932
-     - y 1,944 to 1,964
+     - y 1,918 to 1,938
+     - y 1,886 to 1,906
      - 20 um
-     - 32.7 mA
-     - 33.2 mA
+     - 22.9 mA
+     - 23.2 mA
    * - S1
      - south
-     - x 447 to 463
-     - x 471 to 487
+     - x 439 to 455
+     - x 463 to 479
      - 16 um
-     - 13.1 mA
-     - 15.1 mA
+     - 11.4 mA
+     - 11.9 mA
    * - S2
      - south
+     - x 1,241 to 1,257
      - x 1,265 to 1,281
-     - x 1,289 to 1,305
      - 16 um
-     - 14.2 mA
-     - 13.5 mA
+     - 13.1 mA
+     - 12.5 mA
    * - S3
      - south
-     - x 2,083 to 2,099
-     - x 2,107 to 2,123
+     - x 2,044 to 2,060
+     - x 2,068 to 2,084
      - 16 um
-     - 17.8 mA
-     - 15.2 mA
+     - 14.2 mA
+     - 13.8 mA
 
-The taps carry 98.9 mA per rail in all, which is the virus power at 1.2 V.
+The taps carry 78.6 mA per rail in all, which is the virus power at 1.2 V.
 The notch edges have no tap, because the PCS grid owns that boundary, and
 neither do the north and east edges. The chip top's TopMetal2 wires that meet
 the taps keep 5 um from the block's straps where they run parallel for over
 50 um (the kit's TM2.bR).
 
 The specification limits the static drop to 2% per rail at 1.25 times the
-virus power. In the release 1.0 run the block itself drops 0.385% on VDD
-and 0.412% on VSS at the virus power, measured from its taps. The drop is
-linear in current, so at 1.25 times the virus power (123.6 mA per rail) the
-block uses 0.48% and 0.51%, about a quarter of the 2%. Since the drops of the
+virus power. In the release 1.2 run the block itself drops 0.314% on VDD
+and 0.317% on VSS at the virus power, measured from its taps. The drop is
+linear in current, so at 1.25 times the virus power (98.2 mA per rail) the
+block uses 0.39% and 0.40%, a fifth of the 2%. Since the drops of the
 levels add, the chip top's grid from the pads to the taps may drop at most
-1.52% on VDD and 1.48% on VSS at that current, if the chip keeps the 2% limit
+1.61% on VDD and 1.60% on VSS at that current, if the chip keeps the 2% limit
 for the whole path.
 
 Scan
@@ -502,8 +504,8 @@ by location (``build/flow/reports/scan_chains.txt`` of the scan stitch stage).
      - 220
 
 Shift runs at 25 MHz on all three clocks, with ``test_mode`` and ``scan_en``
-at 1 (``dsf_top_shift.sdc``). The release 1.0 run passed shift mode with
-+1.730 ns of setup and +0.023 ns of hold. ``test_mode`` is static during a
+at 1 (``dsf_top_shift.sdc``). The release 1.2 run passed shift mode with
++0.865 ns of setup and +0.079 ns of hold. ``test_mode`` is static during a
 test and also bypasses the reset synchronizers. ``scan_en`` selects shift (1)
 or capture (0). ``test_mode``, ``scan_en`` and ``scan_in`` must be 0 in
 functional operation, and their budgets in that mode are those of the table
@@ -524,45 +526,45 @@ and the run.
    :header-rows: 1
 
    * - Layer
-     - Density over the L
+     - Density over the L (release 1.2)
      - Kit's global range
    * - Activ
-     - 41.8%
+     - 42.2%
      - 35% to 55%
    * - GatPoly
-     - 19.9%
+     - 19.8%
      - at least 15%
    * - Metal1
-     - 48.9%
+     - 49.3%
      - 35% to 60%
    * - Metal2
-     - 42.0%
+     - 41.9%
      - 35% to 60%
    * - Metal3
-     - 40.5%
+     - 39.7%
      - 35% to 60%
    * - Metal4
      - 48.7%
      - 35% to 60%
    * - Metal5
-     - 49.7%
+     - 48.0%
      - 35% to 60%
    * - TopMetal1
-     - 48.5%
+     - 48.3%
      - 25% to 70%
    * - TopMetal2
-     - 45.5%
+     - 45.0%
      - 25% to 70%
 
 The GDS carries the L outline on prBoundary's drawing datatype (189/0), which
 the kit's density deck takes as the block's area. The deck still flags the
 800 um windows that reach over the notch, because it judges them by their
 coverage of the whole window. Its own markers give every such window's
-coverage inside the L at 33% or more against 25%. The chip top judges those
+coverage inside the L at 30.4% or more against 25% (release 1.2). The chip top judges those
 windows with the PCS's fill in the notch.
 
 The sign-off times the layout from a DEF read without its fill. The fill adds
-7.4% to the total wire capacitance in the router's extraction, and the timing
+7.4% to the total wire capacitance in the router's extraction (release 1.0), and the timing
 with fill is bounded from that extraction (``make check-fill-timing``).
 
 Spare cells and ECOs
@@ -739,7 +741,8 @@ The activity is the sign-off's power workload, the testbench run
 ``+test=virus`` with simulator seed 1, counted on the final netlist from
 3,133.8 to 11,300.3 ns. ``dsf_top_virus.txt`` gives the commands that repeat
 it. Read by OpenSTA with the netlist, typical SPEF and functional
-constraints views, it gives 118.9 mW against the sign-off's 118.7 mW. The
+constraints views, it gives 95.56 mW against the sign-off's 94.30 mW
+(release 1.2). The
 maps before the fixes are those of the first grid (whole-1), and the maps
 after them are drawn from the sign-off run of this layout.
 
