@@ -77,3 +77,22 @@ holds to their limits inside the L.
 
 Not checked: the inside of the SRAMs, which the decks take as black boxes.
 The run took 49 minutes on four threads beside other runs.
+
+Third run: release 1.2
+----------------------
+
+Release 1.2 is laid out again on all layers, so its fill and routing are new. The same command ran on the
+layout of the development run t5 (``--out build/signoff/fulldeck_t5``), whose final DEF is byte-identical to
+the release build's at commit ``28c60e9`` and whose GDS equals it in every record but the dates in its
+headers (``runs/release_1_2.rst``)::
+
+  pass gds/wires 0 shapes of the database are missing from the GDS
+  pass gds/cells 0 cells differ between the GDS and the database
+  pass deck ran 862 KLayout rules, density; markers in build/signoff/fulldeck_t5/drc
+  OPEN  drc          3 of 9 items passed, 2960 s
+
+The six parts of the extra rules each ended with ``Number of DRC errors for maximum rule set: 0``. The only
+markers are the density deck's 21 windows over the notch (AFil.g2 4, M1Fil.h 3, M2Fil.h 3, M3Fil.h 5, M4Fil.h
+3, M5Fil.h 3), the same as in the release run, which ``signoff/pending`` lists and ``make
+check-density-windows`` holds to their limits inside the L. The run took 49 minutes on four threads beside
+other runs. The inside of the SRAMs is not checked.

@@ -182,6 +182,27 @@ By unit
      - 15.893
      - -0.084
 
+Clock gates in the virus
+------------------------
+
+``make check-gate-open`` on the release run: ``GATE-OPEN PASS: 118 gates, 105 open, 13 never open (13
+listed)``. The twelve gaps of release 1.1 stay, and the spill register's gate joins them, since the buffer has
+room all through the window. Every other gate opens at its write or load rate::
+
+   group                                                  gates  gaps   flops     min %  median %     max %
+   u_builder.u_realign.u_in_gate                              1     0     356    35.708    35.708    35.708
+   u_builder.u_realign.u_out_gate                             1     0     384    28.050    28.050    28.050
+   u_line_tx.u_fetch_gate                                     1     0     364    25.000    25.000    25.000
+   u_queue_manager.u_bank*.u_entry1_gate                      4     4     544     0.000     0.000     0.000
+   u_queue_manager.u_enqueue.u_spill_gate                     1     1     147     0.000     0.000     0.000
+   u_stats.g_event[*].u_clock_gate                            8     7     256     0.000     0.000     7.480
+   u_stats.g_index[*].u_clock_gate                           16     1    1024     0.000     0.089     0.178
+   u_tx_fifo.g_entry[*].u_entry_gate                          8     0    2920     3.473     3.473     3.562
+   u_tx_fifo.u_head_gate                                      1     0     365    24.060    24.060    24.060
+
+The figures of the gates that release 1.1 already had are the same as in its run (``runs/gate_open_1_1.rst``),
+as the bench and the window are.
+
 Where the rest goes
 -------------------
 
