@@ -53,7 +53,18 @@ Our own checks and the rate on the same layout::
   1514-byte frames: 950 words in 950 cycles, 0 idle, deq_hold high in 0
   READBACK PASS: 13 passed, 0 failed
 
-``signoff run --release`` on the same layout: see the end of this record.
+``signoff run --release`` on the same layout, 22 minutes::
+
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  FAIL  drc          3 of 9 items passed, 1322 s
+        fail rule/AFil.g2: 4 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00.'
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  SIGNOFF FAIL dsf (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+The release bars allow nothing open, so the same 21 density markers fail it. Every other check passed with the
+release bars, ``record`` among them against the figures that the first run had just recorded. The extra rules
+that the release run leaves out were run on the same layout by hand (``runs/drc_full_deck.rst``).
 
 Figures
 -------

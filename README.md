@@ -19,7 +19,7 @@ power goal of 100 mW among them (94.3 mW in the virus window against release
 notch that `signoff/pending` lists (`runs/release_1_2.rst`). Our own checks,
 the dequeue rate and the read-back of every hand-off view passed on the same
 layout. Because items stand open, the block is not signed off, and `signoff
-run --release` fails on the same markers alone. Each marker is an 800 um
+run --release` fails on the same markers alone (29 passed, `drc` failed). Each marker is an 800 um
 window that reaches over the notch, which the kit's deck judges by its
 coverage of the whole window; our own check gives every such window's
 coverage inside the L at 30.5% or more against 25% (`runs/release_1_2.rst`). DRC and
