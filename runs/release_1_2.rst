@@ -142,7 +142,12 @@ The base for later ECOs
 ``eco/base_fingerprint.txt`` now holds this layout's fingerprint with commit ``28c60e9``: 216,861 instances
 with their masters, places and orientations, and the hash of every layer outside Metal1 to Metal5 and their
 vias, Activ fill included. The release build's layout gave ``FINGERPRINT EQUAL: 84 lines`` against it, and the
-layout of t2 (the same RTL, placed without the flow's later changes) ``FINGERPRINT DIFFERS``. The 14 spare
+layout of t2 (the same RTL, placed without the flow's later changes) ``FINGERPRINT DIFFERS``. ``make base`` then
+rebuilt the base from ``28c60e9`` out of the repository's history in ``build/base/source`` (10.5 minutes) and
+gave ``FINGERPRINT EQUAL: 84 lines``. Its bad case, ``make base-fingerprint-bad`` (the same commit with the hold
+margin at global route at 0.14 ns), gave ``FINGERPRINT DIFFERS: 23 lines of the base, 23 of this layout``, and
+``make eco-stop-bad`` on the new base stopped as it must: ``ECO STOP: m17 needs a free sg13g2_mux2_1 within 1200
+um of (210.2, 139.9), and none is left``. ``make eco-patch-bad`` needs a patch and was not run. The 14 spare
 groups are counted by domain and unit in the integration notes.
 
 Still open
