@@ -1,5 +1,7 @@
 // One cell bank holding word k of every cell, reads first and writes queued.
-module dsf_cell_bank (
+module dsf_cell_bank #(
+  parameter int WRITE_DEPTH = 2           // queued writes, one or two
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
@@ -27,26 +29,12 @@ module dsf_cell_bank (
   logic         issue_bypass;
   logic         push;
   logic         load_entry0;
-  logic         load_entry1;
   logic         shift;
+  logic         entry0_clk;
 
   assign issue_queued = ~read & (count != 2'd0);
   assign issue_bypass = ~read & (count == 2'd0) & write;
   assign push = write & ~issue_bypass;
-  assign shift = issue_queued & (count == 2'd2);
-  assign load_entry0 = shift | (push & ((count == 2'd0) | (count == 2'd1 & issue_queued)));
-  assign load_entry1 = push & ((count == 2'd1 & ~issue_queued) | shift);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= 2'd0;
-    end else begin
-      count <= count + {1'b0, push} - {1'b0, issue_queued};
-    end
-  end
-
-  logic entry0_clk;
-  logic entry1_clk;
 
   dsf_clock_gate u_entry0_gate (
     .clk         (clk),
@@ -55,21 +43,52 @@ module dsf_cell_bank (
     .gated_clk   (entry0_clk)
   );
 
-  dsf_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      (load_entry1),
-    .test_enable (test_enable),
-    .gated_clk   (entry1_clk)
-  );
-
   always_ff @(posedge entry0_clk) begin
     entry0_addr <= shift ? entry1_addr : write_addr;
     entry0_data <= shift ? entry1_data : write_data;
   end
 
-  always_ff @(posedge entry1_clk) begin
-    entry1_addr <= write_addr;
-    entry1_data <= write_data;
+  if (WRITE_DEPTH == 1) begin : g_one_entry
+    // The held write always issues before the next write arrives, so entry 0 takes every push.
+    assign shift = 1'b0;
+    assign load_entry0 = push;
+    assign entry1_addr = '0;
+    assign entry1_data = '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 2'd0;
+      end else begin
+        count <= {1'b0, push | (count[0] & ~issue_queued)};
+      end
+    end
+  end else begin : g_two_entries
+    logic load_entry1;
+    logic entry1_clk;
+
+    assign shift = issue_queued & (count == 2'd2);
+    assign load_entry0 = shift | (push & ((count == 2'd0) | (count == 2'd1 & issue_queued)));
+    assign load_entry1 = push & ((count == 2'd1 & ~issue_queued) | shift);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 2'd0;
+      end else begin
+        count <= count + {1'b0, push} - {1'b0, issue_queued};
+      end
+    end
+
+    dsf_clock_gate u_entry1_gate (
+      .clk         (clk),
+      .enable      (load_entry1),
+      .test_enable (test_enable),
+      .gated_clk   (entry1_clk)
+    );
+
+    always_ff @(posedge entry1_clk) begin
+      entry1_addr <= write_addr;
+      entry1_data <= write_data;
+    end
   end
 
   // MACRO INPUTS
@@ -164,7 +183,7 @@ module dsf_cell_bank (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      queue_not_overflowing: assert (!(push && count == 2'd2 && !issue_queued));
+      queue_not_overflowing: assert (!(push && count == 2'(WRITE_DEPTH) && !issue_queued));
       read_not_behind_write: assert (!(read && ((count != 2'd0 && entry0_addr == read_addr)
                                                 || (count == 2'd2 && entry1_addr == read_addr)
                                                 || (write && write_addr == read_addr))));

@@ -70,7 +70,8 @@ module dsf_queue_manager #(
   logic [7:0]   bank_read_addr;
   logic [511:0] bank_read_data;
 
-  dsf_cell_bank u_bank0 (
+  // Only bank 0 is read in two cycles in a row, at a frame boundary, so only it needs a second entry.
+  dsf_cell_bank #(.WRITE_DEPTH(2)) u_bank0 (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
@@ -84,7 +85,7 @@ module dsf_queue_manager #(
     .write_done  (bank_write_done[0])
   );
 
-  dsf_cell_bank u_bank1 (
+  dsf_cell_bank #(.WRITE_DEPTH(1)) u_bank1 (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
@@ -98,7 +99,7 @@ module dsf_queue_manager #(
     .write_done  (bank_write_done[1])
   );
 
-  dsf_cell_bank u_bank2 (
+  dsf_cell_bank #(.WRITE_DEPTH(1)) u_bank2 (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
@@ -112,7 +113,7 @@ module dsf_queue_manager #(
     .write_done  (bank_write_done[2])
   );
 
-  dsf_cell_bank u_bank3 (
+  dsf_cell_bank #(.WRITE_DEPTH(1)) u_bank3 (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
