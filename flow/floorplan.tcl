@@ -52,6 +52,9 @@ set die_width [expr {max($side, $least_width)}]
 set die_height [expr {$side * $side / $die_width}]
 set die_width [expr {2 * $core_margin_x + ceil(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
 set die_height [expr {2 * $core_margin_y + ceil(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
+if {[llength $die_outline] == 2} {
+  lassign $die_outline die_width die_height
+}
 lassign [notch_corner $die_width $die_height] notch_x notch_y
 
 # OUTLINE

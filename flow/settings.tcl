@@ -39,6 +39,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13
 # FLOORPLAN
 # Shares are of the die's width or height; the plan's coordinates for a 2,080 um die scale with them.
 set floorplan_utilization 0.52  ;# cells with scan flops and macros over the L-shaped core
+# The chip top has taken release 1.2's outline, derived at the starting utilization, with its pins and macro
+# places. It stays while the utilization over the L keeps within the floorplan band; empty derives a new one.
+set die_outline {2385.12 2385.18}
 set notch_width_share 0.45      ;# north-east corner left to the PCS and FEC encoder
 set notch_height_share 0.40
 set core_margin_x 10.08         ;# 21 sites
@@ -92,6 +95,7 @@ set port_flop_pattern u_queue_manager.u_enqueue.head*  ;# skid buffer head, fed 
 set port_flop_ports {tm_data* tm_bytes* tm_llid* tm_sof tm_eof}
 set port_flop_depth 4               ;# cells between a pin and the register
 set port_flop_inset 30.0            ;# um from the west pins
+set clock_gate_masters sg13g2_slgcp_*  ;# each moved to the centre of the registers it clocks
 set scan_enable_port scan_en
 
 # SPARE CELLS
