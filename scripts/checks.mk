@@ -16,12 +16,13 @@ RTL_COPY = $(foreach file,$(DESIGN_FILES),$(CHECKS_DIR)/four_state_bad/$(file))
 .PHONY: checks checks-bad check-scan check-scan-bad check-four-state check-four-state-bad check-timestamp \
         check-timestamp-bad check-final-layout check-clocks check-clocks-bad check-clock-slew check-fill-timing \
         check-fill-timing-bad check-density-windows check-density-windows-bad check-power-summary \
-        check-power-summary-bad power-hold-search check-gate-open check-gate-open-bad
+        check-power-summary-bad power-hold-search check-gate-open check-gate-open-bad wire-length wire-length-bad
 
 checks: check-scan check-four-state check-timestamp check-final-layout check-clocks check-clock-slew check-fill-timing \
-        check-density-windows check-gate-open check-power-summary
+        check-density-windows check-gate-open check-power-summary wire-length
 checks-bad: check-scan-bad check-four-state-bad check-timestamp-bad check-clocks-bad check-floorplan-bad \
-            check-fill-timing-bad check-density-windows-bad check-power-summary-bad check-gate-open-bad
+            check-fill-timing-bad check-density-windows-bad check-power-summary-bad check-gate-open-bad \
+            wire-length-bad
 
 # $(call expect,LOG,LINE) passes when LOG holds a line that starts with LINE and no line with FAIL or FAULT.
 expect = grep -q '^$(2)' $(1) && ! grep -q 'FAIL\|FAULT\|CANNOT RUN' $(1) \
@@ -214,4 +215,18 @@ check-gate-open-bad:
 	grep -qF "FAIL unlisted gap: $$(cat $(GATE_BAD)/gate.txt) never opens" $(GATE_BAD)/result.txt \
 	  || { echo "the check did not name $$(cat $(GATE_BAD)/gate.txt)"; exit 1; }
 	$(call expect_failure,$(GATE_BAD)/result.txt,$(GATE_BAD_COUNTS))
+# WIRE LENGTH BY CLASS
+# Routed length of clock and signal nets by layer, read from the final DEF. A DEF cut inside its nets must fail.
+wire-length:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/wire_length.py --def $(CHECK_DEF) > $(CHECKS_DIR)/wire_length.txt; status=$$?; \
+	  cat $(CHECKS_DIR)/wire_length.txt; exit $$status
+
+wire-length-bad:
+	mkdir -p $(CHECKS_DIR)/wire_length_bad
+	awk '/^NETS / { nets = 1 } nets && ++count == 5000 { exit } { print }' $(CHECK_DEF) > $(CHECKS_DIR)/wire_length_bad/cut.def
+	! python3 scripts/wire_length.py --def $(CHECKS_DIR)/wire_length_bad/cut.def > $(CHECKS_DIR)/wire_length_bad/result.txt
+	$(call expect_failure,$(CHECKS_DIR)/wire_length_bad/result.txt,WIRE LENGTH ERROR)
+	cat $(CHECKS_DIR)/wire_length_bad/result.txt
+
 endif
