@@ -78,8 +78,8 @@ registers as they stood at the start of the cycle, as in the RTL. It contains:
   counters and markers, the commit register and the three context bitmaps
   that free a dropped frame's cells one cycle after the drop
 - four banks, the link memory and the descriptor memory, each single-port
-  with a two-entry write queue, the bypass into the macro input flops, and
-  reads that win the port
+  with a write queue (two entries for bank 0, one for the others), the bypass
+  into the macro input flops, and reads that win the port
 - the queue table with its head refresh (read in the grant cycle, landing
   three cycles later), the pop register, and the two-stage scheduler with the
   three-cycle skip, the in-flight credit and the next-frame credit

@@ -34,12 +34,13 @@ Units
      - 256-bit free bitmap in flops, two prefetched free cells
    * - ``dsf_cell_bank`` (4)
      - core
-     - two 256x64 SRAMs side by side, read port with priority, two-entry write
-       queue, output flops at the macros
+     - two 256x64 SRAMs side by side, read port with priority, write queue
+       of two entries (bank 0) or one (banks 1 to 3), output flops at the
+       macros
    * - ``dsf_queue_store``
      - core
      - link SRAM (256x16) and descriptor SRAM (256x32), reads first, writes
-       queued
+       queued in one entry each
    * - ``dsf_queue_table``
      - core
      - head, tail and frame count per index in flops, commit and pop of the
@@ -197,22 +198,46 @@ period.
 Write queues
 ~~~~~~~~~~~~
 
-Reads have priority at every macro, and writes wait in a two-entry queue. The
-enqueue and the dequeue each visit banks 0, 1, 2 and 3 in turn and start again
-at bank 0 with every frame. The worst case is a run of 5-word frames (61 to 80
-bytes). Bank 0 then takes words 0 and 4 of every frame, two reads and two
-writes in five cycles, so it is busy 80% of the cycles. Two reads of one bank
-can fall in consecutive cycles (word 4 of one frame and word 0 of the next),
-never three, because every frame has at least four words. A write therefore
-waits at most two cycles, at most two writes wait at once, and the free 20% of
-the cycles drain them. The pipeline model (`Model checking`_) found no write
-queue with a third entry at any gap between frames and any phase between the
-enqueue and the dequeue.
+Reads have priority at every macro, and writes wait in a queue. The enqueue
+and the dequeue each visit banks 0, 1, 2 and 3 in turn and start again at bank
+0 with every frame, and every frame has at least four words. The depth of each
+bank's queue follows from that order:
+
+- Bank 0 is read in two consecutive cycles when the dequeue ends a frame on
+  bank 0 (a frame of 4k+1 words, 61 to 80 bytes for five) and starts the next
+  one, never in three. A write meets both reads only when the enqueue also
+  crosses a frame boundary on bank 0 in the same two cycles, so two writes can
+  wait at once. The cycle after the second read is free of reads, and the next
+  write to bank 0 comes at least four cycles after the first, so both drain.
+  Bank 0 keeps two entries.
+- Banks 1 to 3 are never read in two consecutive cycles. After word 4k+b of a
+  frame the dequeue reads bank b+1, or bank 0 at the next frame, or nothing.
+  A write that meets a read therefore issues in the next cycle, and the
+  enqueue's next write to the same bank comes at least two cycles after the
+  first. One entry is enough, and these banks hold one.
+
+The worst case for bank 0 is a run of 5-word frames. It then takes words 0
+and 4 of every frame, two reads and two writes in five cycles, so it is busy
+80% of the cycles. An assertion in every bench run fails if a one-entry bank
+takes a write while its entry is held. The pipeline model (`Model checking`_)
+holds each bank to its depth and finds no overflow at any gap between frames
+and any phase between the enqueue and the dequeue. At its 4 cells the model
+never fills bank 0's second entry either (it also passes with bank 0 held to
+one entry), so bank 0's depth rests on the virus run, whose frames of 4k+1
+words fill that entry (with bank 0 at one entry the bound assertion fails).
 
 The link SRAM takes per frame the inbound link and one link for each cell
 after the second, and reads for the head refresh (one per popped frame) and
-the link chase (at most one per three cycles). The descriptor SRAM takes one
-write and one read per frame. Both queues drain at these rates.
+the link chase (at most one per three cycles). Pops are at least three
+cycles apart, the dequeue has one chase read out at a time, and link writes
+come at least two cycles apart (two only between the last cell link of one
+frame and the inbound link of the next, with four or more after such a pair).
+Under these rules a queued link write issues before the next one arrives. The
+descriptor SRAM takes one write per frame end, at least four cycles apart
+since every frame has four words, and one read per pop. Both queues therefore
+hold one entry. A proof of each queue under its port rules shows that a write never
+meets a held entry that does not issue (``make queue-proofs``), and each proof
+fails once one of its rules is dropped.
 
 Free list
 ~~~~~~~~~
@@ -275,8 +300,8 @@ units as processes that exchange messages, and checks that every cell has
 exactly one owner, that every frame leaves in order with its own data, and
 that the idle state stays reachable. The second runs one rule per core cycle
 with the SRAMs, their write queues, the prefetch and the scheduler, and checks
-ownership, order, data, the write-queue depth and deadlock. Both pass, at 2.9
-and 11.8 million states.
+ownership, order, data, the write-queue depth and deadlock. Both pass, at
+10.8 and 5.3 million states (``make model`` on release 1.3).
 
 The models settled these points:
 
@@ -960,10 +985,14 @@ own.
      - 3
      - context update
      - 262
-   * - ``dsf_cell_bank`` (each of 4)
+   * - ``dsf_cell_bank``, bank 0
      - 4: write data, read data, write-queue entries 0 and 1
      - write, read, entry load
      - 128, 128, 136, 136
+   * - ``dsf_cell_bank``, banks 1 to 3
+     - 3 each: write data, read data, write-queue entry 0
+     - write, read, entry load
+     - 128, 128, 136
    * - ``dsf_queue_store``
      - 2
      - link and descriptor read data

@@ -60,45 +60,33 @@ module dsf_queue_store (
   end
 
   // LINK WRITE QUEUE
-  logic [1:0] link_queue;
+  // A held link write always issues before the next one arrives, so the queue has one entry.
+  logic       link_queue;
   logic [7:0] link_entry0_addr;
   logic [7:0] link_entry0_data;
-  logic [7:0] link_entry1_addr;
-  logic [7:0] link_entry1_data;
   logic       link_issue_queued;
   logic       link_issue_bypass;
   logic       link_push;
-  logic       link_shift;
 
-  assign link_issue_queued = ~link_read & (link_queue != 2'd0);
-  assign link_issue_bypass = ~link_read & (link_queue == 2'd0) & link_write;
+  assign link_issue_queued = ~link_read & link_queue;
+  assign link_issue_bypass = ~link_read & ~link_queue & link_write;
   assign link_push = link_write & ~link_issue_bypass;
-  assign link_shift = link_issue_queued & (link_queue == 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_queue <= 2'd0;
+      link_queue <= 1'b0;
       link_entry0_addr <= '0;
       link_entry0_data <= '0;
-      link_entry1_addr <= '0;
-      link_entry1_data <= '0;
     end else begin
-      link_queue <= link_queue + {1'b0, link_push} - {1'b0, link_issue_queued};
-      if (link_shift) begin
-        link_entry0_addr <= link_entry1_addr;
-        link_entry0_data <= link_entry1_data;
-      end else if (link_push & ((link_queue == 2'd0) | (link_queue == 2'd1 & link_issue_queued))) begin
+      link_queue <= link_push | (link_queue & ~link_issue_queued);
+      if (link_push) begin
         link_entry0_addr <= link_write_addr;
         link_entry0_data <= link_write_data;
-      end
-      if (link_push & ((link_queue == 2'd1 & ~link_issue_queued) | link_shift)) begin
-        link_entry1_addr <= link_write_addr;
-        link_entry1_data <= link_write_data;
       end
     end
   end
 
-  assign link_count = link_queue;
+  assign link_count = {1'b0, link_queue};
 
   // LINK MACRO
   logic        link_sram_read;
@@ -172,45 +160,33 @@ module dsf_queue_store (
   end
 
   // DESCRIPTOR WRITE QUEUE
-  logic [1:0]  desc_queue;
+  // Descriptor writes and reads both come at least two cycles apart, so the queue has one entry.
+  logic        desc_queue;
   logic [7:0]  desc_entry0_addr;
   logic [31:0] desc_entry0_data;
-  logic [7:0]  desc_entry1_addr;
-  logic [31:0] desc_entry1_data;
   logic        desc_issue_queued;
   logic        desc_issue_bypass;
   logic        desc_push;
-  logic        desc_shift;
 
-  assign desc_issue_queued = ~desc_read & (desc_queue != 2'd0);
-  assign desc_issue_bypass = ~desc_read & (desc_queue == 2'd0) & desc_write;
+  assign desc_issue_queued = ~desc_read & desc_queue;
+  assign desc_issue_bypass = ~desc_read & ~desc_queue & desc_write;
   assign desc_push = desc_write & ~desc_issue_bypass;
-  assign desc_shift = desc_issue_queued & (desc_queue == 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_queue <= 2'd0;
+      desc_queue <= 1'b0;
       desc_entry0_addr <= '0;
       desc_entry0_data <= '0;
-      desc_entry1_addr <= '0;
-      desc_entry1_data <= '0;
     end else begin
-      desc_queue <= desc_queue + {1'b0, desc_push} - {1'b0, desc_issue_queued};
-      if (desc_shift) begin
-        desc_entry0_addr <= desc_entry1_addr;
-        desc_entry0_data <= desc_entry1_data;
-      end else if (desc_push & ((desc_queue == 2'd0) | (desc_queue == 2'd1 & desc_issue_queued))) begin
+      desc_queue <= desc_push | (desc_queue & ~desc_issue_queued);
+      if (desc_push) begin
         desc_entry0_addr <= desc_write_addr;
         desc_entry0_data <= desc_write_data;
-      end
-      if (desc_push & ((desc_queue == 2'd1 & ~desc_issue_queued) | desc_shift)) begin
-        desc_entry1_addr <= desc_write_addr;
-        desc_entry1_data <= desc_write_data;
       end
     end
   end
 
-  assign desc_count = desc_queue;
+  assign desc_count = {1'b0, desc_queue};
 
   // DESCRIPTOR MACRO
   logic        desc_sram_read;
@@ -274,14 +250,12 @@ module dsf_queue_store (
     if (!rst_n) begin
     end else begin
       chase_one_outstanding: assert (!(chase_read && chase_held));
-      link_read_not_behind_write: assert (!(link_read && ((link_queue != 2'd0 && link_entry0_addr == link_read_addr)
-                                                          || (link_queue == 2'd2 && link_entry1_addr == link_read_addr)
+      link_read_not_behind_write: assert (!(link_read && ((link_queue && link_entry0_addr == link_read_addr)
                                                           || (link_write && link_write_addr == link_read_addr))));
-      desc_read_not_behind_write: assert (!(desc_read && ((desc_queue != 2'd0 && desc_entry0_addr == desc_addr)
-                                                          || (desc_queue == 2'd2 && desc_entry1_addr == desc_addr)
+      desc_read_not_behind_write: assert (!(desc_read && ((desc_queue && desc_entry0_addr == desc_addr)
                                                           || (desc_write && desc_write_addr == desc_addr))));
-      link_queue_not_overflowing: assert (!(link_push && link_queue == 2'd2 && !link_issue_queued));
-      desc_queue_not_overflowing: assert (!(desc_push && desc_queue == 2'd2 && !desc_issue_queued));
+      link_queue_not_overflowing: assert (!(link_push && link_queue && !link_issue_queued));
+      desc_queue_not_overflowing: assert (!(desc_push && desc_queue && !desc_issue_queued));
     end
   end
 
