@@ -220,7 +220,7 @@ The worst case for bank 0 is a run of 5-word frames. It then takes words 0
 and 4 of every frame, two reads and two writes in five cycles, so it is busy
 80% of the cycles. An assertion in every bench run fails if a one-entry bank
 takes a write while its entry is held. The pipeline model (`Model checking`_)
-holds each bank to its depth and finds no overflow at any gap between frames
+holds each write queue to its depth and finds no overflow at any gap between frames
 and any phase between the enqueue and the dequeue. At its 4 cells the model
 never fills bank 0's second entry either (it also passes with bank 0 held to
 one entry), so bank 0's depth rests on the virus run, whose frames of 4k+1

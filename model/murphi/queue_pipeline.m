@@ -7,7 +7,7 @@ const
   QUEUES: 6;                             -- four banks, links, descriptors
   LINK_QUEUE: 4;
   DESC_QUEUE: 5;
-  QUEUE_DEPTH: 2;
+  QUEUE_DEPTH: 2;                        -- bank 0; banks 1 to 3, links and descriptors hold one
   CONTEXT_COUNT: 3;
   IN_FLIGHT: 8;
   PIPE_DEPTH: 3;                         -- read request to usable link or descriptor
@@ -1011,7 +1011,7 @@ ruleset send: boolean; l: llid_t; n: last_t; good: boolean; toggle: boolean; rel
         end;
       end;
       if push_now[b] & !(issue & o.bank_count[b] = 0) then
-        if s.bank_count[b] = QUEUE_DEPTH then
+        if s.bank_count[b] = (b = 0 ? QUEUE_DEPTH : 1) then
           error "bank write queue overflow";
         end;
         s.bank_queue[b][s.bank_count[b]] := o.bank_write.entry;
@@ -1068,7 +1068,7 @@ ruleset send: boolean; l: llid_t; n: last_t; good: boolean; toggle: boolean; rel
       end;
     end;
     if o.link_write.valid & !(issue & o.link_count = 0) then
-      if s.link_count = QUEUE_DEPTH then
+      if s.link_count = 1 then
         error "link write queue overflow";
       end;
       s.link_queue[s.link_count] := o.link_write.entry;
@@ -1125,7 +1125,7 @@ ruleset send: boolean; l: llid_t; n: last_t; good: boolean; toggle: boolean; rel
       end;
     end;
     if o.desc_write.valid & !(issue & o.desc_count = 0) then
-      if s.desc_count = QUEUE_DEPTH then
+      if s.desc_count = 1 then
         error "descriptor write queue overflow";
       end;
       s.desc_queue[s.desc_count] := o.desc_write.entry;
