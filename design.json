@@ -93,7 +93,9 @@
       "+test=timeload",
       "+test=traffic +seed=1",
       "+test=queue",
-      "+test=gatelimit"
+      "+test=gatelimit",
+      "+test=virus_valid",
+      "+test=holes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -282,6 +282,7 @@ module dsf_tb;
   `include "dsf_tb_score.svh"
   `include "dsf_tb_drivers.svh"
   `include "dsf_tb_tests.svh"
+  `include "dsf_tb_holes.svh"
 
   // MAIN
   initial begin

@@ -13,6 +13,17 @@
   longint      tm_frames_accepted = 0;
   realtime     tm_first_offer = -1.0;
   realtime     tm_first_stall = -1.0;
+  longint      tm_words_stored = 0;       // words of frames that the buffer queues
+
+  // The last two words moved, for telling the causes of a low tm_ready apart
+  bit          tm_move_cell = 1'b0;       // starts a cell of a queued frame
+  bit          tm_move_last = 1'b0;       // ends a queued frame
+  bit          tm_move_cut = 1'b0;        // starts a frame that cuts an open one
+  bit          tm_move_cell_before = 1'b0;
+  bit          tm_move_last_before = 1'b0;
+  bit          tm_move_cut_before = 1'b0;
+  realtime     tm_marked_moves [$];       // first-word moves of marked jobs
+  longint      tm_index_moved [MAX_INDEX] = '{default: -1};  // core cycle of each index's last word
 
   function automatic bit tm_idle();
     return tm_jobs.size() == 0 && !tm_job_active;
@@ -28,6 +39,8 @@
     job.seed = seed;
     job.fate = fate;
     job.stray = 1'b0;
+    job.cuts_open = 1'b0;
+    job.marked = 1'b0;
     job.model_check = 1'b0;
     job.crc = '0;
     job.fcs = '0;
@@ -43,6 +56,8 @@
     job.seed = seed;
     job.fate = FATE_DISCARDED;
     job.stray = 1'b1;
+    job.cuts_open = 1'b0;
+    job.marked = 1'b0;
     job.model_check = 1'b0;
     tm_jobs.push_back(job);
   endtask
@@ -66,7 +81,18 @@
 
   function automatic void tm_accept_word();
     expect_t item;
+    bit      stored;
     tm_words_accepted++;
+    stored = tm_job.fate == FATE_ACCEPTED && !tm_job.stray;
+    if (stored) tm_words_stored++;
+    tm_move_cell_before = tm_move_cell;
+    tm_move_last_before = tm_move_last;
+    tm_move_cut_before = tm_move_cut;
+    tm_move_cell = stored && tm_word % 4 == 0;
+    tm_move_last = stored && tm_word + 1 == tm_job.words;
+    tm_move_cut = tm_job.cuts_open && tm_word == 0;
+    if (tm_job.marked && tm_word == 0) tm_marked_moves.push_back($realtime);
+    if (stored) tm_index_moved[tm_job.index] = core_cycle;
     if (tm_sof) begin
       tm_lost = 1'b0;
       if (tm_job.fate == FATE_ACCEPTED) begin
@@ -136,6 +162,7 @@
   longint      dba_messages_accepted = 0;
   longint      dba_words_accepted = 0;
   realtime     dba_last_accept = 0.0;
+  realtime     dba_unsent_accept = -1.0;  // last word moved of a message that must not be sent
 
   function automatic bit dba_idle();
     return dba_jobs.size() == 0 && !dba_job_active;
@@ -172,6 +199,7 @@
     expect_t item;
     dba_words_accepted++;
     dba_last_accept = $realtime;
+    if (!dba_job.expect_sent) dba_unsent_accept = $realtime;
     if (dba_eof && dba_word + 1 == dba_job.words) begin
       dba_messages_accepted++;
       if (dba_job.expect_sent) begin

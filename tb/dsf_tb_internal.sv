@@ -121,8 +121,9 @@ endmodule
 
 // LINK AND DESCRIPTOR WRITE QUEUES
 // Each write reaches its macro in the order queued, with the address and data queued for it. A
-// link write never waits behind another, which the port rules checked below ensure
-// (formal/dsf_queue_store_link_props.sv proves it under the same rules).
+// write never meets a held entry that does not issue, which the port rules checked below ensure
+// (formal/dsf_queue_store_link_props.sv and formal/dsf_queue_store_desc_props.sv prove it under
+// the same rules).
 module dsf_queue_store_check (
   input logic        clk,
   input logic        rst_n,
@@ -132,13 +133,16 @@ module dsf_queue_store_check (
   input logic        link_write,
   input logic [7:0]  link_write_addr,
   input logic [7:0]  link_write_data,
-  input logic [1:0]  link_queue,
+  input logic        link_queue,             // an entry is held
+  input logic        link_issue_queued,
   input logic        link_sram_write,
   input logic [7:0]  link_sram_addr,
   input logic [7:0]  link_sram_wdata,
   input logic        desc_write,
   input logic [7:0]  desc_write_addr,
   input logic [31:0] desc_write_data,
+  input logic        desc_queue,
+  input logic        desc_issue_queued,
   input logic        desc_sram_write,
   input logic [7:0]  desc_sram_addr,
   input logic [31:0] desc_sram_wdata
@@ -189,8 +193,11 @@ module dsf_queue_store_check (
       if (link_write) link_queued.push_back({link_write_addr, link_write_data});
       if (desc_write) desc_queued.push_back({desc_write_addr, desc_write_data});
 
-      // depth of the link queue
-      if (link_queue == 2'd2) dsf_tb.fail("link write queue holds two writes");
+      // one entry in each queue
+      if (link_write && link_queue && !link_issue_queued)
+        dsf_tb.fail("link write queue took a write while its entry was held");
+      if (desc_write && desc_queue && !desc_issue_queued)
+        dsf_tb.fail("descriptor write queue took a write while its entry was held");
 
       // link port rules
       if (link_write && cycle - last_link_write < 2) dsf_tb.fail("link writes in consecutive cycles");
@@ -295,6 +302,78 @@ module dsf_dequeue_descriptor_check (
 
 endmodule
 
+// WRITE QUEUE DEPTH OF A CELL BANK
+// A bank with one write-queue entry must never take a write while that entry is held, which is
+// while a read keeps the queued write from issuing.
+module dsf_cell_bank_depth_check #(
+  parameter int WRITE_DEPTH = 2
+) (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       read,
+  input logic       write,
+  input logic [1:0] write_count
+);
+
+  bit active = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      active = 1'b1;
+    end else if (active && WRITE_DEPTH == 1 && write && read && write_count != 2'd0) begin
+      dsf_tb.fail($sformatf("%m: bank of one write-queue entry took a write while its entry was held"));
+    end
+  end
+
+endmodule
+
+// END OF THE POWER WINDOW
+// The workload finds the first cycle without a free cell at the port. It must be the first cycle
+// of its traffic in which the free list has no cell prefetched.
+module dsf_free_list_full_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       prefetch_valid,
+  input logic [8:0] free_cells
+);
+
+  realtime empty_time = -1.0;
+  realtime last_edge = 0.0;
+  int      empty_free = 0;
+  int      edges_after = 0;
+  bit      compared = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && dsf_tb.virus_armed && !compared && dsf_tb.tm_first_offer >= 0 && $realtime > dsf_tb.tm_first_offer) begin
+      // the flop values read at this edge are those of the cycle that began at the last one
+      if (empty_time < 0 && !prefetch_valid) begin
+        empty_time = last_edge;
+        empty_free = free_cells;
+      end
+      if (empty_time >= 0 || dsf_tb.virus_full_time >= 0) edges_after++;
+      if (edges_after > 3) begin
+        compared = 1'b1;
+        if (empty_time < 0) begin
+          dsf_tb.fail($sformatf("power window ends at %0.1f ns at the port, but the free list still holds a cell",
+                                dsf_tb.virus_full_time));
+        end else if (dsf_tb.virus_full_time < 0) begin
+          dsf_tb.fail($sformatf("power window: the free list is empty in the cycle from %0.1f ns, but the port shows no end",
+                                empty_time));
+        end else if (dsf_tb.virus_full_time - dsf_tb.SKEW - empty_time > 0.01 ||
+                     empty_time - (dsf_tb.virus_full_time - dsf_tb.SKEW) > 0.01) begin
+          dsf_tb.fail($sformatf("power window ends at %0.1f ns at the port, but the free list is first empty in the cycle from %0.1f ns",
+                                dsf_tb.virus_full_time - dsf_tb.SKEW, empty_time));
+        end else begin
+          $display("free list first empty in the cycle from %0.1f ns, as the port shows, FREE_CELLS %0d",
+                   empty_time, empty_free);
+        end
+      end
+    end
+    last_edge = $realtime;
+  end
+
+endmodule
+
 // BINDINGS
 bind dsf_enqueue dsf_enqueue_commit_check u_commit_check (
   .clk          (clk),
@@ -311,24 +390,27 @@ bind dsf_enqueue dsf_enqueue_commit_check u_commit_check (
 );
 
 bind dsf_queue_store dsf_queue_store_check u_store_check (
-  .clk             (clk),
-  .rst_n           (rst_n),
-  .refresh_read    (refresh_read),
-  .chase_read      (chase_read),
-  .chase_valid     (chase_valid),
-  .link_write      (link_write),
-  .link_write_addr (link_write_addr),
-  .link_write_data (link_write_data),
-  .link_queue      (link_queue),
-  .link_sram_write (link_sram_write),
-  .link_sram_addr  (link_sram_addr),
-  .link_sram_wdata (link_sram_wdata),
-  .desc_write      (desc_write),
-  .desc_write_addr (desc_write_addr),
-  .desc_write_data (desc_write_data),
-  .desc_sram_write (desc_sram_write),
-  .desc_sram_addr  (desc_sram_addr),
-  .desc_sram_wdata (desc_sram_wdata)
+  .clk               (clk),
+  .rst_n             (rst_n),
+  .refresh_read      (refresh_read),
+  .chase_read        (chase_read),
+  .chase_valid       (chase_valid),
+  .link_write        (link_write),
+  .link_write_addr   (link_write_addr),
+  .link_write_data   (link_write_data),
+  .link_queue        (link_queue),
+  .link_issue_queued (link_issue_queued),
+  .link_sram_write   (link_sram_write),
+  .link_sram_addr    (link_sram_addr),
+  .link_sram_wdata   (link_sram_wdata),
+  .desc_write        (desc_write),
+  .desc_write_addr   (desc_write_addr),
+  .desc_write_data   (desc_write_data),
+  .desc_queue        (desc_queue),
+  .desc_issue_queued (desc_issue_queued),
+  .desc_sram_write   (desc_sram_write),
+  .desc_sram_addr    (desc_sram_addr),
+  .desc_sram_wdata   (desc_sram_wdata)
 );
 
 bind dsf_dequeue dsf_dequeue_descriptor_check u_descriptor_check (
@@ -350,4 +432,19 @@ bind dsf_dequeue dsf_dequeue_descriptor_check u_descriptor_check (
   .current_tag    (current.tag),
   .current_known  (current.desc_known),
   .current_fields ({current.last, current.second, current.bytes})
+);
+
+bind dsf_cell_bank dsf_cell_bank_depth_check #(.WRITE_DEPTH(WRITE_DEPTH)) u_depth_check (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .read        (read),
+  .write       (write),
+  .write_count (write_count)
+);
+
+bind dsf_free_list dsf_free_list_full_check u_full_check (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .prefetch_valid (prefetch_valid),
+  .free_cells     (free_cells)
 );

@@ -75,6 +75,8 @@ package dsf_tb_pkg;
     logic [31:0] seed;
     int          fate;
     bit          stray;          // words without tm_sof
+    bit          cuts_open;      // its tm_sof ends a frame left open before it
+    bit          marked;         // the move of its first word is recorded
     bit          model_check;    // crc and fcs below come from the model
     logic [7:0]  crc;
     logic [31:0] fcs;

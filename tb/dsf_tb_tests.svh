@@ -100,12 +100,12 @@
     end
   endtask
 
-  // POWER WORKLOAD
+  // POWER WORKLOAD OF VALID TRAFFIC
   // Minimum frames on every index and MPCP messages at the port's full rate, with software
   // rewriting the LLID table, so that every part of the design toggles.
   int virus_cycles = 6000;
 
-  task automatic test_virus();
+  task automatic test_virus_valid();
     realtime end_time;
     longint  words_start;
     longint  words_window;
@@ -179,6 +179,347 @@
     reg_check(REG_STATUS, 0, "STATUS after the workload");
   endtask
 
+  // POWER WORKLOAD
+  // The traffic of virus_valid with one of each counted event in place of ordinary words and
+  // messages, all inside the power window. The window ends in the first cycle in which the
+  // buffer has no free cell, which the port shows as a low tm_ready behind the first word of a
+  // cell.
+  realtime virus_full_time = -1.0;          // sample time of that cycle
+  realtime virus_spill_time = -1.0;
+  int      virus_spill_cycles = 0;
+  int      virus_commit_waits = 0;
+  bit      virus_armed = 1'b0;              // the free list checker compares its own end with this one
+  bit      virus_watch = 1'b0;
+  bit      virus_ready_before = 1'b1;
+  int      virus_low_cause = 0;
+  int      virus_skip = -1;                 // index that gets no new frames while it is disabled
+
+  localparam int LOW_SPILL  = 1;
+  localparam int LOW_COMMIT = 2;
+  localparam int LOW_CELL   = 3;
+
+  // Opening frames, index 0 first. From an empty buffer the dequeue reads bank 0 in two cycles in
+  // a row 12 cycles after a 65-byte frame's last write, and 12 words cannot end on another 65-byte
+  // frame, so two such frames never meet. The second one's last write meets the first one's double
+  // read and is held a cycle, which moves its own double read one cycle later, onto the last two
+  // writes of the third. That loads bank 0's second write-queue entry.
+  int      virus_opening [7] = '{65, 60, 60, 65, 60, 60, 65};
+  int      virus_event_frame = 40;          // TM port events start after this many queued frames
+  int      virus_mpcp_event = 12;           // the malformed message takes this place
+  int      virus_disable_after = 150;       // core cycles of traffic before the disable
+  int      virus_reset_after = 900;         // core cycles of traffic before the line reset
+  int      virus_reset_offset = 20;         // line cycles from a data frame's /S/ on XGMII
+
+  // tm_ready low after a high cycle. The word moved before the last one tells the cause: the
+  // tm_sof of a frame that cuts an open one (the spill), a frame's last word (a commit wait) or
+  // the first word of a cell, which took the last free cell.
+  always @(posedge clk_core) begin
+    #(SKEW + 0.2);
+    if (virus_watch) begin
+      if (!tm_ready && virus_ready_before) begin
+        if (tm_move_cut_before) begin
+          virus_low_cause = LOW_SPILL;
+          if (virus_spill_time < 0) virus_spill_time = $realtime - 0.2;
+        end else if (tm_move_last_before) begin
+          virus_low_cause = LOW_COMMIT;
+          virus_commit_waits++;
+        end else if (tm_move_cell_before) begin
+          virus_low_cause = LOW_CELL;
+          virus_full_time = $realtime - 0.2;
+          virus_watch = 1'b0;
+        end else begin
+          virus_low_cause = 0;
+          fail("tm_ready low in the workload for no cause that the specification gives");
+        end
+      end
+      if (!tm_ready && virus_low_cause == LOW_SPILL) virus_spill_cycles++;
+      virus_ready_before = tm_ready;
+    end
+  end
+
+  task automatic test_virus();
+    realtime end_time;
+    realtime disable_time;
+    realtime line_reset_time;
+    longint  words_start;
+    longint  start_cycle;
+    longint  lost_before;
+    bit      traffic_on;
+    bit      disable_done;
+    int      line_reset_wanted;
+    int      line_resets;
+    int      disabled_index;
+    int      disabled_drops;
+    int      bank0_frames;
+    int      order [$];
+    logic [31:0] value;
+    line_reset_wanted = 1;
+    void'($value$plusargs("virus_cycles=%d", virus_cycles));
+    void'($value$plusargs("virus_line_reset=%d", line_reset_wanted));
+    void'($value$plusargs("virus_reset_offset=%d", virus_reset_offset));
+    void'($value$plusargs("virus_reset_after=%d", virus_reset_after));
+    void'($value$plusargs("virus_event_frame=%d", virus_event_frame));
+    void'($value$plusargs("virus_mpcp_event=%d", virus_mpcp_event));
+    void'($value$plusargs("virus_disable_after=%d", virus_disable_after));
+    enable_all();
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+    reg_write(REG_LINE_IRQ_ENABLE, 32'h3);
+    open_stamps();
+    traffic_on = 1'b1;
+    disable_done = 1'b0;
+    disable_time = -1.0;
+    line_reset_time = -1.0;
+    line_resets = 0;
+    disabled_index = -1;
+    disabled_drops = 0;
+    bank0_frames = 0;
+    lost_before = lost_frames;
+    start_cycle = -1;
+    virus_armed = 1'b1;
+    virus_watch = 1'b1;
+    // The first round goes in index order, so that every index has a frame among those that the
+    // builder finishes in the window. Later rounds are shuffled.
+    for (int i = 0; i < llid_count; i++) order.push_back(i);
+    forks_open = 5;
+    fork
+      // traffic manager: minimum frames back to back over every index, with the opening
+      // frames first and the four drops in place of ordinary frames
+      begin
+        int frames;
+        int event_step;
+        int index;
+        int length;
+        bit cut_due;
+        frames = 0;
+        event_step = 0;
+        cut_due = 1'b0;
+        while (traffic_on) begin
+          if (tm_jobs.size() >= 4) begin
+            core_tick();
+          end else if (event_step < 4 && frames >= virus_event_frame + 4 * event_step) begin
+            index = (virus_skip == 1) ? 2 : 1;
+            case (event_step)
+              0: begin
+                // a runt of one word
+                tm_push(index, 16, $urandom | 1, FATE_LENGTH);
+                drops_length++;
+              end
+              1: begin
+                tm_push(llid_count, 60, $urandom | 1, FATE_INDEX);
+                drops_index++;
+              end
+              2: begin
+                // tm_eof on the first word
+                tm_push(index, 60, $urandom | 1, FATE_FORMAT, 1, 1);
+                drops_format++;
+              end
+              default: begin
+                // left open, so the next frame's tm_sof cuts it
+                tm_push(index, 60, $urandom | 1, FATE_FORMAT, 1, 0);
+                drops_format++;
+                cut_due = 1'b1;
+              end
+            endcase
+            tm_jobs[tm_jobs.size() - 1].marked = 1'b1;
+            event_step++;
+          end else begin
+            if (order.size() == 0) begin
+              for (int i = 0; i < llid_count; i++) order.push_back(i);
+              order.shuffle();
+            end
+            index = order.pop_front();
+            if (index != virus_skip) begin
+              length = (frames < $size(virus_opening)) ? virus_opening[frames] : 60;
+              if ((length + 15) / 16 % 4 == 1) bank0_frames++;
+              tm_push(index, length, $urandom | 1);
+              if (cut_due) tm_jobs[tm_jobs.size() - 1].cuts_open = 1'b1;
+              cut_due = 1'b0;
+              frames++;
+            end
+          end
+        end
+        forks_open--;
+      end
+
+      // DBA engine: one message after another, one of them malformed
+      begin
+        int messages;
+        messages = 0;
+        while (traffic_on) begin
+          if (dba_jobs.size() < 2) begin
+            if (messages == virus_mpcp_event) begin
+              // dba_eof on the fourth word
+              dba_push(new_mpcp_llid(), 16'h0003, $urandom | 1, 1'b0, 4, 4);
+              mpcp_format++;
+            end else begin
+              push_random_mpcp(1, 50);
+            end
+            messages++;
+          end else begin
+            core_tick();
+          end
+        end
+        forks_open--;
+      end
+
+      // software: rewrite the LLID table and read the statistics, and disable one index that
+      // holds frames until it reads empty
+      begin
+        int index;
+        int state;
+        index = 0;
+        state = 0;
+        while (traffic_on || state == 2) begin
+          if (state == 0 && start_cycle >= 0 && core_cycle >= start_cycle + virus_disable_after &&
+              last_kind == KIND_DATA) begin
+            // the index just seen on the line, whose next frame the scheduler reaches a round later
+            disabled_index = llid_index[last_llid];
+            virus_skip = disabled_index;
+            state = 1;
+          end
+          if (state == 1 && !(tm_job_active && tm_job.index == disabled_index) &&
+              core_cycle > tm_index_moved[disabled_index] + 16) begin
+            bit pending;
+            pending = 1'b0;
+            foreach (tm_jobs[k]) if (tm_jobs[k].index == disabled_index) pending = 1'b1;
+            if (!pending) begin
+              reg_write(REG_LLID_BASE + 12'(4 * disabled_index), {15'h0, 1'b0, data_llid(disabled_index)});
+              disable_time = $realtime;
+              disabled_drops = expect_data[disabled_index].size();
+              state = 2;
+            end
+          end
+          if (state == 2) begin
+            reg_read(REG_QUEUE_EMPTY0, value);
+            if (value[disabled_index]) begin
+              // every frame of the index that has not been sent was discarded from its queue
+              disabled_drops = expect_data[disabled_index].size();
+              drops_disabled += disabled_drops;
+              expect_data[disabled_index].delete();
+              enable_index(disabled_index);
+              virus_skip = -1;
+              state = 3;
+            end
+          end
+          if (traffic_on && index != virus_skip) begin
+            reg_write(REG_LLID_BASE + 12'(4 * index), {15'h0, 1'b1, data_llid(index)});
+            reg_read(REG_TX_FRAMES_BASE + 12'(8 * index), value);
+          end else if (!traffic_on) begin
+            core_tick();
+          end
+          index = (index + 1) % llid_count;
+        end
+        disable_done = 1'b1;
+        forks_open--;
+      end
+
+      // line reset of the minimum length, timed from a data frame on XGMII so that the builder
+      // holds a data frame when the core sees it
+      begin
+        logic [15:0] llid;
+        longint      reference;
+        if (line_reset_wanted != 0) begin
+          wait (tm_first_offer >= 0);
+          while (start_cycle < 0 || core_cycle < start_cycle + virus_reset_after) core_tick();
+          forever begin
+            wait_line_start();
+            while (in_frame && frame_data.size() < 6) line_tick();
+            if (frame_data.size() >= 6) begin
+              llid = {frame_data[4], frame_data[5]};
+              if (llid_index.exists(llid) && !mpcp_llids.exists(llid)) break;
+            end
+          end
+          reference = frame_start_cycle;
+          while (line_cycle < reference + virus_reset_offset) line_tick();
+          loss_allowed = 1'b1;
+          line_reset_time = $realtime;
+          // 160 ns is 25 line cycles, so the release falls just after a line edge too
+          assert_line_reset();
+          #(RESET_NS - SKEW - RESET_OFFSET - 1.0);
+          release_line_reset();
+          line_resets++;
+          line_tick(40);
+          open_stamps();
+        end
+        forks_open--;
+      end
+
+      // enqueue rate over the first 1,000 core cycles of traffic, words of queued frames only
+      begin
+        longint moved_start;
+        wait (tm_first_offer >= 0);
+        start_cycle = core_cycle;
+        words_start = tm_words_stored;
+        moved_start = tm_words_accepted;
+        repeat (1000) @(posedge clk_core);
+        #(SKEW + 0.1);
+        $display("enqueue over the first 1000 core cycles: %0d words of queued frames, %0d words of frames dropped at the port left out",
+                 tm_words_stored - words_start, tm_words_accepted - moved_start - (tm_words_stored - words_start));
+        $display("FIGURE enqueue_gbps %0.2f", (tm_words_stored - words_start) * 128.0 / (1000.0 * core_period));
+        end_time = tm_first_offer + virus_cycles * core_period;
+        while ($realtime < end_time) core_tick();
+        traffic_on = 1'b0;
+        forks_open--;
+      end
+    join_none
+    wait (forks_open == 0);
+    virus_watch = 1'b0;
+
+    // the window and the events inside it
+    if (virus_full_time < 0) fail("the buffer never ran out of free cells");
+    if (virus_spill_time < 0) fail("no wait at the port after the spill");
+    else if (virus_spill_cycles != 1) fail($sformatf("tm_ready low for %0d cycles after the spill", virus_spill_cycles));
+    if (tm_marked_moves.size() != 4) fail($sformatf("%0d of the 4 dropped frames were offered", tm_marked_moves.size()));
+    foreach (tm_marked_moves[k])
+      if (tm_marked_moves[k] >= virus_full_time) fail($sformatf("dropped frame %0d of the workload came after the window", k));
+    if (dba_unsent_accept < 0 || dba_unsent_accept >= virus_full_time) fail("the malformed MPCP message came after the window");
+    if (disable_time < 0 || disable_time >= virus_full_time) fail("the disable came after the window");
+    if (line_reset_wanted != 0 && (line_reset_time < 0 || line_reset_time >= virus_full_time))
+      fail("the line reset came after the window");
+
+    $display("FIGURE virus_start_ns %0.1f", tm_first_offer);
+    $display("FIGURE virus_full_ns %0.1f", virus_full_time);
+    $display("FIGURE virus_window_cycles %0.0f", (virus_full_time - tm_first_offer) / core_period);
+    $display("FIGURE virus_spill_wait_ns %0.1f", virus_spill_time);
+    $display("FIGURE virus_spill_wait_cycles %0d", virus_spill_cycles);
+    $display("FIGURE virus_commit_waits %0d", virus_commit_waits);
+    $display("FIGURE virus_frames %0d", tm_frames_accepted);
+    $display("FIGURE virus_mpcp %0d", dba_messages_accepted);
+    $display("FIGURE virus_bank0_frames %0d", bank0_frames);
+    $display("FIGURE virus_length_drops %0d", drops_length);
+    $display("FIGURE virus_index_drops %0d", drops_index);
+    $display("FIGURE virus_format_drops %0d", drops_format);
+    $display("FIGURE virus_mpcp_format_errors %0d", mpcp_format);
+    $display("FIGURE virus_line_resets %0d", line_resets);
+    if (line_resets > 0) begin
+      $display("FIGURE virus_line_reset_ns %0.1f", RESET_NS);
+      $display("FIGURE virus_line_reset_line_cycles %0.0f", RESET_NS / line_period);
+      $display("FIGURE virus_line_reset_core_cycles %0.1f", RESET_NS / core_period);
+    end
+
+    drain("virus");
+    while (!disable_done) core_tick();
+    $display("FIGURE virus_disabled_index %0d", disabled_index);
+    $display("FIGURE virus_disabled_drops %0d", disabled_drops);
+    if (disabled_drops == 0) fail("no queued frame of the disabled index was discarded");
+
+    // the split of a line reset between the counters is not seen at the ports, so the lost frames
+    // are checked against their sum
+    if (line_resets > 0) begin
+      check_conservation("line reset in the workload", lost_before, 0);
+      loss_allowed = 1'b0;
+      $display("FIGURE virus_line_reset_drops %0d", drops_line_reset);
+      $display("FIGURE virus_mpcp_discards %0d", mpcp_discards);
+      if (drops_line_reset == 0) fail("the line reset cut no data frame in the builder");
+      if (mpcp_discards == 0) fail("the line reset discarded no MPCP message");
+    end
+    check_tx_counters("after the workload");
+    check_line_counters("after the workload");
+    check_drop_counters("after the workload");
+    check_idle_state("after the workload");
+    reg_check(REG_STATUS, expected_status(), "STATUS after the workload");
+  endtask
+
   // CASE FILES OF THE MODEL
   logic [127:0] cases [0:4095];
 
@@ -203,6 +544,8 @@
     job.seed = record[63:32];
     job.fcs = record[31:0];
     job.stray = 1'b0;
+    job.cuts_open = 1'b0;
+    job.marked = 1'b0;
     job.model_check = 1'b1;
     tm_jobs.push_back(job);
     case (job.fate)
@@ -1569,8 +1912,8 @@
 
   // TEST PROCESSES
   // Each test runs in a process of its own, which keeps the simulator's functions small.
-  string test_names [11] = '{"virus", "mixed", "mpcp", "registers", "resets", "bridge", "disable",
-                            "timeload", "traffic", "queue", "gatelimit"};
+  string test_names [13] = '{"virus", "mixed", "mpcp", "registers", "resets", "bridge", "disable",
+                            "timeload", "traffic", "queue", "gatelimit", "virus_valid", "holes"};
   int    test_number = -2;
   bit    test_finished = 1'b0;
 
@@ -1585,3 +1928,5 @@
   initial begin wait (test_number == 8); test_traffic(); test_finished = 1'b1; end
   initial begin wait (test_number == 9); test_queue(); test_finished = 1'b1; end
   initial begin wait (test_number == 10); test_gatelimit(); test_finished = 1'b1; end
+  initial begin wait (test_number == 11); test_virus_valid(); test_finished = 1'b1; end
+  initial begin wait (test_number == 12); test_holes(); test_finished = 1'b1; end
