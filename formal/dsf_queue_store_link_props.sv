@@ -1,3 +1,4 @@
+// Depth of the link write queue under the rules of the link port.
 module dsf_queue_store_link_props (
   input logic        clk,
   input logic        rst_n,
@@ -112,17 +113,26 @@ module dsf_queue_store_link_props (
   end
 
   // PROPERTIES
-  // The second entry of the link queue is never loaded, so it holds no data that a write could take.
+  // The one-entry link queue never takes a write while its entry is held and not leaving.
+  logic link_push;
+  logic link_held;
+  logic link_leaves;
+
+  assign link_push = dut.link_push;
+  assign link_held = dut.link_queue;
+  assign link_leaves = dut.link_issue_queued;
+
   always_comb begin
     if (rst_n) begin
-      a_link_one_waiting: assert (link_count != 2'd2);
+      a_link_no_overflow: assert (!(link_push && link_held && !link_leaves));
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      c_link_waits: cover (link_count == 2'd1 && link_write_before);
-      c_link_waits_long: cover (link_count == 2'd1 && link_count_before == 2'd1);
+      c_link_waits: cover (link_held && link_write_before);
+      c_link_waits_long: cover (link_held && link_count_before == 2'd1);
+      c_link_push_as_leaving: cover (link_push && link_held && link_leaves);
     end
   end
 

@@ -111,9 +111,11 @@ bench-faults: $(MACRO_FILES) $(BENCH_FILES) $(BENCH_CHECKERS)
 	test $$failed -eq 0
 
 # QUEUE MANAGER PROOFS
-# The link queue's depth and the dequeue's descriptor match, proved under the port rules that the
-# bound checkers hold the bench to. Each proof must also fail once a rule of its case file is dropped.
-QUEUE_PROOFS := dsf_queue_store_link dsf_dequeue_descriptor
+# The one-entry link and descriptor queues never overflow, the dequeue's descriptor matches its frame, its
+# ahead queue never takes a third link, and a grant never meets an empty or pending head, each under the port
+# rules of its properties file, which give their reasons. Each proof must also fail once a rule of its case file
+# is dropped.
+QUEUE_PROOFS := dsf_queue_store_link dsf_dequeue_descriptor dsf_queue_store_desc dsf_dequeue_ahead dsf_queue_table_grant
 PROOF_FAULTS ?= tests/cases/queue_proof_faults.txt
 SBY          ?= sby
 
