@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/stage.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
-load_stage_corners route_repair
+load_stage_corners route_hold
 
 # FILL
 filler_placement $fill_cells

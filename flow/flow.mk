@@ -12,7 +12,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/dsf_synth.v
 FLOW_COMMON = flow/settings.tcl flow/stage.tcl constraints/dsf_func.sdc constraints/dsf_common.sdc
 FLOW_CORNERS = $(FLOW_COMMON) flow/corners.tcl
 
-.PHONY: synth floorplan scan_swap pdn place_global spares scan_stitch place_detail cts route_global route_detail route_repair finish \
+.PHONY: synth floorplan scan_swap pdn place_global spares scan_stitch place_detail cts route_global route_detail route_repair route_hold finish \
         fill gds fingerprint ir-maps layout-image flow-ci early equivalence check-floorplan check-floorplan-bad llid-sweep signoff-level
 
 # SYNTHESIS
@@ -67,13 +67,18 @@ route_repair: $(FLOW_DIR)/route_repair.odb
 $(FLOW_DIR)/route_repair.odb: flow/route_repair.tcl scripts/view_spef.py $(FLOW_DIR)/route_detail.odb $(FLOW_CORNERS)
 	$(call route_stage,route_repair)
 
+route_hold: $(FLOW_DIR)/route_hold.odb
+$(FLOW_DIR)/route_hold.odb: flow/route_hold.tcl flow/route_repair.tcl scripts/view_spef.py $(FLOW_DIR)/route_repair.odb \
+                            $(FLOW_CORNERS)
+	$(call route_stage,route_hold)
+
 finish: $(FLOW_DIR)/routed.def
 ifeq ($(FLOW_ROUTED),eco)
 # An ECO's routed views come from the ECO stage, which make eco runs, and fill and GDS follow from them.
 $(FLOW_DIR)/routed.def:
 	@test -e $@ || { echo "$@ is missing: the ECO stage writes it (make eco)"; exit 1; }
 else
-$(FLOW_DIR)/routed.def: flow/finish.tcl $(FLOW_DIR)/route_repair.odb $(FLOW_CORNERS)
+$(FLOW_DIR)/routed.def: flow/finish.tcl $(FLOW_DIR)/route_hold.odb $(FLOW_CORNERS)
 	$(call route_stage,finish)
 endif
 

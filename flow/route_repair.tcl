@@ -2,7 +2,13 @@ source flow/settings.tcl
 source flow/stage.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
-load_stage_corners route_detail
+
+# The stage repairs the detailed route's wires. Its second round (route_hold.tcl) repairs its own.
+if {![info exists repair_from]} {
+  set repair_from route_detail
+  set repair_stage route_repair
+}
+load_stage_corners $repair_from
 set block [ord::get_db_block]
 
 # ROUTED TIMING
@@ -16,8 +22,8 @@ proc read_scaled_parasitics {spef} {
     read_spef -corner $corner $scaled
   }
 }
-read_scaled_parasitics [file join $::env(DSF_BUILD) route_detail.spef]
-report_corner_slack [report_file route_repair_before_slack.txt]
+read_scaled_parasitics [file join $::env(DSF_BUILD) $repair_from.spef]
+report_corner_slack [report_file ${repair_stage}_before_slack.txt]
 
 # STATE BEFORE
 # Each cell's master and place and each net's pins, to find what the repair changed.
@@ -90,22 +96,22 @@ foreach net [$block getNets] {
 global_route -end_incremental
 puts "route repair: [dict size $changed_cells] cells added, resized or moved, [dict size $touched] nets routed again"
 
-detailed_route -output_drc [report_file route_repair_drc.rpt] -verbose 1
-set antenna_faults [check_antennas -report_file [report_file route_repair_antenna.rpt]]
+detailed_route -output_drc [report_file ${repair_stage}_drc.rpt] -verbose 1
+set antenna_faults [check_antennas -report_file [report_file ${repair_stage}_antenna.rpt]]
 if {$antenna_faults} {
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   detailed_placement
   global_connect
-  detailed_route -output_drc [report_file route_repair_drc.rpt] -verbose 1
-  set antenna_faults [check_antennas -report_file [report_file route_repair_antenna.rpt]]
+  detailed_route -output_drc [report_file ${repair_stage}_drc.rpt] -verbose 1
+  set antenna_faults [check_antennas -report_file [report_file ${repair_stage}_antenna.rpt]]
 }
 set drc_count 0
-if {[file exists [report_file route_repair_drc.rpt]]} {
-  set drc_count [regexp -all -line {^violation type} [exec cat [report_file route_repair_drc.rpt]]]
+if {[file exists [report_file ${repair_stage}_drc.rpt]]} {
+  set drc_count [regexp -all -line {^violation type} [exec cat [report_file ${repair_stage}_drc.rpt]]]
 }
 
 # REPORTS
-set summary [open [report_file route_repair.txt] w]
+set summary [open [report_file $repair_stage.txt] w]
 puts $summary "cells_changed [dict size $changed_cells]"
 puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "router_violations $drc_count"
@@ -113,13 +119,13 @@ puts $summary "antenna_violations $antenna_faults"
 close $summary
 report_design_area
 stop_on_faults [concat [check_macros] [check_supplies] [check_constraints]]
-save_stage route_repair
+save_stage $repair_stage
 
 extract_parasitics -ext_model_file $extraction_rules
-write_spef [file join $::env(DSF_BUILD) route_repair.spef]
-read_scaled_parasitics [file join $::env(DSF_BUILD) route_repair.spef]
-report_corner_slack [report_file route_repair_slack.txt]
+write_spef [file join $::env(DSF_BUILD) $repair_stage.spef]
+read_scaled_parasitics [file join $::env(DSF_BUILD) $repair_stage.spef]
+report_corner_slack [report_file ${repair_stage}_slack.txt]
 foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3 > [report_file route_repair_setup_paths_$corner.txt]
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 > [report_file route_repair_hold_paths_$corner.txt]
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3 > [report_file ${repair_stage}_setup_paths_$corner.txt]
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 > [report_file ${repair_stage}_hold_paths_$corner.txt]
 }
