@@ -16,10 +16,10 @@ RTL_COPY = $(foreach file,$(DESIGN_FILES),$(CHECKS_DIR)/four_state_bad/$(file))
 .PHONY: checks checks-bad check-scan check-scan-bad check-four-state check-four-state-bad check-timestamp \
         check-timestamp-bad check-final-layout check-clocks check-clocks-bad check-clock-slew check-fill-timing \
         check-fill-timing-bad check-density-windows check-density-windows-bad check-power-summary \
-        check-power-summary-bad power-hold-search check-gate-open check-gate-open-bad wire-length wire-length-bad
+        check-power-summary-bad power-hold-search check-gate-open check-gate-open-bad wire-length wire-length-bad fill-capacitance
 
 checks: check-scan check-four-state check-timestamp check-final-layout check-clocks check-clock-slew check-fill-timing \
-        check-density-windows check-gate-open check-power-summary wire-length
+        check-density-windows check-gate-open check-power-summary wire-length fill-capacitance
 checks-bad: check-scan-bad check-four-state-bad check-timestamp-bad check-clocks-bad check-floorplan-bad \
             check-fill-timing-bad check-density-windows-bad check-power-summary-bad check-gate-open-bad \
             wire-length-bad
@@ -110,6 +110,18 @@ check-fill-timing:
 	python3 scripts/fill_timing.py --dir $(FILL_TIMING_DIR) --run $(SIGNOFF_RUN) \
 	  > $(FILL_TIMING_DIR)/bound.txt; status=$$?; cat $(FILL_TIMING_DIR)/bound.txt; exit $$status
 
+# The fill's share of the wire capacitance: the extraction's total over every net, before fill and with it. Both
+# extractions must hold the same nets.
+fill-capacitance:
+	mkdir -p $(FILL_TIMING_DIR)
+	awk '$$1 == "*C_UNIT" { unit[FILENAME] = $$2 $$3 } $$1 == "*D_NET" { total[FILENAME] += $$3; nets[FILENAME]++ } \
+	  END { before = "$(FLOW_DIR)/routed.spef"; after = "$(FLOW_DIR)/final.spef"; \
+	        if (!nets[before] || nets[before] != nets[after] || unit[before] != "1PF" || unit[after] != "1PF") { \
+	          print "FILL CAPACITANCE FAULT: nets " nets[before] " and " nets[after] ", units " unit[before] " and " unit[after]; exit 1 } \
+	        printf "FILL CAPACITANCE: %d nets, %.1f pF before fill, %.1f pF with it, %.1f%% more\n", \
+	          nets[after], total[before], total[after], 100 * (total[after] / total[before] - 1) }' \
+	  $(FLOW_DIR)/routed.spef $(FLOW_DIR)/final.spef | tee $(FILL_TIMING_DIR)/capacitance.txt; exit $${PIPESTATUS[0]}
+
 # The same run with every endpoint's slack cut to 1 ps, which the fill's loss exceeds, must fail.
 THIN_RUN = $(CHECKS_DIR)/fill_timing_thin
 check-fill-timing-bad: check-fill-timing
@@ -181,13 +193,13 @@ check-clock-slew:
 	@echo "clock-tree slew: the constraints set no set_max_transition -clock_path, nothing to measure"
 
 # CLOCK GATES IN THE POWER WORKLOAD
-# Each clock gate's open fraction over the sign-off's power window and the registers behind it. A gate that
-# never opens must be listed with its reason in the known gaps, and a listed gate that opens fails. Another
-# run is checked by giving its SIGNOFF_RUN and FLOW_DIR on the make line.
+# Each clock gate's open fraction over the sign-off's power window and the registers behind it. Every gate must
+# open. A file of known gaps (GATE_GAPS, a gate pattern and reason a line) lets a listed gate stay closed, and a
+# listed gate that opens fails. Another run is checked by giving its SIGNOFF_RUN and FLOW_DIR on the make line.
 GATE_ACTIVITY = $(SIGNOFF_RUN)/activity/activity.tcl
-GATE_GAPS = tb/virus_gaps.txt
-gate_open = python3 scripts/gate_open.py --netlist $(FLOW_DIR)/final.v --liberty $(SLOW_LIBS) --gaps $(GATE_GAPS) \
-  --activity $(1)
+GATE_GAPS ?=
+gate_open = python3 scripts/gate_open.py --netlist $(FLOW_DIR)/final.v --liberty $(SLOW_LIBS) \
+  $(if $(GATE_GAPS),--gaps $(GATE_GAPS)) --activity $(1)
 
 check-gate-open:
 	mkdir -p $(CHECKS_DIR)

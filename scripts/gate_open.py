@@ -244,11 +244,11 @@ def main():
     parser.add_argument("--activity", required=True, help="activity.tcl of the sign-off run")
     parser.add_argument("--netlist", required=True, help="routed netlist that the activity belongs to")
     parser.add_argument("--liberty", required=True, nargs="+", help="cell libraries")
-    parser.add_argument("--gaps", required=True, help="known gaps: gate pattern and reason per line")
+    parser.add_argument("--gaps", help="known gaps: gate pattern and reason per line (none if left out)")
     options = parser.parse_args()
 
-    missing = [path for path in [options.activity, options.netlist, options.gaps] + options.liberty
-               if not Path(path).is_file()]
+    inputs = [options.activity, options.netlist] + ([options.gaps] if options.gaps else []) + options.liberty
+    missing = [path for path in inputs if not Path(path).is_file()]
     if missing:
         for path in missing:
             print(f"FAULT missing file: {path}")
@@ -259,7 +259,7 @@ def main():
         directions, drivers, registers = read_liberty(options.liberty)
         trees = ClockTrees(options.netlist, directions, drivers, registers)
         rates, unparsed = read_activity(options.activity)
-        known, unparsed_gaps = read_gaps(options.gaps)
+        known, unparsed_gaps = read_gaps(options.gaps) if options.gaps else ([], [])
     except CheckError as error:
         print(f"FAULT {error}")
         print("GATE-OPEN FAIL: 1 fault")
@@ -267,7 +267,7 @@ def main():
 
     print(f"activity {options.activity}")
     print(f"netlist  {options.netlist}")
-    print(f"gaps     {options.gaps}")
+    print(f"gaps     {options.gaps or 'none'}")
     print()
 
     faults = []
