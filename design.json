@@ -94,8 +94,7 @@
       "+test=traffic +seed=1",
       "+test=queue",
       "+test=gatelimit",
-      "+test=virus_valid",
-      "+test=holes"
+      "+test=virus_valid"
     ]
   },
   "spec": "doc/spec.rst",

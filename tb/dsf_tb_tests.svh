@@ -1912,8 +1912,8 @@
 
   // TEST PROCESSES
   // Each test runs in a process of its own, which keeps the simulator's functions small.
-  string test_names [13] = '{"virus", "mixed", "mpcp", "registers", "resets", "bridge", "disable",
-                            "timeload", "traffic", "queue", "gatelimit", "virus_valid", "holes"};
+  string test_names [12] = '{"virus", "mixed", "mpcp", "registers", "resets", "bridge", "disable",
+                            "timeload", "traffic", "queue", "gatelimit", "virus_valid"};
   int    test_number = -2;
   bit    test_finished = 1'b0;
 
@@ -1921,7 +1921,8 @@
   initial begin wait (test_number == 1); test_mixed(); test_finished = 1'b1; end
   initial begin wait (test_number == 2); test_mpcp(); test_finished = 1'b1; end
   initial begin wait (test_number == 3); test_registers(); test_finished = 1'b1; end
-  initial begin wait (test_number == 4); test_resets(); test_finished = 1'b1; end
+  // Sign-off takes at most 12 runs, so the rare paths follow the resets run.
+  initial begin wait (test_number == 4); test_resets(); test_holes(); test_finished = 1'b1; end
   initial begin wait (test_number == 5); test_bridge(); test_finished = 1'b1; end
   initial begin wait (test_number == 6); test_disable(); test_finished = 1'b1; end
   initial begin wait (test_number == 7); test_timeload(); test_finished = 1'b1; end
@@ -1929,4 +1930,3 @@
   initial begin wait (test_number == 9); test_queue(); test_finished = 1'b1; end
   initial begin wait (test_number == 10); test_gatelimit(); test_finished = 1'b1; end
   initial begin wait (test_number == 11); test_virus_valid(); test_finished = 1'b1; end
-  initial begin wait (test_number == 12); test_holes(); test_finished = 1'b1; end
