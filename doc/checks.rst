@@ -335,7 +335,10 @@ Release 1.1 adds three checks of the ECO flow, each with its bad case.
      - ``eco-stop-bad``: a cone of 20 MUX2 in a chain (``tests/cases/eco_cone_no_spare.v``)
 
 The patch's check is random simulation, not a proof. The sign-off's ``equiv`` and ``rtl`` then compare the
-ECO netlist with the new RTL's synthesis and with the new RTL.
+ECO netlist with the new RTL's synthesis and with the new RTL. A release with no ECO of its own runs the patch
+check and its bad case with the trial patch ``tests/cases/eco_trial.patch`` (the shortest frame taken as 64
+bytes instead of 60), which exists only for that: ``make eco-patch eco-patch-bad
+ECO_PATCH=tests/cases/eco_trial.patch``.
 
 Clock gates and power
 ---------------------
@@ -350,10 +353,11 @@ Release 1.2 adds two checks that read the sign-off run's power and activity
      - Target
      - Passes when
      - Bad case, which must fail
-   * - every clock gate opens in the virus window, or is a listed gap
+   * - every clock gate opens in the virus window
      - ``check-gate-open``
-     - each gate's open fraction (GCLK toggles over CLK toggles in the window) is above 0, or the gate is
-       listed with its reason in ``tb/virus_gaps.txt``; no listed gate opens and every pattern matches a gate
+     - each gate's open fraction (GCLK toggles over CLK toggles in the window) is above 0. A file of known
+       gaps (``GATE_GAPS``, none since release 1.3) may list a gate with its reason; then no listed gate may
+       open and every pattern must match a gate
      - ``check-gate-open-bad``: the first opening gate of the transmit FIFO held closed in a copy of the
        activity
    * - the power report summed by unit and cell class
@@ -370,6 +374,29 @@ network (``runs/power_1_1.rst``). ``scripts/hold_mux_search.py``
 (``make power-hold-search``) lists the registers that still hold through a
 multiplexer of their own output, with the budget of gating each group; it
 informs the design and judges nothing.
+
+Wire length and fill capacitance
+--------------------------------
+
+Two measurements in ``make checks`` give figures of the final layout that the
+sign-off does not report by class. Each fails on input that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Target
+     - Gives
+     - Bad case, which must fail
+   * - routed wire length by net class
+     - ``wire-length``
+     - clock and signal wire by layer from the final DEF's nets, every routing statement parsed
+     - ``wire-length-bad``: the DEF cut inside its nets
+   * - the fill's share of the wire capacitance
+     - ``fill-capacitance``
+     - the total of every net's capacitance in the route's extraction before fill and with it, which must
+       hold the same nets in picofarads
+     - a missing extraction stops it
 
 Left unchecked
 --------------

@@ -6,8 +6,9 @@ it and recomputing its budgets. Each fault below is shown by its failing case.
 DR-1 to DR-11 come from that review. DR-12 to DR-16 come from a second reading
 while the plan was turned into the specification (:doc:`spec`), which settles
 them. DR-17 to DR-21 come from the review of release 1.1 (spare cells, the ECO
-stage and the GATE run limit), and DR-22 to DR-24 from the review of release
-1.2 (power recovery on all layers). Later work that changes the architecture is
+stage and the GATE run limit), DR-22 to DR-24 from the review of release
+1.2 (power recovery on all layers), and DR-25 to DR-29 from the review of
+release 1.3 (a virus that opens every clock gate). Later work that changes the architecture is
 reviewed the same way and added here.
 
 .. list-table::
@@ -285,3 +286,59 @@ reviewed the same way and added here.
        and on release 1.2, seen to fail on a FIFO gate held closed
        (``make check-gate-open-bad``), and the sign-off's IR check at the
        virus power
+   * - DR-25
+     - Writes go to bank ``word[1:0]`` and reads to bank ``word[1:0]`` or 0,
+       so both walk the banks 0 to 3 and start each frame at bank 0. Banks 1
+       to 3 are never read in two consecutive cycles, so a queued write there
+       issues before the bank's next write, and their second write-queue
+       entries (3 x 136 flops) can never load for any frame length.
+     - serious
+     - The bank takes its write-queue depth as a parameter: two entries for
+       bank 0, one for banks 1 to 3, which removes 408 flops and three clock
+       gates. An assertion bound into every bank fails if a one-entry bank
+       takes a write while its entry is held. The virus adds the fewest
+       frames of 4k+1 words that open bank 0's second entry.
+     - the bound assertion in every bench run, seen to fail on bank 0 given
+       one entry (``make bench-faults``), the pipeline model with each bank
+       held to its depth, and the gate-open check on the release run
+   * - DR-26
+     - A second ``tm_sof`` in an open frame puts the offered word into the
+       spill register and holds ``tm_ready`` low for one cycle. The bench
+       takes that first wait as the end of the power window, so the window
+       would end at the spill event, and the spill gate could never open
+       inside it.
+     - serious
+     - The window ends at the first cycle in which the buffer has no free
+       cell, printed as its own figure. The one-cycle wait after the spill is
+       printed as a figure of its own.
+     - the gate-open check (the spill gate opens in the window) and the
+       window's length in the virus run's figures
+   * - DR-27
+     - In the window the builder finishes about 20 data frames and 84
+       messages, so a line reset at an arbitrary cycle cuts a data frame only
+       about one time in five. How the reset's losses split between
+       ``DROP_LINE_RESET_COUNT``, ``MPCP_DISCARD_COUNT`` and messages already
+       in the transmit FIFO is not visible at the ports.
+     - serious
+     - The bench times the line reset from the frame on the line so that it
+       cuts a data frame in the builder. The split counters are checked by
+       their sums, as in the reset tests, and the specification says why.
+     - the virus run's counter checks and the gate-open check on the
+       line-reset drop counter
+   * - DR-28
+     - At cycle 1,000 each index holds about 15 queued frames. Leaving the
+       frames that a disable discards out of the enqueue figure gives about
+       942 words in 1,000 cycles, 16.6 Gb/s against the 17.4 Gb/s goal.
+     - minor
+     - The enqueue figure counts the words of frames stored in a queue,
+       whatever happens to them later. Only frames dropped at the port are
+       left out.
+     - the virus run's enqueue figure against the sign-off's goal
+   * - DR-29
+     - The ECO base's fingerprint leaves out Metal1 to Metal5 and their vias,
+       so a rebuild with other routing or other Metal5 straps still compares
+       equal.
+     - minor
+     - No fix is needed for release 1.3, which is laid out again. A release
+       that claims an earlier routed database must compare every layer.
+     - none needed in release 1.3, since its layout is new

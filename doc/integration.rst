@@ -15,7 +15,10 @@ height) whose inner corner lies at x 1,311.84, y 1,432.62. The L covers
 4.67 mm2. The notch is left to the PCS and FEC encoder, which abuts the
 notch's east-facing edge at x 1,311.84, where the XGMII pins are.
 
-Release 1.2 derives the outline from its cell area at 52% utilization over
+Release 1.3 keeps release 1.2's outline, pins and macro places, which the
+chip top has taken. Its cell area is about 1.5% smaller, and the utilization
+over the L with scan flops is 51.02%, inside the floorplan band of 51% to
+53%. Release 1.2 derived the outline from its cell area at 52% utilization over
 the L, as release 1.0 did. The clock gates of release 1.2 removed about
 53,000 um2 of hold multiplexers, so the box is 44.6 um narrower and 45.4 um
 lower than release 1.1's (2,429.76 um by 2,430.54 um, notch corner at

@@ -142,7 +142,7 @@ line bytes on average). Once the FIFO is full, the dequeue waits on
      - Goal
    * - enqueue from an empty buffer
      - ``FIGURE enqueue_gbps`` of the virus run, over its first 1,000 core
-       cycles of traffic (DR-10)
+       cycles of traffic, words of frames stored in a queue (DR-10, DR-28)
      - at least 17.4 Gb/s
    * - dequeue
      - unit test of the queue manager and builder with a sink that never
@@ -1023,7 +1023,7 @@ own.
      - 17
 
 The gate-open check (``make check-gate-open``) gives each gate's open
-fraction in the virus window and lists the gates that the virus never opens
+fraction in the virus window and fails on a gate that the virus never opens
 (see Virus power).
 
 There are eight chains, balanced within a domain. No chain crosses a domain or
@@ -1282,21 +1282,80 @@ with random payload across all indices, enqueue and dequeue together, MPCP
 messages at their highest rate, every clock gate open, under 50,000 core
 cycles. Most clock gates here stand in for a hold multiplexer, so forcing one
 open would change what its flops hold. "Every clock gate open" therefore
-means every gate opened by the traffic as often as the function allows at
-these rates, and no override is added. A per-entry or per-index gate opens
-only when its entry or index is written (a FIFO entry gate in about 3.5% of
-core cycles). A gate that the virus never opens is a gap of the virus and is
-listed with its reason in ``tb/virus_gaps.txt``: the statistics' error
-counters (only valid frames are sent), the banks' second write-queue entries
-(minimum frames of exactly four words never need them), the counters of
-index 0 (no data frame on index 0 ends within the window) and the skid
-buffer's spill register (the buffer has room all through the window, so the
-enqueue takes a word in every cycle). Closing the first
-kind needs error events in the virus. Once the buffer is full, the MPCP flood takes four of every five frame
-slots and the enqueue follows the line, so the later part of the run is lighter
-than ordinary traffic. The virus power is therefore taken over the window from
-the first traffic to the first time the buffer is full, which the run prints as
-``FIGURE virus_start_ns`` and ``FIGURE virus_full_ns`` (DR-13).
+means that the traffic opens every gate inside the power window, as often as
+the function allows at these rates, and no override is added. A per-entry or
+per-index gate opens only when its entry or index is written (a FIFO entry
+gate in about 3.5% of core cycles).
+
+Some gates open only on an error or a rare event. One of each counted event
+therefore takes the place of ordinary words and messages inside the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Opens
+   * - a frame of 16 bytes (one word)
+     - the length drop counter
+   * - a frame on index ``LLID_COUNT``
+     - the index drop counter
+   * - a frame with ``tm_eof`` on its first word
+     - the format drop counter
+   * - a frame left open, cut by the next frame's ``tm_sof``
+     - the format drop counter and the skid buffer's spill register
+   * - a message with ``dba_eof`` on its fourth word
+     - the MPCP format error counter
+   * - an index that holds queued frames, disabled by software after 150
+       cycles of traffic and enabled again once it reads empty
+     - the disabled-index drop counter
+   * - a line reset of 160 ns (25 line cycles), 20 line cycles after a data
+       frame's /S/ on XGMII, when the builder holds the next data frame
+     - the line-reset drop and MPCP discard counters
+   * - three frames of 65 bytes (five words) among the first seven
+     - bank 0's second write-queue entry
+   * - the first round of indices in index order, index 0 first
+     - the frame and octet counters of every index
+
+Bank 0's second entry needs the enqueue and the dequeue to cross a frame
+boundary on bank 0 in the same two cycles (`Write queues`_). From an empty
+buffer the dequeue reads bank 0 twice in a row 12 cycles after a 65-byte
+frame's last write, and 12 words cannot end on another 65-byte frame, so two
+such frames never meet. The second one's last write meets the first one's
+double read and waits a cycle, which moves its own double read onto the last
+two writes of the third. Three is the fewest in this opening. All other frames
+are minimum frames.
+
+Only the line reset and the spill stop traffic. The spill holds ``tm_ready``
+low for exactly one cycle, which the run prints as ``FIGURE
+virus_spill_wait_ns``. Once the buffer is full, the MPCP flood takes four of
+every five frame slots and the enqueue follows the line, so the later part of
+the run is lighter than ordinary traffic. The virus power is therefore taken
+over the window from the first traffic to the first cycle in which the buffer
+has no free cell, which the run prints as ``FIGURE virus_start_ns`` and
+``FIGURE virus_full_ns`` (DR-13, DR-26). The bench finds that cycle at the
+port, as the first low ``tm_ready`` behind the first word of a cell, and a
+checker bound into the free list compares it with the cycle in which the free
+list first holds no prefetched cell. The window is 1,145 core cycles long
+(release 1.2: 1,123). Without the line reset (``+virus_line_reset=0``) it is
+1,137 cycles, so the reset's cycles are 0.7% of the window.
+
+``FIGURE enqueue_gbps`` counts, over the first 1,000 core cycles of traffic,
+the words of frames that the buffer stores in a queue, whatever happens to
+them later. Frames that the disable or the line reset discards count, since
+they were stored. Words of frames dropped at the port do not count (DR-28).
+
+The virus checks every counter that its events move. The four port drops, the
+MPCP format errors and the disabled-index drops are checked exactly: the
+disabled index gets no new frame from 16 cycles before the disable until it is
+enabled again, so its count is the frames that it took at the port less those
+seen on the line. How a line reset in mid-traffic splits its losses between
+``DROP_LINE_RESET_COUNT`` (the data frame that the builder holds),
+``MPCP_DISCARD_COUNT`` (the queued messages and the one in flight) and the
+items already in the transmit FIFO, which are lost uncounted, is not visible
+at the ports. Those counters are therefore checked by their sum against the
+frames and messages that never reached the line, as in the reset tests, and
+each of the two counters must move (DR-27). Release 1.2's virus of valid
+frames and messages alone stays in the bench as ``+test=virus_valid``.
 
 We estimate that power before the first grid is built from the kit's typical
 Liberty views (1.20 V, 25 C), the corner of the sign-off power analysis, with

@@ -109,7 +109,7 @@ as sent (``TX_FRAMES``, with its octets), as dropped in the builder
 Checkers inside the queue manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tb/dsf_tb_internal.sv`` binds a checker into each of three units of the
+``tb/dsf_tb_internal.sv`` binds a checker into each of five units of the
 queue manager. The checkers state rules of the design note
 :doc:`design/queue_manager` at the unit's own signals, and they report through
 the bench's ``BENCH FAIL`` lines. Sign-off requires a bench that does not
@@ -131,8 +131,8 @@ checkers.
        in no other cycle, and the committed frame is the oldest pending one.
    * - ``dsf_queue_store``
      - Every link and descriptor write reaches its macro in queue order, with
-       the address and data queued for it. The link queue never holds two
-       writes.
+       the address and data queued for it. Neither queue takes a write while
+       its one entry is held and does not issue.
    * - ``dsf_queue_store``, link port
      - Head refreshes are at least three cycles apart, one chase read is out
        at a time, and link writes are at least two cycles apart, with a gap of
@@ -146,6 +146,13 @@ checkers.
    * - ``dsf_dequeue``, pop and descriptor ports
      - Pops are at least three cycles apart, and each descriptor returns
        exactly three cycles after its read.
+   * - ``dsf_cell_bank``
+     - A bank of one write-queue entry never takes a write while a read keeps
+       its held entry from issuing.
+   * - ``dsf_free_list``, virus run
+     - The end of the power window that the bench finds at the port is the
+       first cycle of traffic in which the free list holds no prefetched
+       cell.
 
 The port rules are the assumptions of the queue manager proofs (see
 `Mutants`_), so the bench holds every run to them.
@@ -183,14 +190,15 @@ and against the worked values of the specification.
 Runs
 ----
 
-The bench has eleven runs, each selected with ``+test``. Release 1.1 added
+The bench has twelve runs, each selected with ``+test``, the most that the
+sign-off takes. Release 1.1 added
 ``+test=gatelimit`` and moved the unlisted-address read of the ``registers``
 run from 0x118 to 0x11C, first as a patch on a copy and, from release 1.2, in
-``tb/`` itself. The bench of release 1.1 is held fixed for release 1.2, whose
-clock gates change nothing at the ports, cycle for cycle: all eleven runs pass
-on release 1.2's RTL in Verilator, unchanged. The virus window spans the same
-core cycles in both releases (3,133.8 to 11,300.3 ns of the run, 1,123 core
-cycles).
+``tb/`` itself. Release 1.3 gives the ``virus`` run its error events and keeps
+release 1.2's virus unchanged as ``+test=virus_valid``, and appends five
+rare paths that no run reached to the end of the ``resets`` run. Every other
+run keeps its stimulus and its checks, and no line of ``tb/`` was removed but
+the renamed virus task's name and the list of test names.
 
 .. list-table::
    :header-rows: 1
@@ -201,12 +209,24 @@ cycles).
      - Time (s)
    * - ``+test=virus``
      - The power workload. Back-to-back 60-byte frames with random payload
-       over every index in a shuffled order, MPCP messages at the DBA port's
-       full rate, both interrupt enables set, and software rewriting the
-       ``LLID`` table with its own values while it reads the statistics.
-       Traffic runs for 6,000 core cycles and then drains.
-     - DR-10, DR-13
+       over every index, the first round in index order and later ones
+       shuffled, MPCP messages at the DBA port's full rate, both interrupt
+       enables set, and software rewriting the ``LLID`` table with its own
+       values while it reads the statistics. One of each counted event takes
+       the place of ordinary words and messages inside the power window
+       (specification, Virus power): the four port drops, a malformed
+       message, an index disabled and enabled again, a line reset that cuts a
+       data frame, and three 65-byte frames that fill bank 0's second
+       write-queue entry. Every ``tm_ready`` low is given its cause (the spill
+       wait of exactly one cycle, a commit wait, or the buffer out of cells),
+       and any other fails. Traffic runs for 6,000 core cycles and then
+       drains.
+     - DR-10, DR-13, DR-25 to DR-28
      - 0.7
+   * - ``+test=virus_valid``
+     - Release 1.2's virus, unchanged: valid frames and messages alone.
+     - DR-10, DR-13
+     - 0.4
    * - ``+test=mixed``
      - The model's traffic case: every index and the lengths 60, 61, 64, 65,
        124, 1514 and 1996, exact round-robin order of the preload, bad frames
@@ -234,8 +254,16 @@ cycles).
      - Each reset alone in mid-traffic with an
        access in the first cycle after it ends, a core reset that cuts a long
        frame with /E/, and all three resets together at the minimum length.
-     - DR-14, resets of one domain
-     - 1.0
+       Then the rare paths (release 1.3): a frame with ``tm_sof`` and
+       ``tm_eof`` on one word, two ``tm_sof`` words back to back behind an
+       open frame (the second lands in the spill register as a first word), a
+       line reset in the first words of a 1996-byte frame, a line reset swept
+       over the end of one frame cycle by cycle (60 trials over three
+       lengths), and ``test_mode`` changed while every domain is in reset,
+       with the reset bypass checked by the cycle in which ``tm_ready``
+       rises.
+     - DR-14, resets of one domain, coverage holes of release 1.2
+     - 1.6
    * - ``+test=bridge``
      - Each reset asserted at 36 points spread over a core or line register
        write or read, 0.6 target cycles apart, with the register checked
@@ -288,7 +316,7 @@ cycles).
      - DR-17
      - 0.4
 
-All ten runs take about 5 s together in Verilator. ``make bench-seeds``
+All twelve runs take about 8 s together in Verilator. ``make bench-seeds``
 runs each of them again from random start states under eight seeds, which also
 change the clock phases and every random choice, and all 80 runs pass. Gate
 simulation at sign-off adds its own random and all-ones starts.
@@ -314,24 +342,52 @@ The port cannot show that the frame was popped before the disable. A probe in
 a scratch build found it in the dequeue's waiting slot at the write, popped
 0.28 us before it, with the long frame in the reader.
 
-The virus run prints these figures on the RTL:
+The virus run prints these figures on the RTL of release 1.3 (``make bench``
+in Verilator):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - ``enqueue_gbps``, first 1,000 core cycles of traffic
-     - 17.60 (goal at least 17.4)
+   * - ``enqueue_gbps``, first 1,000 core cycles of traffic, words of frames
+       stored in a queue
+     - 17.46 (992 words; 7 words of frames dropped at the port left out; goal
+       at least 17.4)
    * - ``virus_start_ns``, first word offered
-     - 4821.4
-   * - ``virus_full_ns``, first word refused
-     - 12987.9
+     - 3,141.6
+   * - ``virus_full_ns``, first cycle without a free cell
+     - 11,468.0
+   * - ``virus_window_cycles``
+     - 1,145 (release 1.2: 1,123)
+   * - ``virus_spill_wait_ns``, ``virus_spill_wait_cycles``
+     - 4,741.4, 1
+   * - ``virus_commit_waits``
+     - 0
    * - frames and MPCP messages accepted
-     - 373 and 462
+     - 378 and 471
+   * - 65-byte frames for bank 0
+     - 3
+   * - length, index and format drops, MPCP format errors
+     - 1, 1, 2, 1
+   * - frames of the disabled index discarded (index 3)
+     - 3
+   * - line resets, length
+     - 1, 160 ns (25 line, 22 core cycles)
+   * - ``DROP_LINE_RESET_COUNT``, ``MPCP_DISCARD_COUNT``
+     - 1, 9
 
-The buffer first fills 1,123 core cycles after the traffic starts, so the
-power window of DR-13 lies within the first 1,200 core cycles.
+The ``virus_valid`` run gives release 1.2's figures unchanged (17.60 Gb/s,
+3,141.6 to 11,308.0 ns). Sign-off's own bench and its gate-level runs give the
+window that the power check uses (see ``runs/power_1_3.rst``).
+
+The virus's counters are checked as the specification's virus section states:
+the four port drops, ``MPCP_FORMAT_COUNT`` and ``DROP_DISABLED_COUNT`` with
+their exact counts, the frames and messages lost at the line reset against
+the sum of ``TX_FRAMES``, ``MPCP_TX_COUNT``, ``DROP_LINE_RESET_COUNT`` and
+``MPCP_DISCARD_COUNT``, and both of the last two must move. ``TX_OCTETS`` is
+then checked exactly, with the lost frames counted as sent taken to be the
+oldest. Each event must fall inside the window, or the run fails.
 
 Dequeue rate
 ------------
@@ -544,6 +600,64 @@ the RTL's own immediate assertions, which stop a run at their first failure,
 so these runs go on past them to reach the checkers. Only the check for a
 descriptor that returns to a reader frame lacking its own has not been seen
 to fail, because none of these faults reached that state.
+
+Lines and branches that no run covers
+-------------------------------------
+
+The sign-off's coverage check on release 1.3's RTL and bench leaves five
+branches that no run takes (``build/signoff/dsf/coverage/uncovered.txt`` of
+the release run). Release 1.2 left sixteen. Of those, the line reset that
+outlasts ``line_down`` in the builder (``dsf_builder.sv`` lines 464, 466 and
+658), a first word with both ``tm_sof`` and ``tm_eof`` (``dsf_enqueue.sv``
+line 259), a ``tm_sof`` word that lands in the spill register (line 673) and
+the reset bypass in test mode (``dsf_reset_sync.sv`` line 23) were reachable
+and now have a test at the end of the ``resets`` run. The second entries of the link and
+descriptor write queues (``dsf_queue_store.sv`` lines 87, 94, 199 and 206)
+could never load and were removed with their 58 flops, as the banks' second
+entries were. The five that remain cannot be reached at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Why no run reaches it
+     - Shown by
+   * - ``dsf_dequeue.sv`` line 296, a pop while the ahead queue holds two
+       links and a third arrives
+     - A chase read is issued only while the queue and the arriving link
+       hold fewer than two, with one read out at a time, and links arrive
+       only for chase reads, so a returning link never meets two held ones.
+     - the proof ``dsf_dequeue_ahead`` (``make queue-proofs``), which fails
+       once its rule (a link returns only for a read that is out) is dropped
+   * - ``dsf_queue_table.sv`` line 173, a grant of an index with no frame or
+       with its head refresh pending
+     - The scheduler's candidates are two cycles old, an index granted in
+       the three cycles before is skipped, and the head refresh returns
+       exactly three cycles after the grant.
+     - the proof ``dsf_queue_table_grant``, with its rule on the refresh
+       latency dropped it fails
+   * - ``dsf_queue_table.sv`` line 176, a commit onto an index whose head
+       refresh is still pending while the same cycle's pop empties it
+     - as line 173
+     - the proof ``dsf_queue_table_grant``. Its second rule (no index holds
+       256 frames) has no dropped-rule case, because the count wraps only
+       after 512 commits and the prover does not reach that depth in minutes
+   * - ``dsf_enqueue.sv`` line 274, a word of an open frame held at the skid
+       buffer's head
+     - Every term of the word's condition holds. A word's bank took no write
+       in the cycle before except at a frame start, ``tm_ready`` shows a
+       prefetched free cell, the inbound link is pushed in the cycle after
+       the frame starts, and a third frame's last word comes at least eight
+       cycles after the first's, whose commit is decided at most five cycles
+       after its last word. The margin is one cycle, after a frame of 4k+1
+       words (k of 2 or more) and two minimum frames.
+     - argument only. The hold stays, because the pending frames' order
+       rests on it, and the virus counts no commit wait at the port
+   * - ``dsf_enqueue.sv`` line 615, a free-bitmap context clocked with
+       neither a set nor a clear
+     - The context's clock gate opens only on a set, a clear or reset, and
+       reset clears the register first.
+     - argument only; in scan shift the flops take scan data
 
 What the bench cannot see
 -------------------------
