@@ -53,6 +53,71 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental
+
+# LATE CLOCK BRANCHES
+# The tree builder plans its branches on placement estimates. Routed, the gated sub-trees that span a millimetre
+# on sg13g2_buf_8 read up to 0.36 ns after the clock's mean arrival, where our clock check allows 0.30. Each sink
+# that arrives later than the target at the slow corner gets the buffer with the longest output wire on its
+# path upsized one step, and the arrivals are read again.
+proc sink_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    foreach line [split $text \n] {
+      if {[regexp {^\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $line -> early late]} {
+        lappend arrivals [list [expr {($early + $late) / 2.0}] $pin]
+        break
+      }
+    }
+  }
+  return $arrivals
+}
+proc branch_buffer {pin} {
+  set best ""
+  set best_length -1
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![dict exists $::clock_upsize [[$driver getMaster] getName]]} {
+      if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
+    } else {
+      set length [expr {[$net getWire] ne "NULL" ? [[$net getWire] getLength] : 0}]
+      if {$length > $best_length} {
+        set best $driver
+        set best_length $length
+      }
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $best
+}
+foreach clock $clock_nets {
+  for {set round 1} {$round <= $clock_upsize_rounds} {incr round} {
+    set arrivals [sink_arrivals $clock]
+    set mean [expr {[tcl::mathop::+ {*}[lmap sink $arrivals { lindex $sink 0 }]] / [llength $arrivals]}]
+    set upsized {}
+    set late 0
+    foreach sink $arrivals {
+      lassign $sink arrival pin
+      if {$arrival - $mean <= $clock_offset_target} continue
+      incr late
+      set buffer [branch_buffer $pin]
+      if {$buffer ne "" && ![dict exists $upsized [$buffer getName]]} {
+        dict set upsized [$buffer getName] $buffer
+      }
+    }
+    puts [format "late clock branches: %s round %d, mean %.3f ns, %d sinks over %.2f ns, %d buffers upsized" \
+      $clock $round $mean $late $clock_offset_target [dict size $upsized]]
+    if {![dict size $upsized]} break
+    dict for {name buffer} $upsized {
+      replace_cell $name [dict get $clock_upsize [[$buffer getMaster] getName]]
+    }
+  }
+}
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin

@@ -164,6 +164,9 @@ set route_hold_margin 0.15          ;# extraction at sign-off read an SRAM data 
 set route_setup_margin 0.55         ;# 0.25 for sign-off's 12% more capacitance at the slow corner, 0.30 for metal fill
 set repair_setup_margin 0.2          ;# on the routed wires, scaled as the sign-off reads them; sign-off read a repaired path 0.06 ns worse
 set repair_hold_margin 0.08          ;# 0.04 left 0.042 ns at the fast corner after a setup repair at 0.2
+set clock_offset_target 0.22        ;# ns after the mean at slow, scaled, against the clock check's 0.30
+set clock_upsize {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set clock_upsize_rounds 4
 
 # DETAILED ROUTE
 set antenna_cell sg13g2_antennanp
