@@ -41,9 +41,13 @@ def main():
         "",
         f"The stimulus is the testbench run +test=virus of tb/dsf_tb.sv with simulator seed {seed} and the core",
         f"clock at {period} ns. It sends back-to-back minimum frames with random payload to every LLID index,",
-        "enqueues and dequeues at once, sends MPCP messages at their highest rate and keeps every clock gate open.",
+        "enqueues and dequeues at once and sends MPCP messages at their highest rate. Inside the power window one",
+        "of each counted error event takes the place of ordinary words and messages, one index is disabled and",
+        "enabled again, a line reset of the minimum length cuts a data frame, and three 65-byte frames open bank",
+        "0's second write-queue entry, so that every clock gate opens.",
         "",
-        f"The power window runs from {start} ns (first traffic) to {end} ns (the buffer first fills),",
+        f"The power window runs from {start} ns (first traffic) to {end} ns (the first cycle without a free cell,",
+        f"{figures.get('virus_window_cycles', 'unknown')} core cycles),",
         f"{end - start:.1f} ns of a run of {length.group(1) if length else 'unknown length'} ns. Over its whole "
         "traffic phase the run",
         f"accepts {figures['virus_frames']} frames at the traffic manager port and {figures['virus_mpcp']} MPCP "
