@@ -205,7 +205,7 @@ and within 3% or 500 ps for macros. We apply it to every sink.
   every clock and corner, for example ``clk_core at slow:
   u_queue_manager.u_dequeue.deq_data[81]$_DFF_P_/CLK arrives 0.218 ns from
   the mean of 2.047 ns, over the window of 0.010 ns``.
-- On the final database with its extracted SPEF:
+- On the final database of release 1.3 with its extracted SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -220,54 +220,56 @@ and within 3% or 500 ps for macros. We apply it to every sink.
      - Largest offset, flop and SRAM (ns)
    * - slow
      - ``clk_core``
-     - 15,412 and 12 SRAMs
-     - 1.869
-     - 2.047
-     - 2.265
-     - 0.397
-     - 0.218, 0.179
+     - 14,969 and 12 SRAMs
+     - 2.213
+     - 2.394
+     - 2.619
+     - 0.406
+     - 0.225, 0.144
    * - fast
      - ``clk_core``
-     - 15,412 and 12 SRAMs
-     - 0.852
-     - 0.923
-     - 1.056
-     - 0.204
-     - 0.133, 0.112
+     - 14,969 and 12 SRAMs
+     - 1.010
+     - 1.091
+     - 1.253
+     - 0.244
+     - 0.162, 0.124
    * - slow
      - ``clk_line``
-     - 1,831
-     - 0.920
-     - 0.978
-     - 1.015
-     - 0.095
-     - 0.058
+     - 1,841
+     - 1.456
+     - 1.515
+     - 1.560
+     - 0.104
+     - 0.059
    * - fast
      - ``clk_line``
-     - 1,831
-     - 0.421
-     - 0.444
-     - 0.464
-     - 0.042
-     - 0.022
+     - 1,841
+     - 0.643
+     - 0.666
+     - 0.678
+     - 0.035
+     - 0.023
    * - slow
      - ``clk_fabric``
-     - 220
-     - 0.481
-     - 0.492
-     - 0.496
-     - 0.014
-     - 0.011
+     - 224
+     - 0.662
+     - 0.671
+     - 0.680
+     - 0.018
+     - 0.009
    * - fast
      - ``clk_fabric``
-     - 220
-     - 0.221
-     - 0.227
-     - 0.229
+     - 224
+     - 0.296
+     - 0.299
+     - 0.304
      - 0.008
      - 0.005
 
-The core tree uses 73% of its window at the slow corner. Note that the
+The core tree uses 75% of its window at the slow corner. The first release run of release 1.3 failed this
+check with a flop 0.355 ns after the mean, on gated sub-trees whose routed wires came out later than the tree
+builder had planned, and the route repair now upsizes the late branches (``runs/layout_1_3.rst``).
 router's own skew report reads more, because it counts the clock pins of the
 clock gates as endpoints.
 
@@ -336,9 +338,22 @@ Release 1.1 adds three checks of the ECO flow, each with its bad case.
 
 The patch's check is random simulation, not a proof. The sign-off's ``equiv`` and ``rtl`` then compare the
 ECO netlist with the new RTL's synthesis and with the new RTL. A release with no ECO of its own runs the patch
-check and its bad case with the trial patch ``tests/cases/eco_trial.patch`` (the shortest frame taken as 64
-bytes instead of 60), which exists only for that: ``make eco-patch eco-patch-bad
-ECO_PATCH=tests/cases/eco_trial.patch``.
+check and its bad case with a trial patch, which exists only for that: ``make eco-patch eco-patch-bad
+ECO_PATCH=tests/cases/NAME.patch``. On release 1.3's base the two trial patches found two faults of the ECO
+stage, and neither stage wrote an edit:
+
+- ``eco_trial.patch`` (the shortest frame taken as 64 bytes instead of 60) gives a point whose new value is a
+  constant 1. The spare types hold no tie-high cell, so the cone's synthesis stops (``no library cell that may
+  be used gives the constant 1``).
+- ``eco_trial_upper.patch`` (the longest frame taken as 1980 bytes instead of 1996) gives a cone of 6 cells
+  that passes the patch's own check, and a second point whose new value is a constant 0, which the patch
+  finder takes from ``scan_en``, since it holds that port at 0. The mapping then stops with a Python
+  ``KeyError`` on that cone output, which has no cell. ``make eco-patch-bad`` on this patch's cone failed as
+  it must (``SELF-CHECK FAILED: 542 observed points differ``).
+
+Until the patch finder stops drawing on held ports and the cone and mapping take constants from the spare
+groups' tie-low cells (an idle spare inverter gives a 1), an ECO whose cone holds a constant must be mapped
+by hand.
 
 Clock gates and power
 ---------------------

@@ -16,7 +16,8 @@ height) whose inner corner lies at x 1,311.84, y 1,432.62. The L covers
 notch's east-facing edge at x 1,311.84, where the XGMII pins are.
 
 Release 1.3 keeps release 1.2's outline, pins and macro places, which the
-chip top has taken. Its cell area is about 1.5% smaller, and the utilization
+chip top has taken. Its cell area at sign-off is 2.0% smaller (1,656,886 um2
+against 1,690,885 um2), and the utilization
 over the L with scan flops is 51.02%, inside the floorplan band of 51% to
 53%. Release 1.2 derived the outline from its cell area at 52% utilization over
 the L, as release 1.0 did. The clock gates of release 1.2 removed about
@@ -99,22 +100,22 @@ propagate its clocks through them.
      - Mean at the port registers
    * - ``clk_core``
      - slow, typical, fast
-     - 2.142 to 2.756, 1.350 to 1.713, 0.901 to 1.126 ns
-     - 2.515, 1.625, 1.113 ns
+     - 2.123 to 2.786, 1.338 to 1.800, 0.886 to 1.221 ns
+     - 2.562, 1.679, 1.168 ns
    * - ``clk_line``
      - slow, typical, fast
-     - 1.404 to 1.612, 0.874 to 1.038, 0.580 to 0.719 ns
-     - 1.616, 1.044, 0.723 ns
+     - 1.359 to 1.604, 0.854 to 1.003, 0.564 to 0.661 ns
+     - 1.575, 1.014, 0.697 ns
    * - ``clk_fabric``
      - slow, typical, fast
-     - 0.583 to 0.661, 0.372 to 0.419, 0.253 to 0.285 ns
-     - 0.719, 0.477, 0.336 ns
+     - 0.577 to 0.660, 0.367 to 0.414, 0.246 to 0.279 ns
+     - 0.693, 0.447, 0.307 ns
 
 The insertion delays are the router's ``report_clock_latency`` on the final
 database with each corner's parasitics view, over every register and SRAM
 clock pin, with the 5% derates of the constraints (``make views-readback``,
-``readback/block_latency_CORNER.txt``). The means are the sign-off's, from its clocks check on the same layout
-(``build/signoff/dsf``, the run that judged this layout), and a top balances
+``readback/block_latency_CORNER.txt``, release 1.3). The means are the sign-off's, from its clocks check on the same layout
+(``build/signoff/dsf`` of the release 1.3 run), and a top balances
 to them. The timing models and the reference pins of the constraints views
 were written by the router, whose extraction and timer are not the
 sign-off's. We have not compared the two trees' arrivals register by
@@ -185,7 +186,7 @@ the router in a top that holds only the block, and the block's own figures
 come from the router on the final database with the same corner's parasitics
 view and the 5% derates of the constraints. Both are written by
 ``make views-readback`` (``readback/port_timing.rst``). The figures are those
-of release 1.2 (``runs/release_1_2.rst``).
+of release 1.3 (``runs/release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -198,140 +199,140 @@ of release 1.2 (``runs/release_1_2.rst``).
      - Clock to output, min (ns)
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - slow
-     - 1.071 / 1.066
-     - 0.133 / 0.133
-     - 2.021 / 2.122
-     - 1.286 / 1.221
+     - 1.035 / 1.032
+     - 0.101 / 0.101
+     - 1.936 / 2.033
+     - 1.178 / 1.119
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - typ
-     - 0.637 / 0.628
-     - 0.095 / 0.095
-     - 1.215 / 1.275
-     - 0.802 / 0.762
+     - 0.607 / 0.604
+     - 0.076 / 0.076
+     - 1.165 / 1.223
+     - 0.733 / 0.696
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - fast
-     - 0.403 / 0.399
-     - 0.074 / 0.074
-     - 0.761 / 0.799
-     - 0.532 / 0.505
+     - 0.382 / 0.380
+     - 0.062 / 0.062
+     - 0.732 / 0.768
+     - 0.484 / 0.460
    * - ``dba_*``
      - slow
-     - 0.288 / 0.287
-     - 1.861 / 1.861
-     - 4.254 / 4.467
-     - 3.084 / 2.931
+     - 1.237 / 1.237
+     - 1.680 / 1.680
+     - 4.955 / 5.197
+     - 3.774 / 3.587
    * - ``dba_*``
      - typ
-     - 0.124 / 0.123
-     - 1.171 / 1.171
-     - 2.592 / 2.722
-     - 1.926 / 1.830
+     - 0.695 / 0.695
+     - 1.072 / 1.072
+     - 3.021 / 3.172
+     - 2.350 / 2.234
    * - ``dba_*``
      - fast
-     - 0.044 / 0.043
-     - 0.784 / 0.784
-     - 1.647 / 1.730
-     - 1.271 / 1.208
+     - 0.396 / 0.396
+     - 0.766 / 0.766
+     - 1.935 / 2.032
+     - 1.546 / 1.469
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - slow
-     - 1.042 / 1.042
-     - 1.151 / 1.151
-     - 6.241 / 6.545
-     - 4.662 / 4.428
+     - -0.130 / -0.130
+     - 1.534 / 1.534
+     - 6.065 / 6.359
+     - 4.460 / 4.237
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - typ
-     - 0.450 / 0.450
-     - 0.783 / 0.783
-     - 3.759 / 3.945
-     - 2.776 / 2.637
+     - -0.185 / -0.185
+     - 1.026 / 1.026
+     - 3.651 / 3.831
+     - 2.678 / 2.544
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - fast
-     - 0.170 / 0.170
-     - 0.567 / 0.567
-     - 2.361 / 2.478
-     - 1.767 / 1.679
+     - -0.221 / -0.221
+     - 0.717 / 0.717
+     - 2.306 / 2.421
+     - 1.710 / 1.624
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - slow
-     - 0.395 / 0.395
-     - -0.115 / -0.115
-     - 1.947 / 2.044
-     - 1.842 / 1.750
+     - 1.119 / 1.119
+     - -0.710 / -0.710
+     - 1.752 / 1.839
+     - 1.665 / 1.582
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - typ
-     - 0.187 / 0.187
-     - -0.016 / -0.016
-     - 1.176 / 1.235
-     - 1.101 / 1.046
+     - 0.619 / 0.619
+     - -0.360 / -0.360
+     - 1.053 / 1.106
+     - 0.993 / 0.943
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - fast
-     - 0.083 / 0.083
-     - 0.022 / 0.022
-     - 0.744 / 0.781
-     - 0.707 / 0.672
+     - 0.328 / 0.328
+     - -0.174 / -0.174
+     - 0.664 / 0.697
+     - 0.635 / 0.603
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - slow
-     - 0.228 / 0.228
-     - 0.198 / 0.198
-     - 4.391 / 4.611
-     - 4.148 / 3.941
+     - -0.190 / -0.190
+     - 0.533 / 0.533
+     - 4.304 / 4.516
+     - 4.253 / 4.040
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - typ
-     - 0.113 / 0.113
-     - 0.149 / 0.149
-     - 2.646 / 2.777
-     - 2.481 / 2.357
+     - -0.139 / -0.139
+     - 0.351 / 0.351
+     - 2.560 / 2.687
+     - 2.528 / 2.402
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - fast
-     - 0.048 / 0.048
-     - 0.109 / 0.109
-     - 1.664 / 1.746
-     - 1.580 / 1.501
+     - -0.114 / -0.114
+     - 0.247 / 0.247
+     - 1.602 / 1.682
+     - 1.584 / 1.504
    * - ``tm_*``
      - slow
-     - 0.281 / 0.281
-     - 1.901 / 1.901
-     - 3.538 / 3.713
-     - 3.517 / 3.342
+     - 0.316 / 0.316
+     - 1.772 / 1.772
+     - 4.505 / 4.728
+     - 4.427 / 4.208
    * - ``tm_*``
      - typ
-     - 0.065 / 0.065
-     - 1.186 / 1.186
-     - 2.187 / 2.295
-     - 2.167 / 2.059
+     - 0.173 / 0.173
+     - 1.123 / 1.123
+     - 2.810 / 2.950
+     - 2.772 / 2.635
    * - ``tm_*``
      - fast
-     - -0.046 / -0.046
-     - 0.781 / 0.781
-     - 1.419 / 1.490
-     - 1.414 / 1.344
+     - 0.088 / 0.088
+     - 0.742 / 0.742
+     - 1.861 / 1.954
+     - 1.844 / 1.753
    * - ``xgmii_*``
      - slow
      - 
      - 
-     - 2.558 / 2.685
-     - 2.088 / 1.984
+     - 2.497 / 2.621
+     - 2.019 / 1.918
    * - ``xgmii_*``
      - typ
      - 
      - 
-     - 1.555 / 1.632
-     - 1.298 / 1.233
+     - 1.514 / 1.589
+     - 1.254 / 1.192
    * - ``xgmii_*``
      - fast
      - 
      - 
-     - 1.006 / 1.055
-     - 0.861 / 0.818
+     - 0.969 / 1.017
+     - 0.827 / 0.786
 
-Setup and hold of the models equal the block's own to within 9 ps at every
+Setup and hold of the models equal the block's own to within 4 ps at every
 corner (the AHB address-phase inputs, whose paths pass a gate or two, are the
 widest). Their clock-to-output delays are 5% shorter at the maximum and 5%
 longer at the minimum, because the router keeps the derates of the
 constraints in the models' checks but not in their delay arcs. A top that
 derates the model's cell delays by 0.95 early and 1.05 late gets the block's
-own figures again, within 9 ps at slow and typical and 4 ps at fast over
+own figures again, within 9 ps at slow and 3 ps at typical and fast over
 every port (``make views-readback``, ``readback/summary.txt``). The hold figures are large on the ``tm_*`` and ``dba_*`` inputs
-(1.90 and 1.86 ns at slow), since their paths are short against the core
+(1.77 and 1.68 ns at slow), since their paths are short against the core
 tree's insertion delay, and the top's hold margin at these ports comes from
 its own clock insertion to the sending registers.
 
@@ -415,8 +416,8 @@ The block has one supply net, VDD at 1.20 V (1.08 V at the slow corner and
 1.32 V at the fast corner), and its ground VSS. The SRAMs' array supply is
 joined to VDD inside the block. Each rail enters at five TopMetal2 taps, and
 the two rails' taps sit side by side. The currents are those of the
-sign-off's IR check at the virus power of 94.3 mW (``dsf_top_taps.txt`` of
-the views, from ``build/signoff/dsf/ir`` of the release 1.2 run).
+sign-off's IR check at the virus power of 91.7 mW (``dsf_top_taps.txt`` of
+the views, from ``build/signoff/dsf/ir`` of the release 1.3 run).
 
 .. list-table::
    :header-rows: 1
@@ -433,50 +434,50 @@ the views, from ``build/signoff/dsf/ir`` of the release 1.2 run).
      - y 821 to 837
      - y 781 to 797
      - 16 um
-     - 16.9 mA
-     - 17.1 mA
+     - 16.6 mA
+     - 16.7 mA
    * - W2
      - west, north arm
      - y 1,918 to 1,938
      - y 1,886 to 1,906
      - 20 um
-     - 22.9 mA
-     - 23.2 mA
+     - 22.3 mA
+     - 22.5 mA
    * - S1
      - south
      - x 439 to 455
      - x 463 to 479
      - 16 um
-     - 11.4 mA
-     - 11.9 mA
+     - 11.1 mA
+     - 11.6 mA
    * - S2
      - south
      - x 1,241 to 1,257
      - x 1,265 to 1,281
      - 16 um
-     - 13.1 mA
      - 12.5 mA
+     - 12.0 mA
    * - S3
      - south
      - x 2,044 to 2,060
      - x 2,068 to 2,084
      - 16 um
-     - 14.2 mA
-     - 13.8 mA
+     - 13.9 mA
+     - 13.6 mA
 
-The taps carry 78.6 mA per rail in all, which is the virus power at 1.2 V.
+The taps carry 76.4 mA per rail in all, which is the virus power at 1.2 V.
 The notch edges have no tap, because the PCS grid owns that boundary, and
 neither do the north and east edges. The chip top's TopMetal2 wires that meet
 the taps keep 5 um from the block's straps where they run parallel for over
 50 um (the kit's TM2.bR).
 
 The specification limits the static drop to 2% per rail at 1.25 times the
-virus power. In the release 1.2 run the block itself drops 0.314% on VDD
-and 0.317% on VSS at the virus power, measured from its taps. The drop is
-linear in current, so at 1.25 times the virus power (98.2 mA per rail) the
-block uses 0.39% and 0.40%, a fifth of the 2%. Since the drops of the
+virus power. In the release 1.3 run the block itself drops 0.311% on VDD
+and 0.301% on VSS at the virus power, measured from its taps. The drop is
+linear in current, so at 1.25 times the virus power (95.5 mA per rail) the
+block uses 0.39% and 0.38%, a fifth of the 2%. Since the drops of the
 levels add, the chip top's grid from the pads to the taps may drop at most
-1.61% on VDD and 1.60% on VSS at that current, if the chip keeps the 2% limit
+1.61% on VDD and 1.62% on VSS at that current, if the chip keeps the 2% limit
 for the whole path.
 
 Scan
@@ -484,7 +485,7 @@ Scan
 
 Every flop is a scan flop, and every clock gate is tested through
 ``scan_en``. The eight chains are balanced within their domains and stitched
-by location (``build/flow/reports/scan_chains.txt`` of the scan stitch stage).
+by location (``build/flow/reports/scan_chains.txt`` of the scan stitch stage, release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -496,19 +497,19 @@ by location (``build/flow/reports/scan_chains.txt`` of the scan stitch stage).
    * - 0 to 5
      - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk_core``
-     - 2,568 or 2,569
+     - 2,494 or 2,495
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_line``
-     - 1,831
+     - 1,841
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_fabric``
-     - 220
+     - 224
 
 Shift runs at 25 MHz on all three clocks, with ``test_mode`` and ``scan_en``
-at 1 (``dsf_top_shift.sdc``). The release 1.2 run passed shift mode with
-+0.865 ns of setup and +0.079 ns of hold. ``test_mode`` is static during a
+at 1 (``dsf_top_shift.sdc``). The release 1.3 run passed shift mode with
++1.147 ns of setup and +0.103 ns of hold. ``test_mode`` is static during a
 test and also bypasses the reset synchronizers. ``scan_en`` selects shift (1)
 or capture (0). ``test_mode``, ``scan_en`` and ``scan_in`` must be 0 in
 functional operation, and their budgets in that mode are those of the table
@@ -529,28 +530,28 @@ and the run.
    :header-rows: 1
 
    * - Layer
-     - Density over the L (release 1.2)
+     - Density over the L (release 1.3)
      - Kit's global range
    * - Activ
-     - 42.2%
+     - 42.1%
      - 35% to 55%
    * - GatPoly
-     - 19.8%
+     - 20.0%
      - at least 15%
    * - Metal1
-     - 49.3%
+     - 49.4%
      - 35% to 60%
    * - Metal2
-     - 41.9%
+     - 42.3%
      - 35% to 60%
    * - Metal3
-     - 39.7%
+     - 39.9%
      - 35% to 60%
    * - Metal4
-     - 48.7%
+     - 49.4%
      - 35% to 60%
    * - Metal5
-     - 48.0%
+     - 47.8%
      - 35% to 60%
    * - TopMetal1
      - 48.3%
@@ -563,17 +564,18 @@ The GDS carries the L outline on prBoundary's drawing datatype (189/0), which
 the kit's density deck takes as the block's area. The deck still flags the
 800 um windows that reach over the notch, because it judges them by their
 coverage of the whole window. Its own markers give every such window's
-coverage inside the L at 30.4% or more against 25% (release 1.2). The chip top judges those
+coverage inside the L at 30.6% or more against 25% (release 1.3). The chip top judges those
 windows with the PCS's fill in the notch.
 
 The sign-off times the layout from a DEF read without its fill. The fill adds
-7.4% to the total wire capacitance in the router's extraction (release 1.0), and the timing
+6.1% to the total wire capacitance in the router's extraction (1,314.3 pF before fill, 1,394.6 pF
+with it, release 1.3), and the timing
 with fill is bounded from that extraction (``make check-fill-timing``).
 
 Spare cells and ECOs
 --------------------
 
-Release 1.2 is laid out with 14 spare groups, the base for later metal-only
+Release 1.3 is laid out with 14 spare groups, the base for later metal-only
 ECOs. Twelve are ordinary groups, one at the densest spot of each unit of 100
 cells or more: two scan flops with reset, two each of NAND2, NOR2, A21OI,
 O21AI, inverter and ``sg13g2_buf_4``, one XNOR2 or XOR2, one MUX2, one
@@ -583,7 +585,8 @@ fields (release 1.1's one field took 25 gates and 6 buffers at the core
 register block): six scan flops, ten each of NAND2 and NOR2, six each of A21OI
 and O21AI, four MUX2, one XNOR2, one XOR2, four inverters, twelve
 ``sg13g2_buf_4``, two delay cells and two diodes. The 446 spare cells take
-6,111 um2, 0.39% of the placed cell area. The flops are clocked by the domain
+6,111 um2, 0.40% of the placed cell area at the spare stage and 0.37% of the cell
+area at sign-off. The flops are clocked by the domain
 of the logic around them and sit in that domain's chains. Cell names begin
 ``spare_core_``, ``spare_line_`` or ``spare_fabric_`` and the group number.
 
@@ -659,6 +662,7 @@ An ECO on this layout is run as release 1.1's was on its base:
    source, then by wire length. A new net that runs over 400 um, or a branch of a base net over 150 um, gets a
    spare buffer beside its driver. Where no spare of a type is free within 1,200 um, the mapping stops and
    writes nothing. The stage times its route as the sign-off does, so a miss shows before the sign-off runs.
+   A cone that holds a constant cannot be mapped yet and must be mapped by hand (``doc/checks.rst``).
 3. ``flow/eco.tcl`` applies the edits (``build/eco/patch/edits.txt``), reroutes only the touched nets,
    connects a spare diode to any net that breaks an antenna rule, and writes the routed database. Metal fill
    is drawn again from the routed layout, Activ fill is kept, and the GDS is merged as in the flow. The ECO
@@ -742,10 +746,10 @@ and minimum RC from the same rules.
 
 The activity is the sign-off's power workload, the testbench run
 ``+test=virus`` with simulator seed 1, counted on the final netlist from
-3,133.8 to 11,300.3 ns. ``dsf_top_virus.txt`` gives the commands that repeat
+3,133.8 to 11,460.2 ns. ``dsf_top_virus.txt`` gives the commands that repeat
 it. Read by OpenSTA with the netlist, typical SPEF and functional
-constraints views, it gives 95.56 mW against the sign-off's 94.30 mW
-(release 1.2). The
+constraints views, it gives 92.96 mW against the sign-off's 91.70 mW
+(release 1.3). The
 maps before the fixes are those of the first grid (whole-1), and the maps
 after them are drawn from the sign-off run of this layout.
 

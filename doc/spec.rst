@@ -1428,8 +1428,9 @@ this activity in the window:
 The virus power is thus estimated at 105 to 130 mW, about half of it clocking.
 This is an estimate from Liberty views and assumed activity. It is replaced by
 the sign-off power of the routed virus run: 119.4 mW for release 1.1 and
-94.3 mW for release 1.2, whose target is at most 100 mW (the release runs in
-``runs/release_1_1.rst`` and ``runs/release_1_2.rst``). The grid below was
+94.3 mW for release 1.2, whose target is at most 100 mW, and 91.7 mW for
+release 1.3 in the virus that opens every clock gate (the release runs in
+``runs/release_1_1.rst``, ``runs/release_1_2.rst`` and ``runs/release_1_3.rst``). The grid below was
 designed for 130 mW and is kept.
 
 IR budget

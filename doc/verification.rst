@@ -318,7 +318,8 @@ the renamed virus task's name and the list of test names.
 
 All twelve runs take about 8 s together in Verilator. ``make bench-seeds``
 runs each of them again from random start states under eight seeds, which also
-change the clock phases and every random choice, and all 80 runs pass. Gate
+change the clock phases and every random choice, and all 96 runs pass
+(release 1.3's RTL and bench, 5 minutes). Gate
 simulation at sign-off adds its own random and all-ones starts.
 
 The last case of the ``disable`` run covers DR-12 for a frame between its pop
@@ -492,11 +493,13 @@ inside the queue manager, so it counts only what the ports show. The run of
 RTL freeze left six survivors. We applied each of them by hand to a copy of
 the RTL, built the bench with the checkers on that copy, and ran all ten runs.
 With the commit-hold case added, the sign-off groups ``bench``, ``coverage``
-and ``mutants`` pass, and the mutant run catches 29 of the 30 mutants drawn
-over all modules (bar 26) and 17 of the 20 in control logic (bar 14). Its
-survivors are the equivalent one in ``dsf_mpcp_buffer.sv``, the two
-unreachable ones and the late commit of line 494, which only the commit
-checker sees.
+and ``mutants`` pass. In the release 1.3 run the mutant run catches 29 of the
+30 mutants drawn over all modules (bar 26) and 18 of the 20 in control logic
+(bar 14). Its survivors are the equivalent one in ``dsf_mpcp_buffer.sv``, the
+unreachable one in ``dsf_dequeue.sv`` and the late commit, now at line 505 of
+``dsf_enqueue.sv``, which only the commit checker sees. The table gives the
+survivors of every run since RTL freeze, with the line numbers of their own
+run.
 
 .. list-table::
    :header-rows: 1
@@ -523,9 +526,8 @@ checker sees.
      - unreachable. The entry is loaded only when the link queue goes to two
        writes, and the link queue proof shows that it never does under the
        link port rules. The checker holds every run to those rules and to a
-       depth of one, and the hand-made copy passes every run. Were the entry
-       ever loaded, the checker's comparison at the macro would see the stale
-       link.
+       depth of one, and the hand-made copy passes every run. Release 1.3
+       removes the entry, so the mutant can no longer be drawn.
    * - ``dsf_enqueue.sv`` line 512, bit 0 of the bank 0 marker inverted as
        the second pending entry moves to the first
      - the younger of two pending frames waits for one bank 0 write too many,
@@ -556,12 +558,15 @@ checker sees.
        every run. A frame that took another frame's descriptor would fail the
        checker's comparison with the descriptor returned for its own pop.
 
-Two proofs in ``formal/`` back the unreachable survivors (``make
-queue-proofs``). Each takes its unit alone, with the unit's own assertions
+Five proofs in ``formal/`` back the unreachable survivors and the branches
+that no run covers (``make queue-proofs``). Each takes its unit alone, with the unit's own assertions
 removed and every input free apart from the rules below, and ``abc pdr``
 proves the property for every reachable state. Each proof has cover
 statements that must be reached, and each fails once any one of its rules is
-dropped (``tests/cases/queue_proof_faults.txt``), so no rule is idle.
+dropped (``tests/cases/queue_proof_faults.txt``), so no rule is idle. The exception is the rule of
+``dsf_queue_table_grant`` that bounds an index to 256 frames: a count would
+first wrap after 512 commits, deeper than the prover reaches in minutes, so
+that rule has no dropped-rule case.
 
 .. list-table::
    :header-rows: 1
@@ -579,6 +584,20 @@ dropped (``tests/cases/queue_proof_faults.txt``), so no rule is idle.
        cycles after its read
      - no descriptor returns to a waiting or reader frame that lacks its own
        and carries the other tag
+   * - ``dsf_queue_store_desc``
+     - descriptor writes at least four cycles apart (one a frame of four
+       words or more), and descriptor reads at least three cycles apart
+     - the one-entry descriptor queue never takes a write while its entry is
+       held and not leaving
+   * - ``dsf_dequeue_ahead``
+     - one link returned for each chase read, after it
+     - a link never arrives while both ahead entries are full, and no chase
+       read starts while the last one is out
+   * - ``dsf_queue_table_grant``
+     - a head refresh returns exactly three cycles after its read, and no
+       index commits a frame while it holds 256
+     - no grant names an empty index or one whose head refresh is pending,
+       and no commit meets a pending head that the same cycle's pop empties
 
 A first version of the link queue proof assumed only that link writes are
 two cycles apart. It failed on writes at cycles 1, 3, 6 and 8 with reads in
@@ -591,11 +610,15 @@ The bound checkers are themselves seen to fail. ``make bench-faults`` plants
 each fault of ``tests/cases/bench_internal_faults.txt`` in a copy of the RTL
 and runs the run named with it, which must print every message listed there.
 The list holds the two commit mutants and the in-flight mutant above, and a
-fault for each other check: a wrong committed frame, a link queue that waits
-for a second write, wrong link and descriptor data at the macros, link writes
-on every word and on every second word, a second chase read, a scheduler
-without its next-frame credit (pops one cycle apart, twice), a descriptor one
-cycle early and a wrong descriptor field. All 14 are caught. Verilator runs
+fault for each other check: a wrong committed frame, link and descriptor queues
+that take a write while their one entry is held, wrong link and descriptor data
+at the macros, link writes on every word and on every second word, a second
+chase read, a scheduler without its next-frame credit (pops one cycle apart,
+twice), a descriptor one cycle early, a wrong descriptor field, bank 0 given a
+single write-queue entry (caught in the ``virus`` run by the bank's depth
+check), and a port that stays ready after the last free cell (caught by the
+window's free-list check). All 17 are caught (release 1.3's RTL, 62 minutes
+with a build of the bench for each). Verilator runs
 the RTL's own immediate assertions, which stop a run at their first failure,
 so these runs go on past them to reach the checkers. Only the check for a
 descriptor that returns to a reader frame lacking its own has not been seen
@@ -606,7 +629,8 @@ Lines and branches that no run covers
 
 The sign-off's coverage check on release 1.3's RTL and bench leaves five
 branches that no run takes (``build/signoff/dsf/coverage/uncovered.txt`` of
-the release run). Release 1.2 left sixteen. Of those, the line reset that
+the release run, which counts 99.70% of lines and 99.35% of branches covered).
+Release 1.2 left sixteen. Of those, the line reset that
 outlasts ``line_down`` in the builder (``dsf_builder.sv`` lines 464, 466 and
 658), a first word with both ``tm_sof`` and ``tm_eof`` (``dsf_enqueue.sv``
 line 259), a ``tm_sof`` word that lands in the spill register (line 673) and

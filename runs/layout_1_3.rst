@@ -47,6 +47,11 @@ on the final DEF.
      - +0.518 ns after the second round
      - +0.130 ns
      - 0.839, 7.067 m
+   * - t7
+     - t6 with the late clock branches upsized in both rounds of the repair
+     - +0.029, +0.367 ns; +0.368 ns after the second round
+     - +0.130 ns
+     - 0.840, 7.063 m
 
 Outline
 -------
@@ -91,8 +96,35 @@ data pin at +0.055 ns once routed, and the sign-off at +0.043 ns:
     0.0630 dba_llid[9] u_mpcp_buffer.skid_llid[0][9]$_DFFE_PP_
 
 A second round of the same repair, on the extraction of the first round's wires (``flow/route_hold.tcl``),
-changed 50 cells and routed 94 nets again, and took the fast hold to +0.130 ns with setup at +0.518 ns (t6). t6
-is the flow of the release; ``runs/release_1_3.rst`` gives its sign-off figures.
+changed 50 cells and routed 94 nets again, and took the fast hold to +0.130 ns with setup at +0.518 ns (t6).
+
+Clock skew
+----------
+
+The first release run of t6's flow stopped in our own checks: ``make check-clocks`` read a ``clk_core`` flop
+0.355 ns after the mean arrival of 2.403 ns at the slow corner, over the window of 0.300 ns, with a skew of
+0.542 ns (release 1.2: 0.207 and 0.330 ns)::
+
+    slow   clk_core    14969     12    2.216    2.403    2.758    0.542     0.355     0.132    0.300    0.500
+    CLOCK FAULT: clk_core at slow: u_builder.g_queue_row[8].odd_word[12]$_DFF_P_/CLK arrives 0.355 ns from the mean of 2.403 ns, over the window of 0.300 ns
+
+The late sinks were all behind clock gates, most of them the builder's queue rows. Each row's registers spread
+over more than a millimetre, so the gated sub-tree below the gate has five levels, and the tree builder had
+driven some of its longest nets with ``sg13g2_buf_8`` (``clknet_4_4__f__001307_``: 1,406 um of routed wire to
+five leaf buffers from 991 to 2,003 um in x). The builder planned a latency of 2.241 to 2.377 ns on placement
+estimates, and the routed wires added 0.38 ns on such branches against about 0.1 ns elsewhere.
+
+The route repair now reads each sink's arrival at the slow corner on the routed wires, scaled as the sign-off
+scales them, and for each sink more than 0.22 ns after its clock's mean upsizes the buffer with the longest
+output wire on its path by one step (``sg13g2_buf_4`` to ``buf_8``, ``buf_8`` to ``buf_16``), in up to four
+rounds, ahead of its timing repair (t7). The first round upsized 25, 23 and 9 buffers and left no sink over the
+target; the second, on the first round's wires, 22, 10 and 2, and left 80 sinks over 0.22 ns whose paths hold
+only ``buf_16``. ``make check-clocks`` on t7's final database::
+
+    slow   clk_core    14969     12    2.213    2.394    2.619    0.406     0.225     0.144    0.300    0.500
+
+The faster branches took the first round's setup figure from +0.519 ns to +0.367 ns, above the repair's margin
+of 0.2 ns. t7 is the flow of the release; ``runs/release_1_3.rst`` gives its sign-off figures.
 
 The router's 74 violations after each repair are the same shorts against the notch's obstruction at the XGMII
 pins as in release 1.2's runs. The sign-off's routing and DRC checks do not see them.

@@ -42,3 +42,11 @@ r12-t4,t3 with the route repair stage (sign-off scaling -0.722 before and -0.034
 r12-t5,t4 from t3's placement with a tree of buf_4 to buf_16 (skew 0.330 ns); whole sign-off: 28 passed; drc open on the notch windows; record against release 1.1's figures failed,0.227,0.000,0.079,0 raw (4986 edges over adjusted),21,2614923
 r12-t6,t5's flow without the head registers held at the pins (route repair -0.208 to +0.120 at sign-off scaling),0.395,0.000,0.116,0 raw (3764 edges over adjusted),74 (notch pin shorts),2607934
 release-1.2,make signoff from a clean checkout of 28c60e9 (layout equal to t5); SIGNOFF OPEN on density windows over the notch; power 94.3 mW; own checks; rate and read-back pass,0.227,0.000,0.079,0 raw,21,2614923
+r13-t1,routed (banks 1 to 3 with one write-queue entry; outline derived at 52%; figures of the route repair at sign-off scaling),0.097,n/a,0.110,n/a,n/a,n/a
+r13-t2,routed (t1 on release 1.2's outline; 51.21% over the L),0.099,n/a,0.114,n/a,n/a,n/a
+r13-t3,routed (t2 with each clock gate moved to the centre of its registers); whole sign-off with release 1.2's virus: setup 0.066 hold 0.101; drc open on the notch windows,0.066,0.000,0.101,n/a,n/a,n/a
+r13-t4,routed (t3 with one-entry link and descriptor queues; 51.02%; route repair setup margin 0.2),0.503,n/a,0.042,n/a,n/a,n/a
+r13-t5,routed (t4 with route repair hold margin 0.08); whole sign-off with release 1.2's virus: setup 0.478 hold 0.043,0.478,0.000,0.043,n/a,n/a,n/a
+r13-t6,routed (t5 with a second repair round on its own wires); first release run at eb51c41: sign-off setup 0.480 hold 0.053 and 91.78 mW; our clock check failed (a flop 0.355 ns after the mean),0.480,0.000,0.053,0 raw (3807 edges over adjusted),22,2580919
+r13-t7,routed (t6 with the late clock branches upsized in the route repair; clock check 0.225 ns),0.368,n/a,0.130,0 raw (3807 edges over adjusted),74 (notch pin shorts),2580924
+release-1.3,make signoff from a clean checkout of 478ce59 (layout equal to t7); SIGNOFF OPEN on density windows over the notch; power 91.7 mW; gate-open 115 of 115; own checks; rate and read-back pass,0.338,0.000,0.103,0 raw,22,2580924

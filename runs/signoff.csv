@@ -1,19 +1,36 @@
 name,figure,value
-dsf,bench_enqueue_gbps,17.6
-dsf,bench_virus_frames,373
-dsf,bench_virus_full_ns,11300.3
-dsf,bench_virus_mpcp,463
+dsf,bench_enqueue_gbps,17.46
+dsf,bench_virus_bank0_frames,3
+dsf,bench_virus_commit_waits,0
+dsf,bench_virus_disabled_drops,3
+dsf,bench_virus_disabled_index,3
+dsf,bench_virus_format_drops,2
+dsf,bench_virus_frames,378
+dsf,bench_virus_full_ns,11460.2
+dsf,bench_virus_index_drops,1
+dsf,bench_virus_length_drops,1
+dsf,bench_virus_line_reset_core_cycles,22
+dsf,bench_virus_line_reset_drops,1
+dsf,bench_virus_line_reset_line_cycles,25
+dsf,bench_virus_line_reset_ns,160
+dsf,bench_virus_line_resets,1
+dsf,bench_virus_mpcp,473
+dsf,bench_virus_mpcp_discards,10
+dsf,bench_virus_mpcp_format_errors,1
+dsf,bench_virus_spill_wait_cycles,1
+dsf,bench_virus_spill_wait_ns,4733.6
 dsf,bench_virus_start_ns,3133.8
-dsf,cell_area_um2,1.69088e+06
+dsf,bench_virus_window_cycles,1145
+dsf,cell_area_um2,1.65689e+06
 dsf,core_area_um2,5.58722e+06
 dsf,die_area_um2,5.68894e+06
-dsf,excepted_endpoints,14982
+dsf,excepted_endpoints,14858
 dsf,exceptions,16
-dsf,hold_slack_ns,0.07941
+dsf,hold_slack_ns,0.102617
 dsf,max_delays_ns,6.4
 dsf,period_ns,7.2727
-dsf,power_mw,94.2987
-dsf,setup_slack_ns,0.22699
-dsf,synth_cells,53381
-dsf,timed_endpoints,83678
-dsf,wire_length_um,8.11812e+06
+dsf,power_mw,91.6989
+dsf,setup_slack_ns,0.338032
+dsf,synth_cells,51174
+dsf,timed_endpoints,81678
+dsf,wire_length_um,7.90271e+06
