@@ -96,3 +96,20 @@ markers are the density deck's 21 windows over the notch (AFil.g2 4, M1Fil.h 3, 
 3, M5Fil.h 3), the same as in the release run, which ``signoff/pending`` lists and ``make
 check-density-windows`` holds to their limits inside the L. The run took 49 minutes on four threads beside
 other runs. The inside of the SRAMs is not checked.
+
+Fourth run: release 1.3
+-----------------------
+
+Release 1.3 is laid out again on all layers. The same command ran on the release build of commit ``478ce59``
+itself (``build/signoff/fulldeck`` of the clean checkout, after its ``make signoff`` and ``--release`` runs)::
+
+  pass gds/wires 0 shapes of the database are missing from the GDS
+  pass gds/cells 0 cells differ between the GDS and the database
+  pass deck ran 862 KLayout rules, density; markers in build/signoff/fulldeck/drc
+  OPEN  drc          3 of 9 items passed, 3100 s
+
+The six parts of the extra rules each ended with ``Number of DRC errors for maximum rule set: 0``, in 9 to 44
+minutes each, side by side. The only markers are the density deck's 22 windows over the notch (AFil.g2 4,
+M1Fil.h 3, M2Fil.h 3, M3Fil.h 5, M4Fil.h 3, M5Fil.h 4), the same as in the release run, which
+``signoff/pending`` lists and ``make check-density-windows`` holds to their limits inside the L. The run took 52
+minutes on four threads beside other runs. The inside of the SRAMs is not checked.

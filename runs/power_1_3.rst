@@ -143,18 +143,18 @@ By unit
      - 15.320
      - -0.573
 
-The banks lost 0.9 mW, about what their removed second entries and gates took. The other changes mix the new
+The banks, which lost three second entries and their gates, take 0.9 mW less. The other changes mix the new
 events with the new placement and tree, and this release does not separate them.
 
 The line reset
 --------------
 
 The line reset of 160 ns (25 line cycles, 22 core cycles) is the only event besides the one-cycle wait after
-the spill that stops traffic at the ports. The bench without it (``+virus_line_reset=0``, a Verilator run of this RTL) fills the
-buffer after 1,137 core cycles, 8 fewer than with it, so the reset keeps the enqueue from taking words for 0.7% of the
-window. By these cycles its cost is at most 0.7% of the window's power, about 0.6 mW. The power of a window
-without the reset was not measured, because the sign-off's power check reads the bench run of
-``+test=virus`` as it stands.
+the spill that stops traffic at the ports. The bench without it (``+virus_line_reset=0``, a Verilator run of
+this RTL) fills the buffer after 1,137 core cycles, 8 fewer than with it, so the reset keeps the enqueue from
+taking words for 0.7% of the window. By these cycles its cost is at most 0.7% of the window's power, about 0.6
+mW. The power of a window without the reset was not measured, because the sign-off's power check reads the
+bench run of ``+test=virus`` as it stands.
 
 Clock gates in the virus
 ------------------------
@@ -186,9 +186,10 @@ No gate is listed as a gap, and ``tb/virus_gaps.txt`` is gone::
    u_tx_fifo.g_entry[*].u_entry_gate                          8     0    2920     3.406     3.406     3.537
    u_tx_fifo.u_head_gate                                      1     0     365    23.290    23.290    23.290
 
-A rate of 0.087% is one opening in the window. The error counters, bank 0's second entry and the spill register
-open once, as their events come once. The thirteen gaps of release 1.2 are closed as follows: the seven error
-counters by the new events, the counters of index 0 by the order of indices, bank 0's second entry by the three 65-byte frames, the
-spill register by the cut frame, and the three second entries of banks 1 to 3 by their removal.
+A rate of 0.087% is one opening in the window (1 of 1,145 cycles). Bank 0's second entry, the spill register
+and most error counters open once, as their events come once. The thirteen gaps of release 1.2 are closed as
+follows: the seven error counters by the new events, the counters of index 0 by the order of indices, bank 0's
+second entry by the three 65-byte frames, the spill register by the cut frame, and the three second entries of
+banks 1 to 3 by their removal.
 
 The activity comes from a run without cell delays, so glitch power is left out, as the sign-off notes.

@@ -73,6 +73,9 @@ Our own checks and the rate on the same layout::
   1514-byte frames: 950 words in 950 cycles, 0 idle, deq_hold high in 0
   READBACK PASS: 13 passed, 0 failed
 
+``make checks-bad`` on the same layout afterwards saw every one of our checks fail on its bad input, as it
+must (2 minutes).
+
 ``signoff run --release`` on the same layout, 26 minutes::
 
   PASS  goals        3 of 3 items passed, 0 s
