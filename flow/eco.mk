@@ -6,8 +6,8 @@ BASE_FINGERPRINT = eco/base_fingerprint.txt
 BASE_COMMIT ?= $(shell awk '$$1 == "commit" { print $$2 }' $(BASE_FINGERPRINT) 2>/dev/null)
 BASE_SOURCE = build/base/source
 BASE_FLOW = $(BASE_SOURCE)/build/flow
-ECO_PATCH ?=
-ECO_DIR = build/eco
+ECO_PATCH ?= eco/free_list_empty.patch
+ECO_DIR ?= build/eco
 ECO_SOURCE = $(ECO_DIR)/source
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_FLOW = $(ECO_DIR)/flow
@@ -40,15 +40,49 @@ base-fingerprint: base-build
 
 # ECO SOURCES
 # The tracked files are copied and the patch applied to the copy, whose design description names its files.
-ECO_INPUTS := $(shell git ls-files 2>/dev/null | grep -v '^eco/')
+# The copy's RTL, bench, proofs and design description must first equal the base commit's, so that no later
+# edit of the tree enters the ECO unseen. Documents are not frozen, and the patch holds none.
+FROZEN_PATHS = rtl tb formal design.json
+ECO_INPUTS := $(shell git ls-files 2>/dev/null | grep -v -E '^(eco|doc|runs)/|^README')
+
+# $(call frozen_compare,FOLDER) compares FOLDER's frozen paths with the base commit's.
+frozen_compare = rm -rf $(1).base && mkdir -p $(1).base && : > $(1).frozen.txt \
+  && git archive $(BASE_COMMIT) $(FROZEN_PATHS) | tar -x -C $(1).base || exit 1; \
+  status=0; for path in $(FROZEN_PATHS); do diff -r -q $(1).base/$$path $(1)/$$path >> $(1).frozen.txt 2>&1 || status=1; done; \
+  rm -rf $(1).base; \
+  if [ $$status -ne 0 ]; then cat $(1).frozen.txt; echo "ECO STOP: $(1) differs from commit $(BASE_COMMIT) in $(FROZEN_PATHS)"; exit 1; fi
+
 $(ECO_DESIGN): $(ECO_PATCH) scripts/eco_design.py $(ECO_INPUTS)
 	@test -n "$(ECO_PATCH)" || { echo "ECO STOP: no patch named (make eco ECO_PATCH=eco/NAME.patch)"; exit 1; }
+	@! grep -n '^+++ b/' $(ECO_PATCH) | grep -v -E '^[0-9]+:\+\+\+ b/(rtl/|tb/|formal/|design\.json)' \
+	  || { echo "ECO STOP: $(ECO_PATCH) changes files outside $(FROZEN_PATHS)"; exit 1; }
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	git ls-files | grep -v '^eco/' | tar -c -T - | tar -x -C $(ECO_SOURCE)
+	@$(call frozen_compare,$(ECO_SOURCE))
+	@echo "frozen paths equal commit $(BASE_COMMIT): $(FROZEN_PATHS)"
 	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
 	python3 scripts/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
 
 eco-source: $(ECO_DESIGN)
+
+# The comparison must stop on a copy with one RTL file edited.
+FROZEN_BAD = $(ECO_DIR)/frozen_bad
+.PHONY: eco-frozen-bad
+eco-frozen-bad:
+	rm -rf $(FROZEN_BAD) && mkdir -p $(FROZEN_BAD)
+	git ls-files | grep -v '^eco/' | tar -c -T - | tar -x -C $(FROZEN_BAD)
+	sed -i 's/localparam logic \[3:0\]  SETTLE_CYCLES = 4.d8;/localparam logic [3:0]  SETTLE_CYCLES = 4'"'"'d9;/' \
+	  $(FROZEN_BAD)/rtl/dsf_ahb_slave.sv
+	grep -q "SETTLE_CYCLES = 4'd9" $(FROZEN_BAD)/rtl/dsf_ahb_slave.sv
+	( $(call frozen_compare,$(FROZEN_BAD)) ) > $(ECO_DIR)/frozen_bad.log 2>&1; test $$? -ne 0
+	cat $(ECO_DIR)/frozen_bad.log
+	grep -q '^ECO STOP: .* differs from commit' $(ECO_DIR)/frozen_bad.log
+	grep -q 'rtl/dsf_ahb_slave.sv' $(ECO_DIR)/frozen_bad.log
+
+# The patched copy's own lint, its register proofs and their bad case, which reverses bit 7's priority.
+.PHONY: eco-ci
+eco-ci: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) lint formal formal-bad
 
 # The comparison must fail on a base built from the same commit with one flow setting changed: here the hold
 # margin at global route, which gives other hold buffers.
@@ -94,6 +128,24 @@ eco-patch: base eco-synth
 	  --netlist $(BASE_FLOW)/final.v --def $(BASE_FLOW)/final.def --lef $(PICTURE_LEFS) \
 	  --edits $(ECO_PATCH_DIR)/edits.txt --report $(ECO_PATCH_DIR)/map.txt
 	head -12 $(ECO_PATCH_DIR)/map.txt
+	$(call check_constants,$(ECO_PATCH_DIR)/edits.txt) > $(ECO_PATCH_DIR)/constants.txt; status=$$?; \
+	  cat $(ECO_PATCH_DIR)/constants.txt; exit $$status
+
+# CONSTANTS
+# $(call check_constants,EDITS) fails an edit that draws a constant from anything but a spare group's tie-low
+# net or an idle spare inverter on one, or that connects a pin to a port or to a net that a mode holds.
+check_constants = python3 scripts/eco_constants.py --edits $(1) --netlist $(BASE_FLOW)/final.v --lef $(PICTURE_LEFS) \
+  --sdc constraints/dsf_func.sdc constraints/dsf_shift.sdc
+
+# The check must fail on edits made the old way: a constant 0 taken from the held scan_en, and one declared
+# from a functional net.
+.PHONY: eco-constants-bad
+eco-constants-bad:
+	mkdir -p $(ECO_DIR)
+	$(call check_constants,tests/cases/eco_constants_old_way.txt) > $(ECO_DIR)/constants_bad.log 2>&1; test $$? -eq 1
+	cat $(ECO_DIR)/constants_bad.log
+	grep -q '^CONSTANT FAULT: .* is connected to port scan_en' $(ECO_DIR)/constants_bad.log
+	grep -q '^CONSTANT FAULT: constant 0 at .* which is no spare tie-low net' $(ECO_DIR)/constants_bad.log
 
 # STAGE
 # The base's final database is the start. The stage makes the edits, routes the touched nets, repairs antennas
@@ -135,3 +187,13 @@ eco-patch-bad:
 	  --hold scan_en=0 --skip-output scan_out --out $(ECO_PATCH_DIR) --patch $(ECO_PATCH_DIR)/cone_mapped.v \
 	  --invert-output 0 > $(ECO_DIR)/patch_bad.log 2>&1; test $$? -eq 1
 	tail -3 $(ECO_DIR)/patch_bad.log
+
+# VIEWS AGAINST THE BASE
+# The chip top keeps release 1.3's abstract and pins: the base's abstract and slow and fast timing models are
+# written from its own layout and compared with the ECO's views.
+BASE_VIEWS = $(BASE_SOURCE)/build/views
+.PHONY: eco-views-compare
+eco-views-compare:
+	$(MAKE) --no-print-directory -C $(BASE_SOURCE) build/views/dsf_top.lef build/views/dsf_top_slow.lib build/views/dsf_top_fast.lib
+	python3 scripts/view_compare.py --base $(BASE_VIEWS) --eco $(VIEWS_DIR) > $(VIEWS_DIR)/compare_base.txt; status=$$?; \
+	  cat $(VIEWS_DIR)/compare_base.txt; exit $$status

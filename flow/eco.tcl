@@ -45,6 +45,7 @@ while {[gets $edits line] >= 0} {
       set iterm [[find_object Inst [lindex $words 1]] findITerm [lindex $words 2]]
       set net [find_object Net [lindex $words 3]]
       release $iterm
+      $net setDoNotTouch 0
       if {[$iterm getNet] ne "NULL"} {
         dict set touched [[$iterm getNet] getName] [$iterm getNet]
         $iterm disconnect

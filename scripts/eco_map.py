@@ -30,6 +30,9 @@ STAND_INS = {
                      ("sg13g2_a21oi_1", {"A1": "A", "A2": "A"})],
 }
 KEPT_PINS = {"SCE", "SCD"}
+# The cone's constant input, which stands for a spare group's tie-low net
+TIE_LOW = "1'b0"
+TIE_NET = re.compile(r"spare_\w+_tie\d+_low")
 # Liberty's fanout limit, which the sign-off holds every net to
 MAX_FANOUT = 8
 
@@ -165,6 +168,7 @@ def main():
     def tied(net):
         return net is None or re.fullmatch(r"spare_\w+_low", net) is not None
 
+    tie_loads = {net: len(loads) for net, loads in base.loads.items() if TIE_NET.fullmatch(net)}
     free = defaultdict(list)
     for name, cell in base.cells.items():
         if not name.startswith("spare_") or "_tie" in name:
@@ -174,6 +178,24 @@ def main():
         if all(tied(base.pins[name].get(pin)) for pin in used):
             free[cell].append(name)
 
+    # WIRES
+    # An output that synthesis leaves as a wire to an input or to a constant has no cell: it is made as a net
+    # connection. A wire from a cell's net to an output only renames that net.
+    tie_inputs = {port for port, old in inputs.items() if old == TIE_LOW}
+    wires, renamed = {}, {}
+    for target, source in cone.assigns:
+        target, source = plain(target), plain(source)
+        if target not in outputs:
+            raise MapStop(f"cone assigns {target}, which is no output of the map")
+        if source == TIE_LOW or source in tie_inputs:
+            wires[target] = TIE_LOW
+        elif source in inputs:
+            wires[target] = inputs[source]
+        elif source in cone_ports or source.startswith("1'b"):
+            raise MapStop(f"cone output {target} is {source}, which the mapping cannot make without a cell")
+        else:
+            renamed[source] = target
+
     # CONE CELLS AND THEIR NETS
     cells = []
     net_pins = defaultdict(list)
@@ -182,7 +204,7 @@ def main():
         connections = {}
         for pin, bits in pins.items():
             if len(bits) == 1:
-                connections[pin] = plain(bits[0])
+                connections[pin] = renamed.get(plain(bits[0]), plain(bits[0]))
                 # A flop keeps its spare's clock and reset, so those pins join no net of the patch.
                 if "CLK" in pins and pin in ("CLK", "RESET_B"):
                     continue
@@ -420,6 +442,7 @@ def main():
     # XOR2, a MUX2 or a delay cell with their other inputs still tied low.
     taken_spares = set(chosen.values())
     buffers = 0
+    handed_loads = []
 
     def reach_of(net):
         kind, others = fixed[net]
@@ -464,6 +487,20 @@ def main():
         buffers += 1
         buffer_name = f"eco_buffer_{buffers}"
         buffered = f"{net}_buffered"
+        # A net of the base already at the fanout limit hands its loads nearest to the buffer over to it, so
+        # that the buffer's input takes no ninth place.
+        if not drivers and net in inputs:
+            base_loads = base.loads.get(inputs[net], [])
+            handed = len(base_loads) + 1 - MAX_FANOUT
+            if handed > 0:
+                bx, by = positions[spare]
+                nearest = sorted(base_loads, key=lambda load: abs(positions.get(load[0], (1e9, 1e9))[0] - bx)
+                                 + abs(positions.get(load[0], (1e9, 1e9))[1] - by))[:handed]
+                if len(sinks) + handed > MAX_FANOUT:
+                    raise MapStop(f"net {inputs[net]} is at the fanout limit, and its buffer would drive "
+                                  f"{len(sinks) + handed} loads")
+                handed_loads.extend((instance, pin, buffered) for instance, pin in nearest)
+                notes.append(f"net {inputs[net]} is at the fanout limit: {handed} of its loads move to {buffer_name}")
         taken_spares.add(spare)
         chosen[buffer_name] = spare
         pin_plan[buffer_name] = None
@@ -501,7 +538,31 @@ def main():
         net_name[net] = f"eco_{re.sub(r'[^A-Za-z0-9_]', '_', net)}"
         edits.append(f"net {net_name[net]}")
 
+    for instance, pin, net in handed_loads:
+        edits.append(f"connect {instance} {pin} {net_name[net]}")
+
+    # A constant 0 keeps a spare's pin on its own group's tie-low net, or takes the nearest tie-low net with
+    # room under the fanout limit; a constant 1 is an idle spare inverter whose input stays on its tie-low net.
+    constants = []
+    tie_wanted = []
     for net, (kind, target) in sorted(outputs.items()):
+        if net not in wires:
+            continue
+        loads = [tuple(target.rsplit("/", 1))] if kind == "pin" else base.loads.get(target, [])
+        source = wires[net]
+        if source == TIE_LOW:
+            tie_wanted.extend(loads)
+            continue
+        total = len(base.loads.get(source, [])) + len(loads)
+        if total > MAX_FANOUT:
+            raise MapStop(f"cone output {net} is a wire to {source}, which would drive {total} loads, over {MAX_FANOUT}")
+        for instance, pin in loads:
+            edits.append(f"connect {instance} {pin} {source}")
+        notes.append(f"output {net} is a wire: {len(loads)} loads of {target} move to {source}")
+
+    for net, (kind, target) in sorted(outputs.items()):
+        if net in wires:
+            continue
         new = net_name[net]
         if kind == "pin":
             instance, pin = target.rsplit("/", 1)
@@ -522,6 +583,17 @@ def main():
             if directions.get(pin) == "output" and CLOCK_PIN in connections:
                 continue
             target = inputs.get(net, net_name.get(net))
+            if target == TIE_LOW:
+                stand_in_pins = [pin] if pin_plan[name] is None else \
+                    [stand_in for stand_in, cone_pin in pin_plan[name].items() if cone_pin == pin]
+                for stand_in in stand_in_pins:
+                    tie = base.pins[spare].get(stand_in)
+                    if tie is None or not TIE_NET.fullmatch(tie):
+                        raise MapStop(f"{spare}/{stand_in} takes a constant 0 but is not on a tie-low net")
+                    constants.append(f"constant 0: {spare}/{stand_in} stays on {tie}")
+                    if cell == "sg13g2_inv_1" and pin == "A":
+                        constants.append(f"constant 1: {spare}/Y from {tie} by an idle spare inverter")
+                continue
             if pin_plan[name] is None:
                 edits.append(f"connect {spare} {pin} {target}")
             elif directions.get(pin) == "output":
@@ -531,8 +603,38 @@ def main():
                     if cone_pin == pin:
                         edits.append(f"connect {spare} {stand_in_pin} {target}")
 
+    moved = {}
+    for edit in edits:
+        words = edit.split()
+        if words[0] == "connect":
+            moved[(words[1], words[2])] = words[3]
+        elif words[0] == "disconnect":
+            moved[(words[1], words[2])] = None
+    room = {net: MAX_FANOUT - count for net, count in tie_loads.items()}
+    for (instance, pin), net in moved.items():
+        before = base.pins.get(instance, {}).get(pin)
+        if before in room:
+            room[before] += 1
+        if net in room:
+            room[net] -= 1
+    for instance, pin in tie_wanted:
+        x, y = positions.get(instance, (0.0, 0.0))
+        options = sorted((abs(positions[tie[:-4]][0] - x) + abs(positions[tie[:-4]][1] - y), tie)
+                         for tie, left in room.items() if left > 0 and tie[:-4] in positions)
+        if not options:
+            raise MapStop(f"{instance}/{pin} takes a constant 0, and no tie-low net has room under {MAX_FANOUT} loads")
+        distance, tie = options[0]
+        room[tie] -= 1
+        edits.append(f"connect {instance} {pin} {tie}")
+        constants.append(f"constant 0: {instance}/{pin} to {tie}, {distance:.1f} um away")
+    crowded = sorted(net for net, left in room.items() if left < 0)
+    if crowded:
+        raise MapStop(f"tie-low nets over {MAX_FANOUT} loads after the patch: {', '.join(crowded)}")
+
     with open(args.edits, "w") as out:
         out.write("# Patch as cell and net edits on the base layout, written by scripts/eco_map.py\n")
+        for line in constants:
+            out.write(f"# {line}\n")
         for note in notes:
             out.write(f"# {note}\n")
         for register, key in sorted(registers.items()):
@@ -544,7 +646,8 @@ def main():
         counts = defaultdict(int)
         for cell, name, connections in cells:
             counts[TWINS.get(cell, cell)] += 1
-        out.write(f"patch cells {len(cells)}, edits {len(edits)}\n")
+        out.write(f"patch cells {len(cells)}, edits {len(edits)}, constants {len(constants)}\n")
+        out.write("".join(f"  {line}\n" for line in constants))
         for cell in sorted(counts):
             out.write(f"  {cell:28s} {counts[cell]:3d} used, {len(free.get(cell, [])) - counts[cell]:3d} free left\n")
         out.write("\n".join(notes) + "\n")

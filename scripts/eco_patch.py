@@ -14,6 +14,7 @@ from netlist import NetlistError, read_verilog
 
 ALL_ONES = np.uint64(0xFFFFFFFFFFFFFFFF)
 CONSTANTS = ("1'b0", "1'b1")
+TIE_LOW = CONSTANTS[0]
 
 
 OBSERVATION_CACHE = {}
@@ -695,6 +696,7 @@ class Backtrace:
 
     def __init__(self, model, table, generator, held):
         self.model, self.table, self.generator = model, table, generator
+        self.every_row = False
         self.key_of = {net: key for key, net in model.boundary.items() if key not in held}
         self.patterns = table.shape[1] * 64
         self.odds = {}
@@ -704,8 +706,8 @@ class Backtrace:
             self.odds[net] = (ones(self.table[net]) + 1) / (self.patterns + 2)
         return self.odds[net] if value else 1 - self.odds[net]
 
-    def run(self, net, value, budget=2000):
-        self.assigned, self.trail, self.budget = {}, [], budget
+    def run(self, net, value, budget=2000, fixed=None, every_row=False):
+        self.assigned, self.trail, self.budget, self.every_row = dict(fixed or {}), [], budget, every_row
         if not self.justify(net, value):
             return None
         return {self.key_of[net]: level for net, level in self.assigned.items() if net in self.key_of}
@@ -742,7 +744,7 @@ class Backtrace:
                     weight *= self.chance(source, row >> place & 1)
                 rows.append(row)
                 weights.append(weight)
-        for _ in range(min(4, len(rows))):
+        for _ in range(len(rows) if self.every_row else min(4, len(rows))):
             pick = self.generator.random() * sum(weights)
             choice = 0
             while choice < len(rows) - 1 and pick > weights[choice]:
@@ -842,16 +844,27 @@ def stimulus(old, new, words, seed, hold, share=0.375, flip=3, justified_share=0
         targets += [(count, old, net, value) for count, net, value in
                     rare_targets(old, old_table, sorted(feeding), words * 64)]
         targets.sort(key=lambda item: ((item[1] is new) != new_first, item[0]))
+        targets = [(count, model, net, value, None) for count, model, net, value in targets]
+        # A register that only the new netlist has is written where its next state differs from its output,
+        # which a decoded write enable makes rare: those patterns are built first. Its enable and the enable's
+        # complement meet again in the write multiplexer, and the likely rows conflict there, so every row of
+        # a cell is tried.
+        for key in sorted(key for key in new.registers if key not in old.registers and key in new.observed):
+            data, output = new.observed[key][1][0], new.boundary[key]
+            targets[:0] = [(0, new, data, value, {output: 1 - value}) for value in (0, 1)]
         start = words - near - justified
         placed = 0
         tracers = {old: Backtrace(old, old_table, generator, held), new: Backtrace(new, new_table, generator, held)}
-        for _, model, net, value in targets:
+        for _, model, net, value, fixed in targets:
             if placed == justified * 64:
                 break
             built = 0
             wanted = 4 * tries if model is new else tries
             for attempt in range(2 * wanted):
-                found = tracers[model].run(net, value)
+                if fixed:
+                    found = tracers[model].run(net, value, budget=20000, fixed=fixed, every_row=True)
+                else:
+                    found = tracers[model].run(net, value)
                 if found is None:
                     if attempt >= 1 and not built:
                         break
@@ -903,6 +916,13 @@ class SignatureIndex:
         return self.buckets.get(signature.tobytes(), [])
 
     def find(self, signature, excluded, name=None):
+        # A net that is constant on every pattern, such as one that a held input sets, stands for nothing but
+        # itself: it is matched by name alone, so that no constant is drawn from a held port or its fanout.
+        if not signature.any() or not (~signature).any():
+            same = self.model.index.get(name) if name is not None else None
+            if same is not None and same not in excluded and self.table[same].tobytes() == signature.tobytes():
+                return same, False
+            return None
         for inverted, wanted in ((False, signature), (True, ~signature)):
             bucket = self.buckets.get(wanted.tobytes())
             if not bucket:
@@ -958,6 +978,7 @@ class Rectifier:
         usable = [net for net in usable if not old.names[net].endswith("/state")]
         self.index = SignatureIndex(old, self.original_old, usable)
         self.new_state_mask = np.array([name.endswith("/state") for name in new.names])
+        self.new_constant_mask = ~(self.new_table.any(axis=1) & (~self.new_table).any(axis=1))
         self.difference = np.array([net for net in range(2, len(new.names)) if not self.new_state_mask[net]
                                     and self.index.find(self.new_table[net], ()) is None], dtype=np.int64)
         self.log(f"{len(self.difference)} nets of the new netlist have no equal in the old one")
@@ -1119,7 +1140,9 @@ class Rectifier:
                     else:
                         rows = rows[((table[rows, word] ^ want[word]) & mask[word]) == 0]
                     rows = rows[~(((table[rows] ^ want) & mask).any(axis=1))]
-                rows = rows[(rows >= 2) & ~self.new_state_mask[rows]]
+                if rows is self.difference:
+                    rows = np.concatenate([np.array([0, 1], dtype=np.int64), rows])
+                rows = rows[((rows < 2) | ~self.new_constant_mask[rows]) & ~self.new_state_mask[rows]]
                 if not len(rows):
                     continue
                 gain_want = ~gain_wanted if inverted else gain_wanted
@@ -1350,6 +1373,14 @@ class Writer:
         self.taken.add(text)
         return text
 
+    def tie_low(self):
+        # Constants enter the cone as one input, which the mapping takes from a spare group's tie-low net:
+        # a 1 is an inverter on it, so that the spare types need no tie-high cell.
+        if TIE_LOW not in self.ports:
+            self.ports[TIE_LOW] = self.unique("", "tie_low")
+            self.inputs.append((self.ports[TIE_LOW], TIE_LOW))
+        return self.ports[TIE_LOW]
+
     def port(self, old_name):
         if old_name not in self.ports:
             self.ports[old_name] = self.unique("i_", old_name)
@@ -1366,7 +1397,7 @@ class Writer:
             port = self.port(old.names[old_net])
             self.names[net] = f"~{port}" if inverted else port
         for net, value in cone["constants"].items():
-            self.names[net] = f"1'b{value}"
+            self.names[net] = self.tie_low() if value == 0 else f"~{self.tie_low()}"
         for key in sorted(patch.clocks):
             clock = patch.clocks[key]
             self.port(clock["root"] or clock["leaf"])
