@@ -311,7 +311,8 @@ must fail on both.
 Base fingerprint and ECO checks
 -------------------------------
 
-Release 1.1 adds three checks of the ECO flow, each with its bad case.
+The ECO flow has six checks of its own, each with its bad case. Release 1.1
+added the first three, and release 1.4 the frozen sources and the constants.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +326,11 @@ Release 1.1 adds three checks of the ECO flow, each with its bad case.
      - instances with master, place and orientation, and the hash of every layer outside Metal1 to Metal5 and
        their vias, Activ fill included, equal ``eco/base_fingerprint.txt``
      - ``base-fingerprint-bad``: the base's commit built with the hold margin at global route at 0.14 ns
+   * - the copy's ``rtl/``, ``tb/``, ``formal/`` and ``design.json`` equal the base commit's before the
+       patch is applied, and the patch touches nothing else
+     - ``eco-source`` (in ``make eco`` and CI)
+     - ``diff -r`` of the four paths against ``git archive`` of the base commit finds nothing
+     - ``eco-frozen-bad``: a copy with ``SETTLE_CYCLES`` changed in ``rtl/dsf_ahb_slave.sv`` (in CI)
    * - the patch, mapped onto spare types, gives the new netlist's next states and outputs
      - ``eco-patch``
      - every register and output equal on 16,384 patterns of a fresh seed, with every point and new register
@@ -335,25 +341,43 @@ Release 1.1 adds three checks of the ECO flow, each with its bad case.
      - every cone cell finds a free spare of its type (or a stand-in) in reach, else the mapping stops
        with ``ECO STOP`` and writes no edit
      - ``eco-stop-bad``: a cone of 20 MUX2 in a chain (``tests/cases/eco_cone_no_spare.v``)
+   * - every constant comes from a spare group's tie-low net, and no edit draws on a port or a held net
+     - ``eco-patch`` (``scripts/eco_constants.py``)
+     - each constant that the edit list names is a pin on a spare tie-low net or an idle spare inverter whose
+       input stays on one, no edit connects a pin to a port or to a net that ``set_case_analysis`` holds
+       (through buffers and inverters), and no tie-low net ends with more than 8 loads
+     - ``eco-constants-bad``: ``tests/cases/eco_constants_old_way.txt``, a constant 0 drawn from ``scan_en``
+       as the mapping did before release 1.4, and one declared from a functional net
 
 The patch's check is random simulation, not a proof. The sign-off's ``equiv`` and ``rtl`` then compare the
-ECO netlist with the new RTL's synthesis and with the new RTL. A release with no ECO of its own runs the patch
-check and its bad case with a trial patch, which exists only for that: ``make eco-patch eco-patch-bad
-ECO_PATCH=tests/cases/NAME.patch``. On release 1.3's base the two trial patches found two faults of the ECO
-stage, and neither stage wrote an edit:
+ECO netlist with the new RTL's synthesis and with the new RTL. Each new register is written on patterns that
+the check builds for it, because a decoded write enable (``IRQ_ENABLE``) was never 1 on 16,384 random
+patterns, and an unwritten register fails the check as unchecked.
 
-- ``eco_trial.patch`` (the shortest frame taken as 64 bytes instead of 60) gives a point whose new value is a
-  constant 1. The spare types hold no tie-high cell, so the cone's synthesis stops (``no library cell that may
-  be used gives the constant 1``).
-- ``eco_trial_upper.patch`` (the longest frame taken as 1980 bytes instead of 1996) gives a cone of 6 cells
-  that passes the patch's own check, and a second point whose new value is a constant 0, which the patch
-  finder takes from ``scan_en``, since it holds that port at 0. The mapping then stops with a Python
-  ``KeyError`` on that cone output, which has no cell. ``make eco-patch-bad`` on this patch's cone failed as
-  it must (``SELF-CHECK FAILED: 542 observed points differ``).
+A constant in the patch cone enters as one tie-low input, so a 1 is an inverter on it. The mapping keeps a
+constant 0 pin on the tie-low net of its own spare, or moves a load to the nearest tie-low net with room under
+the fanout limit, and makes a 1 from an idle spare inverter, whose input is already tied low. A cone output
+that synthesis leaves as a wire to an input or to the constant is made as net connections. The patch finder
+takes a constant only from the constant nets. A net that is constant on every pattern, such as a held port or
+its fanout, is matched by its own name alone, so a port that a mode holds never stands in for a constant
+(``scan_en`` is 1 in shift).
 
-Until the patch finder stops drawing on held ports and the cone and mapping take constants from the spare
-groups' tie-low cells (an idle spare inverter gives a 1), an ECO whose cone holds a constant must be mapped
-by hand.
+The two trial patches exist only to exercise the stage, with ``make eco ECO_DIR=build/eco_trial
+ECO_PATCH=tests/cases/NAME.patch``. On release 1.3's base, before release 1.4, neither wrote an edit: the
+constant 1 of ``eco_trial.patch`` stopped the cone's synthesis (no tie-high among the spare types), and
+``eco_trial_upper.patch`` took a constant 0 from ``scan_en`` and then stopped the mapping on a cone output with
+no cell. With the stage of release 1.4 both map, route and pass their checks (``runs/eco_1_4.rst``):
+
+- ``eco_trial.patch`` (the shortest frame taken as 64 bytes instead of 60) becomes one point driven by a
+  constant 1, an idle spare inverter of ``spare_core_09`` whose input stays on that group's tie-low net. The
+  old driver lets go of the net: 2 edits, 1 net rerouted.
+- ``eco_trial_upper.patch`` (the longest frame taken as 1980 bytes instead of 1996) becomes a cone of 10
+  spare cells and one output that is the constant 0, made by moving that net's load to the nearest tie-low net
+  with room (90.6 um away): 46 edits, 27 nets rerouted.
+
+Each passed its mapped check, the constants check, the route with no new router marker and no antenna fault,
+and ``eco-check`` (``FINGERPRINT EQUAL``). ``make eco-patch-bad`` on each cone failed as it must
+(``SELF-CHECK FAILED: 542 observed points differ``), and ``make eco-stop-bad`` still stops.
 
 Clock gates and power
 ---------------------

@@ -342,3 +342,41 @@ reviewed the same way and added here.
      - No fix is needed for release 1.3, which is laid out again. A release
        that claims an earlier routed database must compare every layer.
      - none needed in release 1.3, since its layout is new
+   * - DR-30
+     - ``STATUS`` bit 7 set at every cycle in which ``FREE_CELLS`` is 0 (a
+       level) cannot be cleared under a backlog: a freed cell is taken again
+       within two cycles, so a clearing write is undone at the next take and,
+       with ``IRQ_ENABLE`` bit 7 set, ``irq`` stays high for as long as the
+       backlog lasts. A set at every fall to 0 fails the same case, because
+       ``FREE_CELLS`` goes 0, 1, 0 once per frame.
+     - serious
+     - The bit sets when ``FREE_CELLS`` becomes 0 while the event is armed.
+       The event is armed again only once ``FREE_CELLS`` is 32 or more, which
+       takes one more spare flop.
+     - the bench case that clears the bit under a backlog, sees it stay
+       clear while ``FREE_CELLS`` stays under 32, then drains the buffer and
+       sees the second exhaustion set it; the register proof's armed-state
+       properties
+   * - DR-31
+     - Nothing checks bit 7's set-wins rule on the changed RTL. The bench
+       cannot place a clearing write on the set's cycle from the ports, the
+       register proofs ran on the frozen sources only, they were seven bits
+       wide, and their bad case edits a line that the change rewrites.
+     - serious
+     - Lint, the register proofs and their bad case run on the patched copy
+       in CI and in ``make signoff``. The proofs cover bit 7, and the copy's
+       bad case reverses bit 7's priority alone.
+     - ``make eco-ci`` (the proofs pass on the copy, and its bad case fails
+       on ``a_status_set_wins`` alone)
+   * - DR-32
+     - A patch that holds documents is read by no check, and the handed-off
+       interface note would keep the old ``ID`` and seven ``STATUS`` bits.
+       Nothing held the copy's frozen sources equal to the base commit's
+       before the patch was applied.
+     - serious
+     - The patch holds ``rtl/``, ``tb/``, ``formal/`` and ``design.json``
+       alone, and ``make eco`` stops on a patch with other files. The copy's
+       four paths are compared with the base commit's before patching. The
+       documents are changed in the tree for release 1.4.
+     - ``make eco-frozen-bad`` (the comparison stops on a copy with one RTL
+       file edited), in CI

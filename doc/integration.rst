@@ -6,6 +6,33 @@ top beside the PCS and FEC encoder, which fills the block's notch. These notes
 give what the chip top must provide and what it receives. The ports and
 registers are specified in :doc:`interface`, and the design in :doc:`spec`.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only ECO on release 1.3's layout, which the chip top
+has taken. For the chip top, these change:
+
+- ``STATUS`` bit 7 ``FREE_LIST_EMPTY`` and ``IRQ_ENABLE`` bit 7, which puts
+  it onto the core interrupt and so onto ``irq`` (see :doc:`interface`).
+- ``ID`` reads 0x4453_4602, so software can tell the revision with the new
+  bit.
+
+These stay as release 1.3 gave them, by ``make eco-views-compare``, which
+writes the base's abstract and slow and fast timing models from its own
+layout and compares them with the ECO's views:
+
+- The abstract is equal: its size, all 450 pins with their shapes, and its
+  obstructions.
+- The timing models hold the same 448 pins. Every table value of ``irq``'s
+  arcs is equal at both corners, so its Liberty arc did not move. The largest
+  change of any table value is 0.026 (ns or pF) on ``scan_out[5]`` at the slow
+  corner, where 162 pins move by more than 0.0005. At the fast corner 7 pins
+  do.
+- Placement, the clock tree, every layer below Metal1 and the top metals
+  are unchanged (the sign-off's ``frozen`` check and ``eco-check``), so the
+  taps, the grid and the power figures stay those of release 1.3 to within
+  0.1%.
+
 Outline
 -------
 
@@ -647,12 +674,17 @@ each kind), and the AHB slave, builder, core bridge, line bridge, line
 transmitter, local time, MPCP buffer, queue manager, statistics and transmit
 FIFO one ordinary group of 24 cells each.
 
-An ECO on this layout is run as release 1.1's was on its base:
+Release 1.4 is the first ECO on this layout, and takes 61 spares: 52 cells
+of the patch cone and 9 buffers (``runs/eco_1_4.rst``). The core register
+block's group gave the three new flops and 31 cells in all, and has 3 spare
+flops, 10 BUF4, 10 NAND2 and 4 NOR2 left. An ECO on this layout is run as
+follows.
 
 1. ``eco/base_fingerprint.txt`` names the base's commit and holds its fingerprint. The change is written as a
-   patch in ``eco/`` on the sources of that commit (RTL, bench, proofs). ``make eco-source
-   ECO_PATCH=eco/NAME.patch`` applies it to a copy in ``build/eco/source``, whose bench and proofs run there as
-   in the project.
+   patch in ``eco/`` on that commit's ``rtl/``, ``tb/``, ``formal/`` and ``design.json``, and on nothing else.
+   ``make eco-source`` copies the tree to ``build/eco/source``, checks that those four paths equal the base
+   commit's, and applies the patch there. The copy's lint, register proofs and their bad case run with
+   ``make eco-ci``, and its bench with the ECO's sign-off configuration.
 2. ``make eco`` rebuilds the base from its commit and holds it to its fingerprint, synthesizes the patched
    RTL, and finds the patch: nets of the base whose new drive makes every register's next state and every
    output equal the new netlist's on random patterns, and the cone of new logic behind them
@@ -660,16 +692,17 @@ An ECO on this layout is run as release 1.1's was on its base:
    again with the spare types alone, and each cell is mapped onto a free spare of its type (a NAND2, NOR2 or
    inverter can also take an A21OI, O21AI or another gate with tied pins), flops first by clock and reset
    source, then by wire length. A new net that runs over 400 um, or a branch of a base net over 150 um, gets a
-   spare buffer beside its driver. Where no spare of a type is free within 1,200 um, the mapping stops and
-   writes nothing. The stage times its route as the sign-off does, so a miss shows before the sign-off runs.
-   A cone that holds a constant cannot be mapped yet and must be mapped by hand (``doc/checks.rst``).
+   spare buffer within 200 um of its driver where one is free. Where no spare of a type is free within
+   1,200 um, the mapping stops and writes nothing. A constant 0 is a pin left on, or moved to, a spare group's
+   tie-low net with room under 8 loads, and a constant 1 is an idle spare inverter. The stage times its route
+   as the sign-off does, so a miss shows before the sign-off runs.
 3. ``flow/eco.tcl`` applies the edits (``build/eco/patch/edits.txt``), reroutes only the touched nets,
-   connects a spare diode to any net that breaks an antenna rule, and writes the routed database. Metal fill
-   is drawn again from the routed layout, Activ fill is kept, and the GDS is merged as in the flow. The ECO
-   layout must still equal the base's fingerprint.
-4. The ECO's own sign-off configuration judges it, with ``[frozen]`` holding placement, base layers, clock
-   tree, pins and outline to the base, and equivalence against the new RTL's synthesis. Release 1.1 kept such a
-   configuration as ``signoff/dsf.toml`` at commit 1413ebe.
+   connects a spare diode to any net that still breaks an antenna rule, and writes the routed database. Metal
+   fill is drawn again from the routed layout, Activ fill is kept, and the GDS is merged as in the flow. The
+   ECO layout must still equal the base's fingerprint.
+4. The ECO's own sign-off configuration (``signoff/dsf_eco.toml``) judges it, with ``[frozen]`` holding
+   placement, base layers, clock tree, pins and outline to the base, and equivalence against the new RTL's
+   synthesis. ``make signoff`` runs all of this, then our own checks on the copy and the views.
 
 What the chip top provides
 --------------------------
@@ -695,9 +728,10 @@ Hand-off
 The block is handed over at ``LLID_COUNT`` 16 with these views of the final
 database. ``make views`` writes them to ``build/views`` (``VIEWS_DIR``), from
 the layout in ``FLOW_DIR``; ``make signoff`` takes the ECO layout of release
-1.1 in ``build/eco/flow``, and ``MANIFEST.txt`` there lists each file with
+1.4 in ``build/eco/flow``, and ``MANIFEST.txt`` there lists each file with
 its size, the build's commit and the sign-off run that judged the layout
-(``VIEWS_RUN``, by default ``build/signoff/dsf``). Each view that the router
+(``VIEWS_RUN``, by default ``build/signoff/dsf``, and ``build/signoff/dsf-eco``
+in ``make signoff``). Each view that the router
 writes comes from a session of its own, since with several corners loaded the
 fast timing view would take the slow corner's clock-to-output delays. The
 timing views leave out the block's own input drivers, which the chip top's

@@ -9,7 +9,10 @@ drives a 64-bit XGMII towards the PCS. Software reaches its registers over
 AHB-Lite.
 
 This note gives what is seen at the ports and registers. The internal design
-is in the specification (:doc:`spec`).
+is in the specification (:doc:`spec`). It describes release 1.4, which adds
+``STATUS`` bit 7 (``FREE_LIST_EMPTY``), ``IRQ_ENABLE`` bit 7 and the ``ID``
+value 0x4453_4602 to release 1.3 as a metal-only ECO. Ports and their timing
+are those of release 1.3.
 
 Clocks and resets
 -----------------
@@ -267,8 +270,9 @@ outside a frame are discarded without a count. When a drop has more than one
 cause, the first in the table is counted. A dropped frame's cells return to
 the free list.
 
-``tm_ready`` is low while the core is in reset and while no free cell is
-ready for the next word. It may also be low for a few cycles on a frame's last
+``tm_ready`` is low while the core is in reset and while the free list has
+no free cell prefetched, even for words that would still fit in the cell
+being written. It may also be low for a few cycles on a frame's last
 word while two earlier frames wait for their commit. After a core reset
 ``tm_ready`` rises within 8 core cycles.
 
@@ -434,8 +438,8 @@ Fabric registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4453_4601
-     - block identifier and version
+     - 0x4453_4602
+     - block identifier and version (release 1.3 read 0x4453_4601)
    * - 0x004
      - ``SCRATCH``
      - RW
@@ -474,12 +478,14 @@ Core registers
      - 0
      - one bit per event counter: bit 0 length drop, 1 index drop, 2 format
        drop, 3 disabled-queue drop, 4 line-reset drop, 5 MPCP discard, 6 MPCP
-       format error. A bit is set in the cycle its counter counts.
+       format error. A bit is set in the cycle its counter counts. Bit 7
+       ``FREE_LIST_EMPTY`` (release 1.4), see below. Bits 31:8 read 0.
    * - 0x108
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bit k enables ``STATUS`` bit k onto the core interrupt
+     - bit k (0 to 7) enables ``STATUS`` bit k onto the core interrupt. Bits
+       31:8 read 0 and ignore writes.
    * - 0x10C
      - ``FREE_CELLS``
      - RO
@@ -557,6 +563,19 @@ Core registers
      - RO
      - 0
      - MPCP messages sent
+
+``STATUS`` bit 7 ``FREE_LIST_EMPTY`` sets in the core cycle in which
+``FREE_CELLS`` becomes 0 while the event is armed. The event is armed in every
+cycle in which ``FREE_CELLS`` is 32 or more, and its own set disarms it. The
+bit therefore sets once each time the buffer runs out after it has recovered
+to an eighth of its cells. Under a backlog, ``FREE_CELLS`` goes 0, 1, 0 once
+per frame on the line, because a freed cell is taken again within two cycles.
+A cleared bit stays clear through that, until the buffer drains to 32 free
+cells and runs out again. The bit follows ``FREE_CELLS`` alone, not
+``tm_ready``, which also falls while a commit waits with cells free. As for
+bits 0 to 6, a set and a clearing write in the same cycle leave the bit set.
+Software that polls ``FREE_CELLS`` can miss a short exhaustion, which this bit
+holds. The event is armed after reset, since ``FREE_CELLS`` is then 256.
 
 Registers of indices at or above ``LLID_COUNT`` read 0 and ignore writes,
 except their ``QUEUE_EMPTY`` bits, which read 1.

@@ -937,6 +937,20 @@ counters of ``dsf_stats``. ``dsf_line_regs`` serves the line addresses.
 the core interrupt ``core_irq``. ``dsf_line_regs`` drives ``line_irq`` and the
 local-time load request to ``dsf_local_time``.
 
+Release 1.4 adds ``STATUS`` bit 7 ``FREE_LIST_EMPTY`` (see :doc:`interface`).
+``dsf_core_regs`` already reads the free list's registered ``free_cells``. A
+flop ``empty_armed`` is set in every cycle in which ``free_cells`` is 32 or
+more (bits 8:5 not all 0) and cleared by the event itself, which is
+``empty_armed`` with ``free_cells`` at 0. The event joins the counters' events
+in the ``STATUS`` update, so a set beats a clearing write in the same cycle,
+and ``IRQ_ENABLE`` bit 7 puts it on ``core_irq``. ``free_cells`` falls by at
+most one a cycle, so the event cannot be skipped. The change is made as a
+metal-only ECO on release 1.3's layout. Its three flops (``status[7]``,
+``irq_enable[7]`` and ``empty_armed``, each reset to 0) are spare flops of the
+register block's group, and its gates are spare gates (:doc:`integration`).
+The ``ID`` value 0x4453_4602 changes bits 0 and 1 of the fabric read
+multiplexer.
+
 Test
 ----
 

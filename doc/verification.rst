@@ -563,10 +563,26 @@ that no run covers (``make queue-proofs``). Each takes its unit alone, with the 
 removed and every input free apart from the rules below, and ``abc pdr``
 proves the property for every reachable state. Each proof has cover
 statements that must be reached, and each fails once any one of its rules is
-dropped (``tests/cases/queue_proof_faults.txt``), so no rule is idle. The exception is the rule of
-``dsf_queue_table_grant`` that bounds an index to 256 frames: a count would
-first wrap after 512 commits, deeper than the prover reaches in minutes, so
-that rule has no dropped-rule case.
+dropped (``tests/cases/queue_proof_faults.txt``), so no rule is idle.
+
+The rule of ``dsf_queue_table_grant`` that bounds an index to 256 frames needs
+a case of its own. A frame count is 9 bits wide, so without the rule it wraps
+to 0 on the 512th commit to one index, and the scheduler grants that empty
+index two cycles later, at step 514 from reset. No shorter failure exists. No
+engine that we tried reaches this depth unaided within 10 minutes: ``abc pdr``
+got to frame 14, and ``abc bmc3``, smtbmc with Z3 and smtbmc with Yices found
+nothing, even when told to check step 514 alone. The k-induction step of
+smtbmc fails at depth 20 both with the rule and without it, from states that
+cannot be reached, so it says nothing about the rule. The case therefore puts
+a narrower rule in its place, under which the scheduler runs only while index
+0 holds 511 frames. ``abc pdr`` then finds the wrap and the grant of the empty
+index (``a_grant_ready_head``) in about 25 s. A narrower environment adds no
+trace, so this is a real failure of the proof without its rule, and with the
+rule kept the same proof passes because the scheduler never runs. The case
+does not show that the prover would find the failure by itself, and it
+exercises only index 0 and only the grant property. ``make queue-proofs`` then
+gives 20 passed in 1 min 54 s. The comment at the rule in the frozen
+properties file still says that the fault list has no line for it.
 
 .. list-table::
    :header-rows: 1
@@ -663,9 +679,9 @@ entries were. The five that remain cannot be reached at the ports:
    * - ``dsf_queue_table.sv`` line 176, a commit onto an index whose head
        refresh is still pending while the same cycle's pop empties it
      - as line 173
-     - the proof ``dsf_queue_table_grant``. Its second rule (no index holds
-       256 frames) has no dropped-rule case, because the count wraps only
-       after 512 commits and the prover does not reach that depth in minutes
+     - the proof ``dsf_queue_table_grant``, which fails once either of its
+       rules is dropped (the 256-frame rule with a narrower rule in its place,
+       because the failure lies 514 cycles deep)
    * - ``dsf_enqueue.sv`` line 274, a word of an open frame held at the skid
        buffer's head
      - Every term of the word's condition holds. A word's bank took no write
@@ -682,6 +698,51 @@ entries were. The five that remain cannot be reached at the ports:
      - The context's clock gate opens only on a set, a clear or reset, and
        reset clears the register first.
      - argument only; in scan shift the flops take scan data
+
+Release 1.4 cases
+~~~~~~~~~~~~~~~~~
+
+The patched bench (``eco/free_list_empty.patch``, run on the copy in
+``build/eco/source``) checks ``ID`` 0x4453_4602 wherever the bench read it
+before, and ``STATUS`` bit 7 in three runs, since the sign-off's twelve runs
+are all taken. Every earlier case keeps its stimulus and checks. The bench's
+``expected_status()`` models bit 7: a run-out sets it only after
+``FREE_CELLS`` has been 32 or more, a clearing write clears it, and a core
+reset clears and re-arms it. The exact ``STATUS`` checks after the virus,
+``virus_valid`` and ``disable`` runs expect bit 7 from that model, because their
+stimulus keeps a backlog.
+
+- ``registers`` (appended): ``IRQ_ENABLE`` written with all ones reads 0xFF,
+  and 0xFFFFFF80 reads 0x80. With the bit 7 enable alone, ``irq`` and
+  ``DOMAIN_STATUS`` stay low while ``STATUS`` is clear or holds bit 1 alone.
+  Writes of 0xFFFFFF00 and all ones to ``STATUS`` leave bits 31:8 at 0.
+- ``queue`` (appended, scheduling off so that nothing frees a cell): with one
+  free cell bit 7 is clear, taking the last cell sets it, a clear holds for
+  six reads while ``FREE_CELLS`` stays 0, a recovery to 24 to 31 cells and a
+  second run-out leave it clear, and a recovery to 32 or more and a run-out set
+  it. ``STATUS`` after the queue cases is checked exactly (0x8E).
+- ``disable`` (appended, DR-30's case): back-to-back 60-byte frames until
+  ``FREE_CELLS`` reads 0, with ``STATUS`` read where ``FREE_CELLS`` shows
+  that bit 7 must still be clear. At the run-out ``STATUS`` reads 0x80, and
+  ``irq`` and ``DOMAIN_STATUS`` bit 2 follow ``IRQ_ENABLE`` bit 7. The bit is
+  cleared under the backlog and read 40 more times with ``FREE_CELLS``, which
+  falls to 0 again 19 to 25 times and cannot reach 32 between reads (at most
+  one freed cell per four cycles). A drain to 32 to 34 cells leaves ``STATUS``
+  at 0, and a second backlog sets the bit and raises ``irq``.
+
+The virus run is unchanged up to its window's end, and its figures equal
+release 1.3's. On the copy, ``make bench`` passes 12 of 12 runs,
+``make bench-seeds`` 96 of 96, and the sign-off's coverage and mutants give
+release 1.3's figures (99.70% of lines, 99.35% of branches, mutants 96.7%
+with control 90%, the same three survivors). Scratch copies of the RTL with a
+level set, a set at every fall to 0, a re-arm at 64 cells, a set while
+``FREE_CELLS`` is under 64, bit 7 left off the interrupt, and release 1.3's
+RTL each failed the ``disable`` or ``queue`` run. A copy in which the clear
+wins at bit 7 passes every run, so that rule rests on the register proof. No
+case makes ``tm_ready`` fall in a commit wait with cells free, so the rule
+that bit 7 follows ``FREE_CELLS`` alone is not tested by the bench, and in the
+virus, ``virus_valid`` and ``disable`` runs the run-out is taken from the
+stimulus without a read of ``FREE_CELLS``.
 
 What the bench cannot see
 -------------------------
@@ -733,7 +794,8 @@ the run fails if a latch is left over.
    * - A W1C bit is set by a set alone and by a set in the cycle of a
        clearing write, cleared by a 1 alone, left by a 0, and held with
        neither (through reads too)
-     - ``STATUS`` bits 0 to 6, set by the strobes of the event counters
+     - ``STATUS`` bits 0 to 6, set by the strobes of the event counters, and
+       bit 7 (``FREE_LIST_EMPTY``, release 1.4), set by the free list event
      - ``LINE_STATUS`` bit 0 (frame cut) and bit 1 (load done)
    * - Read-only registers return the hardware value, and no write changes
        them
@@ -772,6 +834,22 @@ writable register. The proofs also settle two points that the bench cannot
 reach (see `What the bench cannot see`_). A second write of 1 to
 ``TIME_CTRL.LOAD`` in a load is ignored, and the ``QUEUE_EMPTY`` bits of
 indices at or above ``LLID_COUNT`` read 1 at all times.
+
+Bit 7 is set by a model of the free list event in the properties file,
+written from ``free_cells`` alone. The model is armed by a count of 32 or
+more (bits 8:5 not all 0) and disarmed by its own set, which is a count of 0
+while armed. ``free_cells`` takes any value in any cycle, so the count may
+jump by any amount, and no rule holds it. The block's armed flop cannot be
+seen at the ports, so one assertion holds it equal to the model. Without it
+the induction would start from states in which the two disagree while the
+count stays between 1 and 31. That assertion is not what catches a wrong
+event. With it removed, a bounded run of 12 cycles still failed on
+``a_status_set``, ``a_status_sticky`` or ``a_status_clear`` for copies of
+the block with the threshold at 31 or 64, with the event armed at every
+count above 0, without the disarm, and with a level set. Covers reach a
+first set, a set that meets a clearing write, a fall to 0 that finds the
+event disarmed after a clear, a second set after a re-arm, and ``core_irq``
+from bit 7 alone.
 
 Every other input is free in every cycle, including the counter strobes,
 ``frame_cut``, ``load_done``, ``local_time``, ``index_empty``,
@@ -816,8 +894,8 @@ no spacing of requests.
    * - ``dsf_core_regs``
      - smtbmc, Yices
      - 6 cycles
-     - 70
-     - 59, all reached within 10 cycles
+     - 77
+     - 73, all reached within 10 cycles
      - PASS
    * - ``dsf_line_regs``
      - smtbmc, Z3
@@ -831,24 +909,40 @@ installed Yices can pass a false property over a wide sum. The core proof
 holds no sum. Both blocks are also proved by ``abc pdr`` (20 s and 5 s) when
 the engine is swapped by hand, which we did once as a check of the engine.
 
-``make formal`` runs both proofs with their covers in 7 to 9 s wall time on
-three processes, and fails on any result but PASS. ``make formal-bad`` takes
-3 s. It copies ``rtl/``, ``formal/`` and ``tb/models/`` to
-``build/formal/clear_wins``, applies ``tests/cases/regs_clear_wins.patch``,
-which lets a clearing write win over a hardware set in both blocks, and runs
-the same proofs there. It passes only when each proof fails with
-``a_status_set_wins`` as its one failed assertion and the proof without that
-assertion still passes on the patched copy. Both fail at step 2, where a set
-and a clear met in the first cycle out of reset:
+Release 1.4's register proofs are those of the patched copy. ``make eco-ci``
+runs its lint, ``make formal`` and ``make formal-bad`` in ``build/eco/source``,
+in CI and in ``make signoff``. The tree's own ``make formal`` and ``make
+formal-bad`` still prove release 1.3's frozen sources, whose bad case is
+``tests/cases/regs_clear_wins.patch``. The bench reaches only the ports and
+cannot place a clearing write in the cycle of bit 7's set, so the rule that the
+set wins rests on the proof alone. What follows is the copy's run.
+
+``make formal`` runs both proofs with their covers in about 13 s wall time
+on three processes, and fails on any result but PASS. ``make formal-bad``
+takes 5 s. It copies ``rtl/``, ``formal/`` and ``tb/models/`` to
+``build/formal/clear_wins``, applies
+``tests/cases/regs_free_list_clear_wins.patch``, and runs the same proofs
+there. The patch lets a clearing write win over the set of ``STATUS`` bit 7
+in the core block, leaving bits 0 to 6 as they are, and over both
+``LINE_STATUS`` bits in the line block. The run passes only when each proof
+fails with ``a_status_set_wins`` as its one failed assertion and the proof
+without that assertion still passes on the patched copy. The line proof fails
+at step 2, where a set and a clear met in the first cycle out of reset. The
+core proof fails at step 3, because the event must be armed one cycle before
+it can set:
 
 .. code-block:: text
 
-   [core_prove] summary:   failed assertion dsf_core_regs_props.a_status_set_wins at dsf_core_regs_props.sv:300.7-300.77 step 2
+   [core_prove] summary:   failed assertion dsf_core_regs_props.a_status_set_wins at dsf_core_regs_props.sv:356.7-356.77 step 3
    [core_prove] DONE (FAIL, rc=2)
    [core_without_set_wins] DONE (PASS, rc=0)
    [line_prove] summary:   failed assertion dsf_line_regs_props.a_status_set_wins at dsf_line_regs_props.sv:286.7-286.77 step 2
    [line_prove] DONE (FAIL, rc=2)
    [line_without_set_wins] DONE (PASS, rc=0)
+
+``FORMAL_BAD_PATCH`` names another patch for the same run. A patch that
+reverses bits 0 to 6 of ``STATUS`` instead, with bit 7 as built, also fails
+the core proof on ``a_status_set_wins`` alone, at step 2.
 
 Each block is proved alone. The bridge, the statistics block, the local-time
 unit and the queue manager are free inputs here, so the counts of

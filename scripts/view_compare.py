@@ -83,9 +83,19 @@ def main():
             faults.append(f"{corner}: {args.pin} has {len(before)} table values in the base and {len(after)} in the ECO")
             continue
         largest = max(abs(a - b) for a, b in zip(before, after))
-        other = sum(1 for name in base_pins if name != args.pin and base_pins[name] != eco_pins.get(name))
+        changes = []
+        for name in base_pins:
+            old_values, new_values = numbers(base_pins[name]), numbers(eco_pins.get(name, ""))
+            if len(old_values) != len(new_values):
+                faults.append(f"{corner}: pin {name} has {len(old_values)} table values in the base and "
+                              f"{len(new_values)} in the ECO")
+            elif old_values:
+                changes.append((max(abs(a - b) for a, b in zip(old_values, new_values)), name))
+        widest = max(changes, default=(0.0, "none"))
+        moved = sum(1 for change, name in changes if change > 0.0005)
         print(f"{corner}: {len(base_pins)} pins; {args.pin} arcs, {len(before)} table values, largest change "
-              f"{largest:.4f} ns; {other} other pins with any change")
+              f"{largest:.4f} ns; over every pin the largest table change is {widest[0]:.4f} ns or pF ({widest[1]}), "
+              f"{moved} pins by more than 0.0005")
 
     for fault in faults:
         print(f"VIEW FAULT: {fault}")
