@@ -37,7 +37,8 @@ ci:
 # this commit on it, the patched copy's lint and register proofs, the sign-off command on the ECO layout, our own
 # checks and the dequeue rate on the patched copy, and the hand-off views of the ECO layout, each read back.
 ECO_SIGNOFF_RUN = build/signoff/dsf-eco
-ECO_VIEWS = FLOW_DIR=$(ECO_FLOW) VIEWS_RUN=$(ECO_SIGNOFF_RUN) VIEWS_MAKE_FLAGS="FLOW_ROUTED=eco"
+ECO_VIEWS = FLOW_DIR=$(ECO_FLOW) VIEWS_RUN=$(ECO_SIGNOFF_RUN) VIEWS_CONFIG=$(ECO_SIGNOFF_CONFIG) VIEWS_BENCH=$(ECO_SOURCE) \
+  VIEWS_MAKE_FLAGS="FLOW_ROUTED=eco"
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) eco

@@ -3,6 +3,8 @@
 # the build and the sign-off run in VIEWS_RUN that judged the layout.
 VIEWS_DIR ?= build/views
 VIEWS_RUN ?= build/signoff/dsf
+VIEWS_CONFIG ?= $(SIGNOFF_CONFIG)
+VIEWS_BENCH ?= .
 VIEWS_MAKE_FLAGS ?=
 READBACK_DIR = $(VIEWS_DIR)/readback
 READBACK_BAD_DIR = $(VIEWS_DIR)/readback_bad
@@ -67,7 +69,8 @@ $(VIEWS_DIR)/dsf_top_virus.saif.gz: $(VIEWS_RUN)/activity/activity.tcl scripts/v
 	python3 scripts/view_activity.py --run $(VIEWS_RUN) --out $@
 
 $(VIEWS_DIR)/dsf_top_virus.txt: $(VIEWS_RUN)/report.json scripts/view_virus.py | views-layout
-	python3 scripts/view_virus.py --run $(VIEWS_RUN) --activity dsf_top_virus.saif.gz --out $@
+	python3 scripts/view_virus.py --run $(VIEWS_RUN) --activity dsf_top_virus.saif.gz --config $(VIEWS_CONFIG) \
+	  --bench-dir $(VIEWS_BENCH) --out $@
 
 $(VIEWS_DIR)/dsf_top_taps.txt: $(VIEWS_DIR)/dsf_top.lef $(VIEWS_RUN)/ir/VDD.current.csv $(VIEWS_RUN)/ir/VSS.current.csv \
                               scripts/view_taps.py

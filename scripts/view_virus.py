@@ -11,6 +11,8 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off run folder")
     parser.add_argument("--activity", required=True, help="name of the activity view beside the note")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--config", default="signoff/dsf.toml", help="the sign-off configuration of the run")
+    parser.add_argument("--bench-dir", default=".", help="the folder whose bench the run used")
     options = parser.parse_args()
     run = Path(options.run)
 
@@ -58,7 +60,8 @@ def main():
         f"sign-off's power check on the final netlist in {run} (verdict {report['verdict']}). That check puts the",
         f"power at {power:.1f} mW ({items.get('total', 'no total item')}).",
         "",
-        "The run repeats on the RTL with:",
+        "The run repeats on the RTL with:" if options.bench_dir == "." else
+        f"The run repeats on the RTL of {options.bench_dir} with, in that folder:",
         "",
         "    make TB_BUILD=build/virus build/virus/bench/dsf_tb",
         f"    build/virus/bench/dsf_tb +test=virus +verilator+seed+{seed} +period_ns={period}",
@@ -67,7 +70,7 @@ def main():
         f"{figures['virus_full_ns']}. Another seed moves the window by a few nanoseconds.",
         "The sign-off's power check repeats the activity on the final netlist with:",
         "",
-        "    signoff run signoff/dsf.toml --only power --out FOLDER",
+        f"    signoff run {options.config} --only power --out FOLDER",
     ]
     Path(options.out).write_text("\n".join(lines) + "\n")
     print(f"{options.out}: seed {seed}, window {start} to {end} ns, {power:.1f} mW")
