@@ -676,8 +676,10 @@ FIFO one ordinary group of 24 cells each.
 
 Release 1.4 is the first ECO on this layout, and takes 61 spares: 52 cells
 of the patch cone and 9 buffers (``runs/eco_1_4.rst``). The core register
-block's group gave the three new flops and 31 cells in all, and has 3 spare
-flops, 10 BUF4, 10 NAND2 and 4 NOR2 left. An ECO on this layout is run as
+block's two-field group gave the three new flops and 31 cells in all, and has
+3 spare flops, 10 BUF4, 4 MUX2, 4 NOR2, 3 inverters, 2 NAND2, one O21AI, one
+XNOR2, one XOR2 and no A21OI left, besides its delay cells and diodes. The
+next register field there would draw on the ordinary groups nearby. An ECO on this layout is run as
 follows.
 
 1. ``eco/base_fingerprint.txt`` names the base's commit and holds its fingerprint. The change is written as a

@@ -5,9 +5,9 @@ Release 1.4 ECO: FREE_LIST_EMPTY and ID in metal
 value 0x4453_4602 are made as a metal-only ECO on release 1.3's layout, rebuilt
 from commit 478ce59 and held to ``eco/base_fingerprint.txt``. The change is
 ``eco/free_list_empty.patch``, on ``rtl/``, ``tb/`` and ``formal/``. Figures
-below are from ``make eco`` in the development build of commit f3dc4f4 (the
-release run's own figures are in ``runs/release_1_4.rst``), unless a line names
-another run.
+below are from ``make eco`` in the development build of commit f3dc4f4, unless
+a line names another run. The release run at 3b4ea26 (``runs/release_1_4.rst``)
+wrote the same 246 edits, line for line, and the same stage timing.
 
 Patch
 -----

@@ -50,3 +50,8 @@ r13-t5,routed (t4 with route repair hold margin 0.08); whole sign-off with relea
 r13-t6,routed (t5 with a second repair round on its own wires); first release run at eb51c41: sign-off setup 0.480 hold 0.053 and 91.78 mW; our clock check failed (a flop 0.355 ns after the mean),0.480,0.000,0.053,0 raw (3807 edges over adjusted),22,2580919
 r13-t7,routed (t6 with the late clock branches upsized in the route repair; clock check 0.225 ns),0.368,n/a,0.130,0 raw (3807 edges over adjusted),74 (notch pin shorts),2580924
 release-1.3,make signoff from a clean checkout of 478ce59 (layout equal to t7); SIGNOFF OPEN on density windows over the notch; power 91.7 mW; gate-open 115 of 115; own checks; rate and read-back pass,0.338,0.000,0.103,0 raw,22,2580924
+r14-eco1,ECO of the patch's RTL and proofs (before its bench) on release 1.3's base (61 spares); stage timing; development sign-off of the electrical group failed on two fanout-9 nets that the mapping's buffers loaded,0.368,0.000,0.130,n/a,74 (notch pin shorts),2580924
+r14-eco2,ECO with the buffers taking a load off nets at the fanout limit; development make signoff at f3dc4f4: 29 passed; drc (22 density windows over the notch) and record (no rows yet) failed; own checks; rate and read-back pass,0.338,0.000,0.103,0 raw,22,2580924
+r14-trial1,trial patch eco_trial.patch on the base: a constant 1 from an idle spare inverter; 2 edits; FINGERPRINT EQUAL,0.368,0.000,0.130,n/a,74 (notch pin shorts),2580924
+r14-trial2,trial patch eco_trial_upper.patch on the base: 10 cells and a constant 0 from a tie-low net; 46 edits; FINGERPRINT EQUAL,0.113,0.000,0.130,n/a,74 (notch pin shorts),2580924
+release-1.4,make signoff from a clean checkout of 3b4ea26: base rebuilt from 478ce59 (FINGERPRINT EQUAL); ECO of eco/free_list_empty.patch with 61 spares (FINGERPRINT EQUAL); SIGNOFF OPEN on density windows over the notch; power 91.7 mW; gate-open 115 of 115; own checks; rate and read-back pass; --release fails on drc alone with record 37 of 37,0.338,0.000,0.103,0 raw,22,2580924

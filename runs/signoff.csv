@@ -34,3 +34,38 @@ dsf,setup_slack_ns,0.338032
 dsf,synth_cells,51174
 dsf,timed_endpoints,81678
 dsf,wire_length_um,7.90271e+06
+dsf-eco,bench_enqueue_gbps,17.46
+dsf-eco,bench_virus_bank0_frames,3
+dsf-eco,bench_virus_commit_waits,0
+dsf-eco,bench_virus_disabled_drops,3
+dsf-eco,bench_virus_disabled_index,3
+dsf-eco,bench_virus_format_drops,2
+dsf-eco,bench_virus_frames,378
+dsf-eco,bench_virus_full_ns,11460.2
+dsf-eco,bench_virus_index_drops,1
+dsf-eco,bench_virus_length_drops,1
+dsf-eco,bench_virus_line_reset_core_cycles,22
+dsf-eco,bench_virus_line_reset_drops,1
+dsf-eco,bench_virus_line_reset_line_cycles,25
+dsf-eco,bench_virus_line_reset_ns,160
+dsf-eco,bench_virus_line_resets,1
+dsf-eco,bench_virus_mpcp,473
+dsf-eco,bench_virus_mpcp_discards,10
+dsf-eco,bench_virus_mpcp_format_errors,1
+dsf-eco,bench_virus_spill_wait_cycles,1
+dsf-eco,bench_virus_spill_wait_ns,4733.6
+dsf-eco,bench_virus_start_ns,3133.8
+dsf-eco,bench_virus_window_cycles,1145
+dsf-eco,cell_area_um2,1.65689e+06
+dsf-eco,core_area_um2,5.58722e+06
+dsf-eco,die_area_um2,5.68894e+06
+dsf-eco,excepted_endpoints,14866
+dsf-eco,exceptions,16
+dsf-eco,hold_slack_ns,0.102617
+dsf-eco,max_delays_ns,6.4
+dsf-eco,period_ns,7.2727
+dsf-eco,power_mw,91.711
+dsf-eco,setup_slack_ns,0.338019
+dsf-eco,synth_cells,51426
+dsf-eco,timed_endpoints,81684
+dsf-eco,wire_length_um,7.91072e+06
