@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 7.2727,
-      "target_ns": 7.2727
+      "period_ns": 6.6667,
+      "target_ns": 6.6667
     },
     {
       "port": "clk_line",
@@ -88,7 +88,7 @@
       "+test=mpcp",
       "+test=registers",
       "+test=resets",
-      "+test=bridge",
+      "+test=bridge +bridge_steps=38",
       "+test=disable",
       "+test=timeload",
       "+test=traffic +seed=1",

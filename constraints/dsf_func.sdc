@@ -1,5 +1,5 @@
 # CORE CLOCK
-create_clock -name clk_core -period 7.2727 [get_ports clk_core]
+create_clock -name clk_core -period 6.6667 [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
 
 # LINE CLOCK

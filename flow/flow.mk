@@ -5,7 +5,7 @@ FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json
 LLID_COUNT ?= 16
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG ?= signoff/dsf.toml
+SIGNOFF_CONFIG ?= signoff/dsf_150.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_DIR = $(FLOW_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/dsf_synth.v
@@ -127,7 +127,7 @@ $(FLOW_DIR)/fingerprint.txt: scripts/base_fingerprint.py $(FLOW_DIR)/final.gds
 # IR MAPS
 # Static drop of each rail from a sign-off run's IR analysis, drawn over the die and the SRAMs. Red stands at
 # IR_FULL_SCALE_MV, so that maps of the grid before and after a change compare.
-IR_RUN ?= build/signoff/dsf
+IR_RUN ?= build/signoff/dsf_150
 IR_MAPS ?= build/maps
 IR_FULL_SCALE_MV ?= 6.5
 MACRO_LEFS = $(shell printf 'source flow/settings.tcl\nputs $$macro_lefs\n' | tclsh)

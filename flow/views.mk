@@ -2,7 +2,7 @@
 # Every view is written from the final layout in FLOW_DIR, each in a session of its own, and MANIFEST.txt names
 # the build and the sign-off run in VIEWS_RUN that judged the layout.
 VIEWS_DIR ?= build/views
-VIEWS_RUN ?= build/signoff/dsf
+VIEWS_RUN ?= build/signoff/dsf_150
 VIEWS_CONFIG ?= $(SIGNOFF_CONFIG)
 VIEWS_BENCH ?= .
 VIEWS_MAKE_FLAGS ?=

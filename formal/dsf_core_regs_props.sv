@@ -72,11 +72,29 @@ module dsf_core_regs_props (
     .core_irq       (core_irq)
   );
 
-  logic [6:0] status;
-  logic [6:0] irq_enable;
+  logic [7:0] status;
+  logic [7:0] irq_enable;
 
   assign status = dut.status;
   assign irq_enable = dut.irq_enable;
+
+  // FREE LIST EMPTY EVENT
+  // free_cells is left free in every cycle, so the count may jump by any amount. The event is armed
+  // by a count of 32 or more and disarmed by its own set, which comes with a count of 0 while armed.
+  logic armed;
+  logic empty_event;
+
+  assign empty_event = armed && free_cells == 9'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (free_cells[8:5] != 4'd0) begin
+      armed <= 1'b1;
+    end else if (empty_event) begin
+      armed <= 1'b0;
+    end
+  end
 
   // ENVIRONMENT
   // The bridge keeps a request busy from reg_request until it sees reg_done.
@@ -116,14 +134,14 @@ module dsf_core_regs_props (
   logic                  mpcp_ctrl_write;
   logic [LLID_COUNT-1:0] llid_write;
   logic                  writable;
-  logic [6:0]            clear;
+  logic [7:0]            clear;
 
   assign write = reg_request && reg_write;
   assign ctrl_write = write && reg_addr == CTRL;
   assign status_write = write && reg_addr == STATUS;
   assign irq_enable_write = write && reg_addr == IRQ_ENABLE;
   assign mpcp_ctrl_write = write && reg_addr == MPCP_CTRL;
-  assign clear = status_write ? reg_wdata[6:0] : 7'd0;
+  assign clear = status_write ? reg_wdata[7:0] : 8'd0;
 
   for (genvar i = 0; i < LLID_COUNT; i++) begin : g_llid_decode
     assign llid_write[i] = write && reg_addr == LLID_BASE + 12'(4 * i);
@@ -144,9 +162,9 @@ module dsf_core_regs_props (
     if (last_addr == CTRL) begin
       read_value = {31'd0, sched_enable};
     end else if (last_addr == STATUS) begin
-      read_value = {25'd0, status};
+      read_value = {24'd0, status};
     end else if (last_addr == IRQ_ENABLE) begin
-      read_value = {25'd0, irq_enable};
+      read_value = {24'd0, irq_enable};
     end else if (last_addr == FREE_CELLS) begin
       read_value = {23'd0, free_cells};
     end else if (last_addr == QUEUE_EMPTY0) begin
@@ -176,11 +194,13 @@ module dsf_core_regs_props (
   logic [LLID_COUNT-1:0]    last_llid_write;
   logic                     last_writable;
   logic                     last_write;
-  logic [6:0]               last_set;
-  logic [6:0]               last_clear;
+  logic [7:0]               last_set;
+  logic [7:0]               last_clear;
   logic                     last_sched_enable;
-  logic [6:0]               last_status;
-  logic [6:0]               last_irq_enable;
+  logic [7:0]               last_status;
+  logic [7:0]               last_irq_enable;
+  logic [8:0]               last_free_cells;
+  logic [1:0]               empty_sets;     // free list events seen, up to 2
   logic [2:0]               last_gate_run_limit;
   logic [LLID_COUNT-1:0]    last_index_enable;
   logic [16*LLID_COUNT-1:0] last_index_llid;
@@ -209,6 +229,8 @@ module dsf_core_regs_props (
       last_sched_enable <= 1'b1;
       last_status <= '0;
       last_irq_enable <= '0;
+      last_free_cells <= '0;
+      empty_sets <= '0;
       last_gate_run_limit <= 3'd4;
       last_index_enable <= '0;
       last_index_llid <= '0;
@@ -230,11 +252,15 @@ module dsf_core_regs_props (
       last_mpcp_ctrl_write <= mpcp_ctrl_write;
       last_llid_write <= llid_write;
       last_writable <= writable;
-      last_set <= stats_counting;
+      last_set <= {empty_event, stats_counting};
       last_clear <= clear;
       last_sched_enable <= sched_enable;
       last_status <= status;
       last_irq_enable <= irq_enable;
+      last_free_cells <= free_cells;
+      if (empty_event && empty_sets != 2'd2) begin
+        empty_sets <= empty_sets + 2'd1;
+      end
       last_gate_run_limit <= gate_run_limit;
       last_index_enable <= index_enable;
       last_index_llid <= index_llid;
@@ -251,8 +277,9 @@ module dsf_core_regs_props (
   always_comb begin
     if (!history_valid) begin
       a_reset_ctrl: assert (sched_enable == 1'b1);
-      a_reset_status: assert (status == 7'd0);
-      a_reset_irq_enable: assert (irq_enable == 7'd0);
+      a_reset_status: assert (status == 8'd0);
+      a_reset_irq_enable: assert (irq_enable == 8'd0);
+      a_reset_armed: assert (!dut.empty_armed);
       a_reset_mpcp_ctrl: assert (gate_run_limit == 3'd4);
       a_reset_irq: assert (!core_irq);
       a_reset_done: assert (!reg_done && !stats_read);
@@ -268,7 +295,7 @@ module dsf_core_regs_props (
       a_ctrl_hold: assert (sched_enable == last_sched_enable);
     end
     if (history_valid && last_irq_enable_write) begin
-      a_irq_enable_write: assert (irq_enable == last_wdata[6:0]);
+      a_irq_enable_write: assert (irq_enable == last_wdata[7:0]);
     end
     if (history_valid && !last_irq_enable_write) begin
       a_irq_enable_hold: assert (irq_enable == last_irq_enable);
@@ -313,29 +340,38 @@ module dsf_core_regs_props (
 
   // STATUS, WRITE-ONE-TO-CLEAR
   // Bit by bit: a set alone, a set that meets a clear, a clear alone, a write of 0 and no write at all.
-  logic [6:0] set_only;
-  logic [6:0] set_and_clear;
-  logic [6:0] clear_only;
-  logic [6:0] written_zero;
+  logic [7:0] set_only;
+  logic [7:0] set_and_clear;
+  logic [7:0] clear_only;
+  logic [7:0] written_zero;
 
   assign set_only = last_set & ~last_clear;
   assign set_and_clear = last_set & last_clear;
   assign clear_only = last_clear & ~last_set;
-  assign written_zero = last_status_write ? ~last_wdata[6:0] & ~last_set : 7'd0;
+  assign written_zero = last_status_write ? ~last_wdata[7:0] & ~last_set : 8'd0;
 
   always_comb begin
     if (history_valid) begin
       a_status_set: assert ((status & set_only) == set_only);
       a_status_set_wins: assert ((status & set_and_clear) == set_and_clear);
-      a_status_clear: assert ((status & clear_only) == 7'd0);
-      a_status_zero_keeps: assert (((status ^ last_status) & written_zero) == 7'd0);
+      a_status_clear: assert ((status & clear_only) == 8'd0);
+      a_status_zero_keeps: assert (((status ^ last_status) & written_zero) == 8'd0);
     end
     if (history_valid && !last_status_write) begin
-      a_status_sticky: assert (((status ^ last_status) & ~last_set) == 7'd0);
+      a_status_sticky: assert (((status ^ last_status) & ~last_set) == 8'd0);
+    end
+    if (answer_due && answer_read && (answer_addr == STATUS || answer_addr == IRQ_ENABLE)) begin
+      a_status_reserved: assert (reg_rdata[31:8] == 24'd0);
     end
   end
 
-  for (genvar k = 0; k < 7; k++) begin : g_status_bit
+  // The armed state cannot be seen at the ports, and without this check the induction would start
+  // from a block that disagrees with the model while free_cells stays between 1 and 31.
+  always_comb begin
+    a_armed: assert (dut.empty_armed == armed);
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_status_bit
     always_comb begin
       c_set_meets_clear: cover (history_valid && last_set[k] && last_clear[k] && last_status[k]);
       c_set_meets_clear_from_zero: cover (history_valid && last_set[k] && last_clear[k] && !last_status[k]);
@@ -344,6 +380,18 @@ module dsf_core_regs_props (
       c_irq_enable_written: cover (history_valid && last_irq_enable_write
                                    && irq_enable[k] && !last_irq_enable[k]);
     end
+  end
+
+  // FREE LIST EMPTY REACHABILITY
+  // A first set, a second fall to 0 that finds the event disarmed, and a second set after a re-arm.
+  // The set that meets a clearing write is g_status_bit[7].
+  always_comb begin
+    c_free_list_empty_set: cover (history_valid && last_set[7] && !last_status[7] && status[7]);
+    c_free_list_empty_disarmed: cover (history_valid && empty_sets == 2'd1 && !armed && !status[7]
+                                       && last_free_cells != 9'd0 && free_cells == 9'd0);
+    c_free_list_empty_again: cover (history_valid && empty_sets == 2'd2 && last_set[7]
+                                    && !last_status[7] && status[7]);
+    c_free_list_empty_irq: cover (history_valid && core_irq && last_irq_enable == 8'h80);
   end
 
   // UNMAPPED, RESERVED AND READ-ONLY ADDRESSES
@@ -391,7 +439,7 @@ module dsf_core_regs_props (
     c_irq: cover (core_irq);
     c_read_stats: cover (answer_due && answer_read && answer_stats && reg_rdata != 32'd0);
     c_read_status: cover (answer_due && answer_read && answer_addr == STATUS
-                          && answer_value == 32'h0000_007F);
+                          && answer_value == 32'h0000_00FF);
     c_read_llid: cover (answer_due && answer_read && !answer_stats && answer_value[16]);
     c_read_free_cells: cover (answer_due && answer_read && !answer_stats && answer_value == 32'h0000_0100);
     c_write_elsewhere: cover (history_valid && last_write && !last_writable

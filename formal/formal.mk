@@ -32,13 +32,16 @@ formal:
 
 # REVERSED PRIORITY
 # On the patched copy the proof must fail on the set-beats-clear property alone, and every other
-# property must still be proved.
+# property must still be proved. The patch reverses the priority of STATUS bit 7 in the core block
+# and of both LINE_STATUS bits in the line block.
+FORMAL_BAD_PATCH ?= tests/cases/regs_free_list_clear_wins.patch
+
 formal-bad:
 	mkdir -p $(FORMAL_DIR)
 	rm -rf $(FORMAL_BAD_DIR) && mkdir -p $(FORMAL_BAD_DIR)/tb
 	cp -r rtl formal $(FORMAL_BAD_DIR)/
 	cp -r tb/models $(FORMAL_BAD_DIR)/tb/
-	patch -d $(FORMAL_BAD_DIR) -p1 --forward < tests/cases/regs_clear_wins.patch
+	patch -d $(FORMAL_BAD_DIR) -p1 --forward < $(FORMAL_BAD_PATCH)
 	for block in core line; do \
 	  ( cd $(FORMAL_BAD_DIR) && $(call formal_run,$${block},prove without_set_wins) ) || true; \
 	  $(call formal_expect,$(FORMAL_BAD_DIR),$${block},prove,FAIL); \

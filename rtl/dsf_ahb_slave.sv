@@ -39,7 +39,7 @@ module dsf_ahb_slave (
   input  logic [31:0] line_rdata
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4453_4601;
+  localparam logic [31:0] BLOCK_ID = 32'h4453_4602;
   localparam logic [3:0]  SETTLE_CYCLES = 4'd8;
 
   // BUS INTERFACE

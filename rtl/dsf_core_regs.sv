@@ -56,12 +56,22 @@ module dsf_core_regs #(
   assign llid_write = write_request && reg_addr[11:9] == 3'b001;
   assign llid_write_index = reg_addr[8:2];
 
-  // CONTROL, STATUS AND INTERRUPT
-  logic [6:0] status;
-  logic [6:0] irq_enable;
-  logic [6:0] status_clear;
+  // FREE LIST EMPTY EVENT
+  // Armed again only once an eighth of the cells is free: under a backlog the count goes 0, 1, 0 once
+  // per frame, and a set at every fall to 0 would keep the interrupt asserted.
+  logic       empty_armed;
+  logic       free_list_empty;
 
-  assign status_clear = status_write ? reg_wdata[6:0] : 7'd0;
+  assign free_list_empty = empty_armed && free_cells == 9'd0;
+
+  // CONTROL, STATUS AND INTERRUPT
+  logic [7:0] status;
+  logic [7:0] irq_enable;
+  logic [7:0] status_clear;
+  logic [7:0] status_set;
+
+  assign status_clear = status_write ? reg_wdata[7:0] : 8'd0;
+  assign status_set = {free_list_empty, stats_counting};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,6 +79,7 @@ module dsf_core_regs #(
       gate_run_limit <= 3'd4;
       irq_enable <= '0;
       status <= '0;
+      empty_armed <= 1'b0;
       core_irq <= 1'b0;
     end else begin
       if (ctrl_write) begin
@@ -78,10 +89,11 @@ module dsf_core_regs #(
         gate_run_limit <= reg_wdata[2:0];
       end
       if (irq_enable_write) begin
-        irq_enable <= reg_wdata[6:0];
+        irq_enable <= reg_wdata[7:0];
       end
-      // A counter event in the cycle of a clearing write leaves its bit set
-      status <= stats_counting | (status & ~status_clear);
+      // An event in the cycle of a clearing write leaves its bit set
+      status <= status_set | (status & ~status_clear);
+      empty_armed <= free_cells >= 9'd32 || (empty_armed && !free_list_empty);
       core_irq <= |(status & irq_enable);
     end
   end
@@ -137,8 +149,8 @@ module dsf_core_regs #(
     local_value = '0;
     case (access_word)
       CTRL_WORD:         local_value = {31'd0, sched_enable};
-      STATUS_WORD:       local_value = {25'd0, status};
-      IRQ_ENABLE_WORD:   local_value = {25'd0, irq_enable};
+      STATUS_WORD:       local_value = {24'd0, status};
+      IRQ_ENABLE_WORD:   local_value = {24'd0, irq_enable};
       FREE_CELLS_WORD:   local_value = {23'd0, free_cells};
       QUEUE_EMPTY0_WORD: local_value = empty_bits[31:0];
       QUEUE_EMPTY1_WORD: local_value = empty_bits[63:32];

@@ -101,7 +101,7 @@ check-clocks:
 # The sign-off extracts the layout without its metal fill. The router's extraction sees it, so every endpoint is
 # timed before and with fill in each mode, and the largest loss is taken off the slack of the sign-off run in
 # SIGNOFF_RUN, endpoint by endpoint, which must stay positive.
-SIGNOFF_RUN ?= build/signoff/dsf
+SIGNOFF_RUN ?= build/signoff/dsf_150
 FILL_TIMING_DIR = $(CHECKS_DIR)/fill_timing
 check-fill-timing:
 	mkdir -p $(FILL_TIMING_DIR)

@@ -11,7 +11,7 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off run folder")
     parser.add_argument("--activity", required=True, help="name of the activity view beside the note")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--config", default="signoff/dsf.toml", help="the sign-off configuration of the run")
+    parser.add_argument("--config", default="signoff/dsf_150.toml", help="the sign-off configuration of the run")
     parser.add_argument("--bench-dir", default=".", help="the folder whose bench the run used")
     options = parser.parse_args()
     run = Path(options.run)

@@ -31,7 +31,7 @@ package dsf_tb_pkg;
   localparam logic [11:0] REG_LINE_MPCP             = 12'h818;
   localparam logic [11:0] REG_LINE_ERRORS           = 12'h81C;
 
-  localparam logic [31:0] ID_VALUE    = 32'h4453_4601;
+  localparam logic [31:0] ID_VALUE    = 32'h4453_4602;
   localparam logic [31:0] LLID_ENABLE = 32'h0001_0000;
   localparam logic [31:0] MPCP_CTRL_RESET = 32'h0000_0004;
 
@@ -43,6 +43,8 @@ package dsf_tb_pkg;
   localparam int ST_LINE_RESET = 4;
   localparam int ST_DISCARD    = 5;
   localparam int ST_MPCP_FORMAT = 6;
+  localparam int ST_FREE_LIST_EMPTY = 7;
+  localparam int REARM_CELLS   = 32;     // FREE_CELLS that arms bit 7 again
 
   // XGMII CHARACTERS
   localparam logic [7:0] CH_IDLE      = 8'h07;

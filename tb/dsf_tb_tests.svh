@@ -10,6 +10,8 @@
   longint      drops_line_reset = 0;
   longint      mpcp_discards = 0;
   longint      mpcp_format = 0;
+  bit          free_list_empty_due = 1'b0;    // STATUS bit 7 expected set
+  bit          free_list_armed = 1'b1;        // FREE_CELLS has been 32 or more since bit 7 last set
   bit          sched_on = 1'b1;
 
   function automatic logic [15:0] new_mpcp_llid();
@@ -25,6 +27,8 @@
     drops_line_reset = 0;
     mpcp_discards = 0;
     mpcp_format = 0;
+    free_list_empty_due = 1'b0;
+    free_list_armed = 1'b1;
   endfunction
 
   task automatic check_drop_counters(string when);
@@ -47,8 +51,29 @@
     value[ST_LINE_RESET] = drops_line_reset != 0;
     value[ST_DISCARD] = mpcp_discards != 0;
     value[ST_MPCP_FORMAT] = mpcp_format != 0;
+    value[ST_FREE_LIST_EMPTY] = free_list_empty_due;
     return value;
   endfunction
+
+  // FREE_CELLS as read, or as the stimulus forces it. A run-out counts for bit 7 only once the
+  // free list has recovered to 32 cells since the last one that did.
+  function automatic void free_cells_seen(longint cells);
+    if (cells >= REARM_CELLS) free_list_armed = 1'b1;
+    if (cells == 0 && free_list_armed) begin
+      free_list_empty_due = 1'b1;
+      free_list_armed = 1'b0;
+    end
+  endfunction
+
+  task automatic read_free_cells(output logic [31:0] cells);
+    reg_read(REG_FREE_CELLS, cells);
+    free_cells_seen(cells);
+  endtask
+
+  task automatic clear_free_list_empty();
+    reg_write(REG_STATUS, 32'h1 << ST_FREE_LIST_EMPTY);
+    free_list_empty_due = 1'b0;
+  endtask
 
   // Random frame lengths, weighted towards the edges of the cell and word sizes
   function automatic int random_length();
@@ -167,6 +192,10 @@
     join_none
     wait (forks_open == 0);
     if (tm_first_stall < 0) fail("the buffer never filled");
+
+    // Thousands of cycles of backlog at 17.6 Gb/s against the line's 10 Gb/s follow the first
+    // stall, so FREE_CELLS has reached 0
+    if (tm_first_stall >= 0) free_cells_seen(0);
     $display("FIGURE virus_start_ns %0.1f", tm_first_offer);
     $display("FIGURE virus_full_ns %0.1f", tm_first_stall);
     $display("FIGURE virus_frames %0d", tm_frames_accepted);
@@ -176,7 +205,7 @@
     check_line_counters("after the workload");
     check_drop_counters("after the workload");
     check_idle_state("after the workload");
-    reg_check(REG_STATUS, 0, "STATUS after the workload");
+    reg_check(REG_STATUS, expected_status(), "STATUS after the workload");
   endtask
 
   // POWER WORKLOAD
@@ -467,6 +496,7 @@
 
     // the window and the events inside it
     if (virus_full_time < 0) fail("the buffer never ran out of free cells");
+    if (virus_full_time >= 0) free_cells_seen(0);
     if (virus_spill_time < 0) fail("no wait at the port after the spill");
     else if (virus_spill_cycles != 1) fail($sformatf("tm_ready low for %0d cycles after the spill", virus_spill_cycles));
     if (tm_marked_moves.size() != 4) fail($sformatf("%0d of the 4 dropped frames were offered", tm_marked_moves.size()));
@@ -1496,6 +1526,10 @@
     core_tick(20);
     reg_read(REG_FREE_CELLS, value);
     if (value > 24) fail($sformatf("FREE_CELLS %0d with the port stalled", value));
+
+    // the port waits for a cell with the rest of a 1514-byte frame still offered, so each cell
+    // that the line frees is taken again and FREE_CELLS reaches 0
+    free_cells_seen(0);
     reg_write(REG_LLID_BASE + 12'(4 * full_index), {15'h0, 1'b0, data_llid(full_index)});
     tm_jobs.delete();
     wait_tm_idle();
@@ -1684,6 +1718,9 @@
     reg_check(REG_FREE_CELLS, 1, "FREE_CELLS with one cell left");
     for (int k = 0; k < 8; k++) tm_push(1, 60, $urandom | 1);
     core_tick(100);
+
+    // the first of them took the last cell
+    free_cells_seen(0);
     reg_write(REG_CTRL, 1);
     drain("free at the last read");
     check_idle_state("after the full buffer");
@@ -1910,6 +1947,278 @@
     end
   endtask
 
+  // FREE_LIST_EMPTY
+  // The reserved bits of STATUS and IRQ_ENABLE, and bit 7's enable on its own
+  task automatic status_bit7_registers();
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_check(REG_IRQ_ENABLE, 32'hFF, "IRQ_ENABLE after writing all ones");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FF80);
+    reg_check(REG_IRQ_ENABLE, 32'h80, "IRQ_ENABLE after writing 0xFFFFFF80");
+    fabric_tick(30);
+    if (irq) fail("irq high with IRQ_ENABLE bit 7 set and STATUS clear");
+
+    // the table is back at reset, so index 1 is off
+    tm_push(1, 64, $urandom | 1, FATE_INDEX);
+    drops_index++;
+    wait_tm_idle();
+    core_tick(40);
+    reg_check(REG_STATUS, expected_status(), "STATUS after an index drop");
+    fabric_tick(30);
+    if (irq) fail("irq high with STATUS bit 1 set and only IRQ_ENABLE bit 7 set");
+    reg_check(REG_DOMAIN_STATUS, 32'h0, "DOMAIN_STATUS with STATUS bit 1 set and only IRQ_ENABLE bit 7 set");
+    reg_write(REG_STATUS, 32'hFFFF_FF00);
+    reg_check(REG_STATUS, expected_status(), "STATUS after writing ones to bits 31:8");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_check(REG_STATUS, 32'h0, "STATUS after writing all ones");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_check(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after writing 0");
+  endtask
+
+  // Bit 7 at the edge of an empty free list. The port is idle while scheduling frees cells, so
+  // FREE_CELLS only rises then, and each value read is the highest it has been since the read
+  // before.
+  task automatic free_list_edge_case();
+    logic [31:0] cells;
+    int          taken;
+    int          below;
+    reg_check(REG_STATUS, expected_status(), "STATUS after the queue cases");
+    clear_free_list_empty();
+    read_free_cells(cells);
+    reg_check(REG_STATUS, expected_status(), "STATUS after clearing bit 7");
+
+    // one free cell left, then none
+    reg_write(REG_CTRL, 0);
+    for (int k = 0; k < CELL_COUNT - 1; k++) tm_push(k % 5, 60, $urandom | 1);
+    wait_tm_idle();
+    core_tick(100);
+    read_free_cells(cells);
+    if (cells != 1) fail($sformatf("FREE_CELLS %0d with 255 one-cell frames queued", cells));
+    reg_check(REG_STATUS, expected_status(), "STATUS with one free cell");
+    tm_push(5, 60, $urandom | 1);
+    last_cell_taken();
+    read_free_cells(cells);
+    if (cells != 0) fail($sformatf("FREE_CELLS %0d after the last cell was taken", cells));
+    reg_check(REG_STATUS, expected_status(), "STATUS once the last cell is taken");
+
+    // cleared while the list stays empty
+    clear_free_list_empty();
+    for (int k = 0; k < 6; k++) begin
+      reg_check(REG_STATUS, expected_status(), "STATUS cleared with FREE_CELLS held at 0");
+      read_free_cells(cells);
+      if (cells != 0) fail($sformatf("FREE_CELLS %0d with scheduling off", cells));
+    end
+
+    // back to between 24 and 31 cells and empty again, which must not set it
+    free_list_recover(24, cells);
+    if (cells >= REARM_CELLS) fail($sformatf("FREE_CELLS rose to %0d, past the range under 32 that this case needs", cells));
+    taken = cells;
+    below = cells;
+    for (int k = 0; k < taken; k++) tm_push(6, 60, $urandom | 1);
+    last_cell_taken();
+    read_free_cells(cells);
+    if (cells != 0) fail($sformatf("FREE_CELLS %0d after %0d cells were taken back", cells, taken));
+    reg_check(REG_STATUS, expected_status(), $sformatf("STATUS after a recovery to %0d cells and a run-out", taken));
+
+    // back to 32 or more and empty again, which sets it
+    free_list_recover(REARM_CELLS, cells);
+    taken = cells;
+    for (int k = 0; k < taken; k++) tm_push(7, 60, $urandom | 1);
+    last_cell_taken();
+    read_free_cells(cells);
+    if (cells != 0) fail($sformatf("FREE_CELLS %0d after %0d cells were taken back", cells, taken));
+    reg_check(REG_STATUS, expected_status(), $sformatf("STATUS after a recovery to %0d cells and a run-out", taken));
+    $display("free list emptied again after recoveries to %0d and %0d cells", below, taken);
+
+    reg_write(REG_CTRL, 1);
+    drain("after the edge of the free list");
+    check_idle_state("after the edge of the free list");
+    read_free_cells(cells);
+    reg_check(REG_STATUS, expected_status(), "STATUS after the free list recovered");
+    clear_free_list_empty();
+    reg_check(REG_STATUS, expected_status(), "STATUS after clearing bit 7");
+    check_tx_counters("after the edge of the free list");
+  endtask
+
+  // tm_ready may stay low once no cell is prefetched, even for words that the last cell holds,
+  // so only the first word of the frame that takes it is waited for
+  task automatic last_cell_taken();
+    while (tm_jobs.size() > 0 || (tm_job_active && tm_word == 0)) core_tick();
+    core_tick(20);
+  endtask
+
+  // Scheduling in short bursts until FREE_CELLS reads at least `least`
+  task automatic free_list_recover(int least, output logic [31:0] cells);
+    ahb_xfer_t burst [$];
+    logic [31:0] status;
+    realtime     start;
+    start = $realtime;
+    cells = 0;
+    while (cells < least) begin
+      burst.delete();
+      burst.push_back(ahb_make(REG_CTRL, 1'b1, 32'h1));
+      burst.push_back(ahb_make(REG_CTRL, 1'b1, 32'h0));
+      ahb_run(burst);
+      core_tick(400);
+      read_free_cells(cells);
+      reg_read(REG_STATUS, status);
+      if (status[ST_FREE_LIST_EMPTY] != free_list_empty_due)
+        fail($sformatf("STATUS bit 7 is %0d while FREE_CELLS rises to %0d", status[ST_FREE_LIST_EMPTY], cells));
+      if ($realtime - start > 50000.0) begin
+        fail($sformatf("FREE_CELLS only reached %0d in bursts of scheduling", cells));
+        break;
+      end
+    end
+  endtask
+
+  // Bit 7 under a backlog of minimum frames, which the line drains one cell at a time while the
+  // port takes each freed cell again within a few cycles
+  bit backlog_on = 1'b0;
+  bit backlog_running = 1'b0;
+
+  task automatic start_backlog();
+    backlog_on = 1'b1;
+    backlog_running = 1'b1;
+    fork
+      begin
+        int index;
+        index = 0;
+        while (backlog_on) begin
+          if (tm_jobs.size() < 2) begin
+            tm_push(index, 60, $urandom | 1);
+            index = (index + 1) % 4;
+          end
+          core_tick();
+        end
+        backlog_running = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic stop_backlog();
+    backlog_on = 1'b0;
+    wait (!backlog_running);
+    wait_tm_idle();
+  endtask
+
+  task automatic free_list_backlog_case();
+    logic [31:0] cells;
+    logic [31:0] status;
+    realtime     start;
+    realtime     last_start;
+    longint      last_cells;
+    int          zeros;
+    int          early_checks;
+    read_free_cells(cells);
+    if (cells != CELL_COUNT) fail($sformatf("FREE_CELLS %0d before the backlog", cells));
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    free_list_empty_due = 1'b0;
+    reg_check(REG_STATUS, 32'h0, "STATUS after writing all ones");
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+
+    // The enqueue takes at most one cell per core cycle. When FREE_CELLS reads more cells than
+    // there are cycles until the STATUS read after it ends, that read must show bit 7 clear.
+    start_backlog();
+    early_checks = 0;
+    start = $realtime;
+    forever begin
+      last_start = $realtime;
+      read_free_cells(cells);
+      if (cells == 0) break;
+      reg_read(REG_STATUS, status);
+      if (cells > ($realtime - last_start) / core_period + 1) begin
+        early_checks++;
+        if (status[ST_FREE_LIST_EMPTY])
+          fail($sformatf("STATUS bit 7 set with FREE_CELLS at %0d shortly before", cells));
+      end
+      if ($realtime - start > 100000.0) begin
+        fail("FREE_CELLS never read 0 under a backlog");
+        break;
+      end
+    end
+    if (early_checks < 10) fail($sformatf("only %0d reads of STATUS before the run-out", early_checks));
+
+    // the first run-out, kept off the interrupt and then put onto it
+    reg_check(REG_STATUS, 32'h80, "STATUS once the free list ran out");
+    fabric_tick(30);
+    if (irq) fail("irq high with STATUS bit 7 set and IRQ_ENABLE 0x7F");
+    reg_check(REG_DOMAIN_STATUS, 32'h0, "DOMAIN_STATUS with STATUS bit 7 set and IRQ_ENABLE 0x7F");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_check(REG_IRQ_ENABLE, 32'hFF, "IRQ_ENABLE after writing all ones");
+    fabric_tick(30);
+    if (!irq) fail("irq low with STATUS bit 7 set and enabled");
+    reg_check(REG_DOMAIN_STATUS, 32'h4, "DOMAIN_STATUS with STATUS bit 7 set and enabled");
+
+    // Cleared while the backlog lasts. With one-cell frames and the dequeue reading one word per
+    // cycle, FREE_CELLS gains at most one cell in four core cycles, which bounds it between two
+    // reads.
+    last_start = $realtime;
+    read_free_cells(cells);
+    last_cells = cells;
+    clear_free_list_empty();
+    zeros = 0;
+    for (int k = 0; k < 40; k++) begin
+      start = $realtime;
+      read_free_cells(cells);
+      if (last_cells + ($realtime - last_start) / (4.0 * core_period) + 1 >= REARM_CELLS)
+        fail($sformatf("FREE_CELLS read %0d and %0d too far apart to show it stayed under 32", last_cells, cells));
+      if (cells == 0) zeros++;
+      last_start = start;
+      last_cells = cells;
+      reg_read(REG_STATUS, status);
+      if (status[ST_FREE_LIST_EMPTY]) begin
+        fail($sformatf("STATUS bit 7 set again under the backlog, %0d reads after its clear", k + 1));
+        break;
+      end
+      if (irq) fail("irq high after STATUS bit 7 was cleared under the backlog");
+    end
+    if (zeros < 5) fail($sformatf("FREE_CELLS read 0 only %0d times after the clear", zeros));
+    reg_check(REG_DOMAIN_STATUS, 32'h0, "DOMAIN_STATUS after STATUS bit 7 was cleared under the backlog");
+
+    // drained to 32 cells or more, which arms it without setting it
+    stop_backlog();
+    start = $realtime;
+    do begin
+      read_free_cells(cells);
+      if ($realtime - start > 50000.0) begin
+        fail($sformatf("FREE_CELLS only reached %0d after the backlog", cells));
+        break;
+      end
+    end while (cells < REARM_CELLS);
+    reg_check(REG_STATUS, 32'h0, $sformatf("STATUS after FREE_CELLS recovered to %0d", cells));
+    if (irq) fail("irq high after FREE_CELLS recovered");
+    $display("backlog: bit 7 clear in %0d reads before the run-out and 40 after its clear, FREE_CELLS 0 in %0d of those, recovered to %0d",
+             early_checks, zeros, cells);
+
+    // the second run-out sets it and raises irq
+    start_backlog();
+    start = $realtime;
+    do begin
+      read_free_cells(cells);
+      if ($realtime - start > 100000.0) begin
+        fail("FREE_CELLS never read 0 under the second backlog");
+        break;
+      end
+    end while (cells != 0);
+    fabric_tick(10);
+    if (!irq) fail("irq low after the second run-out with STATUS bit 7 enabled");
+    reg_check(REG_STATUS, 32'h80, "STATUS after the second run-out");
+    reg_check(REG_DOMAIN_STATUS, 32'h4, "DOMAIN_STATUS after the second run-out");
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+    fabric_tick(30);
+    if (irq) fail("irq high with STATUS bit 7 set and its enable cleared");
+    reg_check(REG_DOMAIN_STATUS, 32'h0, "DOMAIN_STATUS with STATUS bit 7 set and its enable cleared");
+
+    stop_backlog();
+    drain("after the backlog");
+    reg_check(REG_STATUS, 32'h80, "STATUS after the backlog drained");
+    clear_free_list_empty();
+    reg_check(REG_STATUS, 32'h0, "STATUS after clearing bit 7");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    check_tx_counters("after the backlog");
+    check_line_counters("after the backlog");
+    check_idle_state("after the backlog");
+  endtask
+
   // TEST PROCESSES
   // Each test runs in a process of its own, which keeps the simulator's functions small.
   string test_names [12] = '{"virus", "mixed", "mpcp", "registers", "resets", "bridge", "disable",
@@ -1920,13 +2229,14 @@
   initial begin wait (test_number == 0); test_virus(); test_finished = 1'b1; end
   initial begin wait (test_number == 1); test_mixed(); test_finished = 1'b1; end
   initial begin wait (test_number == 2); test_mpcp(); test_finished = 1'b1; end
-  initial begin wait (test_number == 3); test_registers(); test_finished = 1'b1; end
+  // FREE_LIST_EMPTY cases close the registers, disable and queue runs
+  initial begin wait (test_number == 3); test_registers(); status_bit7_registers(); test_finished = 1'b1; end
   // Sign-off takes at most 12 runs, so the rare paths follow the resets run.
   initial begin wait (test_number == 4); test_resets(); test_holes(); test_finished = 1'b1; end
   initial begin wait (test_number == 5); test_bridge(); test_finished = 1'b1; end
-  initial begin wait (test_number == 6); test_disable(); test_finished = 1'b1; end
+  initial begin wait (test_number == 6); test_disable(); free_list_backlog_case(); test_finished = 1'b1; end
   initial begin wait (test_number == 7); test_timeload(); test_finished = 1'b1; end
   initial begin wait (test_number == 8); test_traffic(); test_finished = 1'b1; end
-  initial begin wait (test_number == 9); test_queue(); test_finished = 1'b1; end
+  initial begin wait (test_number == 9); test_queue(); free_list_edge_case(); test_finished = 1'b1; end
   initial begin wait (test_number == 10); test_gatelimit(); test_finished = 1'b1; end
   initial begin wait (test_number == 11); test_virus_valid(); test_finished = 1'b1; end
