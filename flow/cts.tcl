@@ -68,6 +68,62 @@ puts "clock buffers spread: [llength $tree_cells]"
 # Port budgets count from the mean arrival of each clock, so the constraints are read again on the tree.
 read_constraints_on_tree
 estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# An SRAM's read data reaches its output register 5.45 ns after the clock at the slow corner, and the tree builder
+# balanced the SRAMs' clock pins against the gated output registers, which left them up to 0.15 ns after the
+# mean and the read paths 0.08 ns from failing at 150 MHz. Each SRAM is moved up the tree one level at a time
+# until it arrives sram_clock_lead before the mean of the flops, and never more than sram_clock_earliest before
+# it. A leaf buffer that drives the SRAM alone moves up with it, so that no buffer is left without a load. The
+# SRAMs' inputs have over 2 ns to spare, and the clock check allows a macro 0.5 ns from the mean.
+proc late_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+  foreach line [split $text \n] {
+    if {[regexp {^\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $line -> early late]} { return $late }
+  }
+  error "no clock arrival at [get_full_name $pin]"
+}
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match clkbuf_* [[$iterm getInst] getName]]} { return [$iterm getInst] }
+  }
+  return ""
+}
+foreach clock $clock_nets {
+  set flop_pins [lmap pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set pin
+  }]
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins { late_arrival $pin }]] / [llength $flop_pins]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    if {$iterm eq "NULL" || [clock_source $iterm] ne $clock} continue
+    set pin [get_pins [$inst getName]/A_CLK]
+    set before [late_arrival $pin]
+    for {set level 0} {$level < $sram_clock_levels && [late_arrival $pin] > $mean - $sram_clock_lead} {incr level} {
+      set moving $iterm
+      set leaf [tree_driver [$iterm getNet]]
+      if {$leaf ne "" && [llength [[$iterm getNet] getITerms]] == 2} { set moving [$leaf findITerm A] }
+      set from [$moving getNet]
+      set upper [tree_driver $from]
+      if {$upper eq "" || [llength [$from getITerms]] == 2} break
+      set to [[$upper findITerm A] getNet]
+      if {[llength [$to getITerms]] > $clock_cluster_size} break
+      $moving disconnect
+      $moving connect $to
+      estimate_parasitics -placement
+      if {[late_arrival $pin] < $mean - $sram_clock_earliest} {
+        $moving disconnect
+        $moving connect $from
+        estimate_parasitics -placement
+        break
+      }
+    }
+    puts [format "SRAM clock %s: %.3f to %.3f ns, flops' mean %.3f ns, %d levels up" [$inst getName] $before \
+      [late_arrival $pin] $mean $level]
+  }
+}
 report_corner_slack [report_file cts_tree_slack.txt]
 
 # TIMING REPAIR

@@ -187,3 +187,11 @@ llid-sweep: $(foreach count,16 32 48,$(FLOW_DIR)/llid_$(count)/dsf_synth.v)
 	python3 scripts/llid_sweep.py $(foreach count,16 32 48,$(count)=$(FLOW_DIR)/llid_$(count)/cells.txt)
 $(FLOW_DIR)/llid_%/dsf_synth.v: tools/synth.tcl $(FLOW_COMMON) $(RTL_FILES) $(DESIGN_JSON)
 	$(call synthesize,$(FLOW_DIR)/llid_$*,$*)
+
+# ENDPOINTS BY CLASS
+# The core clock's endpoints under ENDPOINT_SLACK in a stage's database, grouped by unit and path class:
+# make endpoints-place_global, endpoints-cts or endpoints-route_hold ENDPOINT_SLACK=0.3.
+ENDPOINT_SLACK ?= 0.0
+endpoints-%: $(FLOW_DIR)/%.odb flow/report_endpoints.tcl scripts/endpoint_classes.py
+	DSF_STAGE=$* DSF_SLACK_MAX=$(ENDPOINT_SLACK) $(call route_stage,report_endpoints)
+	python3 scripts/endpoint_classes.py $(FLOW_DIR)/reports/$*_endpoints.txt | tee $(FLOW_DIR)/reports/$*_classes.txt

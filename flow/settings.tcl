@@ -151,6 +151,9 @@ set clock_max_skew 0.15
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_buffer_padding 10         ;# sites on either side, the width of an sg13g2_inv_8
 set clock_nets {clk_core clk_line clk_fabric}
+set sram_clock_lead 0.25            ;# ns before the flops' mean at slow, of the 0.5 ns that the clock check allows a macro
+set sram_clock_earliest 0.40
+set sram_clock_levels 3
 set hold_margin 0.1                 ;# the SRAMs' data pins need it at both corners
 set setup_margin 0.05
 set slew_margin 30                  ;# percent, for the routed wires beyond the estimates
