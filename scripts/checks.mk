@@ -16,13 +16,14 @@ RTL_COPY = $(foreach file,$(DESIGN_FILES),$(CHECKS_DIR)/four_state_bad/$(file))
 .PHONY: checks checks-bad check-scan check-scan-bad check-four-state check-four-state-bad check-timestamp \
         check-timestamp-bad check-final-layout check-clocks check-clocks-bad check-clock-slew check-fill-timing \
         check-fill-timing-bad check-density-windows check-density-windows-bad check-power-summary \
-        check-power-summary-bad power-hold-search check-gate-open check-gate-open-bad wire-length wire-length-bad fill-capacitance
+        check-power-summary-bad power-hold-search check-gate-open check-gate-open-bad wire-length wire-length-bad fill-capacitance \
+        check-spare-reach check-spare-reach-bad
 
 checks: check-scan check-four-state check-timestamp check-final-layout check-clocks check-clock-slew check-fill-timing \
-        check-density-windows check-gate-open check-power-summary wire-length fill-capacitance
+        check-density-windows check-gate-open check-power-summary wire-length fill-capacitance check-spare-reach
 checks-bad: check-scan-bad check-four-state-bad check-timestamp-bad check-clocks-bad check-floorplan-bad \
             check-fill-timing-bad check-density-windows-bad check-power-summary-bad check-gate-open-bad \
-            wire-length-bad
+            wire-length-bad check-spare-reach-bad
 
 # $(call expect,LOG,LINE) passes when LOG holds a line that starts with LINE and no line with FAIL or FAULT.
 expect = grep -q '^$(2)' $(1) && ! grep -q 'FAIL\|FAULT\|CANNOT RUN' $(1) \
@@ -240,5 +241,30 @@ wire-length-bad:
 	! python3 scripts/wire_length.py --def $(CHECKS_DIR)/wire_length_bad/cut.def > $(CHECKS_DIR)/wire_length_bad/result.txt
 	$(call expect_failure,$(CHECKS_DIR)/wire_length_bad/result.txt,WIRE LENGTH ERROR)
 	cat $(CHECKS_DIR)/wire_length_bad/result.txt
+
+# SPARE REACH
+# Every logic cell of the stage's DEF within 300 um of a spare group, and the spares at 0.3% to 0.4% of the
+# placed cell area. The table of groups stays in the file.
+SPARE_REACH = python3 scripts/spare_reach.py --settings flow/settings.tcl --lef $(PICTURE_LEFS)
+check-spare-reach:
+	mkdir -p $(CHECKS_DIR)
+	$(SPARE_REACH) --def $(CHECK_DEF) > $(CHECKS_DIR)/spare_reach.txt; status=$$?; \
+	  sed -n '/^spare groups/,$$p; /CANNOT RUN/p' $(CHECKS_DIR)/spare_reach.txt; exit $$status
+
+# The same DEF with every spare cell moved onto the place of the first must fail on reach, and the DEF cut
+# inside its components must fail as unreadable.
+SPARE_BAD = $(CHECKS_DIR)/spare_reach_bad
+check-spare-reach-bad:
+	mkdir -p $(SPARE_BAD)
+	awk '/^ *- spare_/ && match($$0, /\+ PLACED \( -?[0-9]+ -?[0-9]+ \) [NSEWF]+/) { \
+	  if (!place) place = substr($$0, RSTART, RLENGTH); sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) [NSEWF]+/, place) } \
+	  { print }' $(CHECK_DEF) > $(SPARE_BAD)/moved.def
+	! $(SPARE_REACH) --def $(SPARE_BAD)/moved.def > $(SPARE_BAD)/moved.txt
+	sed -n '/^spare groups/,$$p' $(SPARE_BAD)/moved.txt
+	$(call expect_failure,$(SPARE_BAD)/moved.txt,^SPARE REACH FAIL: [0-9]* logic cells lie more than 300 um from a spare group)
+	awk '/^COMPONENTS / { inside = 1 } inside && ++count == 1000 { exit } { print }' $(CHECK_DEF) > $(SPARE_BAD)/cut.def
+	! $(SPARE_REACH) --def $(SPARE_BAD)/cut.def > $(SPARE_BAD)/cut.txt
+	cat $(SPARE_BAD)/cut.txt
+	$(call expect_failure,$(SPARE_BAD)/cut.txt,^SPARE REACH CANNOT RUN: .*no complete COMPONENTS section)
 
 endif
