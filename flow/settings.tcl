@@ -99,21 +99,17 @@ set clock_gate_masters sg13g2_slgcp_*  ;# each moved to the centre of the regist
 set scan_enable_port scan_en
 
 # SPARE CELLS
-# One group: two scan flops with reset and a mix of small gates for functional and hold changes after the
-# masks. XNOR2 and XOR2 take turns between groups. Every input is tied low, at most 8 to a tie cell. A new
-# register field took 25 gates and 6 buffers where the register block sits, which groups of one gate of each
-# kind could not hold within 500 um, so a group holds two of each simple gate and two buffers.
-set spare_share 0.0025              ;# of the placed cell area, register block groups aside
+# Every logic cell must lie within 300 um of a group, and all groups together stay within spare_share. The
+# ordinary group at each unit's densest spot holds a scan flop with reset and a small gate of each kind for
+# functional and hold changes after the masks. Every input is tied low, at most 8 to a tie cell.
+set spare_share 0.0039              ;# of the placed cell area, every group together; it reads 7% less at sign-off
 set spare_group {
-  flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1
-  nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1
-  xnor2 {sg13g2_xnor2_1 sg13g2_xor2_1} mux2 sg13g2_mux2_1
-  aoi sg13g2_a21oi_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 oai sg13g2_o21ai_1
-  inv sg13g2_inv_1 inv sg13g2_inv_1 buf sg13g2_buf_4 buf sg13g2_buf_4
-  delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp diode sg13g2_antennanp
+  flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1
+  inv sg13g2_inv_1 buf sg13g2_buf_4 delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp
 }
-# Each register block also gets a group sized for two new register fields: their flops, decode and read
-# multiplexing, and buffers for the long wires to the logic that they control.
+# A new register field took 25 gates and 6 buffers where the register block sits. In place of an ordinary
+# group, each register block gets one sized for two such fields: their flops, decode and read multiplexing,
+# and buffers for the long wires to the logic that they control.
 set spare_register_units {u_core_regs u_line_regs}
 set spare_register_group {
   flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1
@@ -131,6 +127,14 @@ set spare_register_group {
   buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4 buf sg13g2_buf_4
   delay sg13g2_dlygate4sd3_1 delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp diode sg13g2_antennanp
 }
+# Reach groups go wherever logic lies farther than spare_logic_reach from every other group. Their roles stand
+# in the order that a change far from the units needs them, a buffer and a diode for a long wire first, and
+# the budget that the other groups leave cuts the list from its end.
+set spare_reach_group {
+  buf sg13g2_buf_4 diode sg13g2_antennanp buf sg13g2_buf_4 inv sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
+  aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 delay sg13g2_dlygate4sd3_1 flop sg13g2_sdfrbpq_1
+}
+set spare_logic_reach 275.0         ;# um, 25 under the limit for the cells that detailed placement moves or adds
 set spare_tie_cell sg13g2_tielo
 set spare_tie_loads 8
 set spare_least_unit_cells 100      ;# a unit this small gets no group of its own

@@ -89,9 +89,7 @@ proc allowed {x y} {
   return 1
 }
 
-# GROUPS PER UNIT
-# The budget sets the number of groups. Each unit of some size gets one, so that a change anywhere has spares
-# in reach, and the rest go by share of cells.
+# GROUP SIZES
 set tie_master [[ord::get_db] findMaster $spare_tie_cell]
 proc group_size {group} {
   set area 0
@@ -110,58 +108,18 @@ proc group_size {group} {
   set area [expr {$area + $ties * [ord::dbu_to_microns [$tie getWidth]] * [ord::dbu_to_microns [$tie getHeight]]}]
   list $area $cells $ties
 }
-lassign [group_size $spare_group] group_area group_cells ties_per_group
-set group_count [expr {max(1, round($spare_share * $cell_area / $group_area))}]
 
-set total_cells 0
+# UNITS WITH A GROUP
+# Each unit of some size gets a group of its own, so that a change in it finds spares of its clock domain
+# close by. A register block's larger group stands in for its ordinary one.
 set units {}
 dict for {unit cells} $unit_cells {
-  if {[llength $cells] < $spare_least_unit_cells} continue
-  incr total_cells [llength $cells]
-  lappend units $unit
-}
-set spread [expr {max(0, $group_count - [llength $units])}]
-set shares {}
-foreach unit $units {
-  set quota [expr {double($spread) * [llength [dict get $unit_cells $unit]] / $total_cells}]
-  dict set shares $unit [list [expr {1 + int($quota)}] [expr {1 + $quota}]]
-}
-proc placed_groups {} {
-  set sum 0
-  dict for {unit share} $::shares { incr sum [lindex $share 0] }
-  return $sum
-}
-while {[placed_groups] < $group_count} {
-  set best ""
-  set best_left -1e9
-  dict for {unit share} $shares {
-    lassign $share count quota
-    if {$quota - $count > $best_left} {
-      set best $unit
-      set best_left [expr {$quota - $count}]
-    }
-  }
-  dict set shares $best [list [expr {[lindex [dict get $shares $best] 0] + 1}] [lindex [dict get $shares $best] 1]]
+  if {[llength $cells] >= $spare_least_unit_cells && $unit ni $spare_register_units} { lappend units $unit }
 }
 
 # GROUP PLACES
-# A unit's cells are cut into as many parts as it has groups, each cut across the longer side at the share
-# of cells that its groups take. A group goes to the densest spot of its part: the allowed cell with the most
-# cells of the part within spare_reach, since a unit's centre can fall between its clusters and a change lands
-# where the logic is.
-proc split_points {points count} {
-  if {$count == 1} { return [list $points] }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set first [expr {$count / 2}]
-  set cut [expr {[llength $sorted] * $first / $count}]
-  concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-         [split_points [lrange $sorted $cut end] [expr {$count - $first}]]
-}
+# A group goes to the densest spot of its unit: the allowed cell with the most cells of the unit within
+# spare_reach, since a unit's centre can fall between its clusters and a change lands where the logic is.
 proc group_place {points} {
   set reach [ord::microns_to_dbu $::spare_reach]
   set step [expr {max(1, [llength $points] / 400)}]
@@ -210,14 +168,15 @@ proc nearest_registers {unit x y count} {
 # are set in three rows around its place, ties first.
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set report [open [report_file spares.txt] w]
-puts $report [format "placed cell area %.0f um2, group %.1f um2 of %d cells and %d ties, budget %.2f%%: %d groups" \
-  $cell_area $group_area $group_cells $ties_per_group [expr {100 * $spare_share}] $group_count]
+puts $report [format "placed cell area %.0f um2, budget %.2f%%" $cell_area [expr {100 * $spare_share}]]
 set number 0
 set spare_area 0.0
 set spare_cells 0
 set counts {}
+set group_places {}
 proc make_group {unit x y group} {
-  global block spare_domains scan_enable tie_master spare_tie_loads spare_tie_cell row_height number spare_area spare_cells counts report
+  global block spare_domains scan_enable tie_master spare_tie_loads spare_tie_cell row_height number spare_area spare_cells \
+    counts report group_places
   set near [nearest_registers $unit $x $y 16]
   set clocks {}
   foreach inst $near { dict incr clocks [clock_source [$inst findITerm CLK]] }
@@ -290,31 +249,40 @@ proc make_group {unit x y group} {
   incr spare_cells [llength $cells]
 
   set row_pitch [ord::microns_to_dbu $row_height]
-  set offsets {0 0 0}
+  set widths {0 0 0}
   set index 0
+  foreach inst $cells {
+    set row [expr {$index % 3}]
+    lset widths $row [expr {[lindex $widths $row] + [[$inst getMaster] getWidth]}]
+    incr index
+  }
+  set offsets [lmap width $widths { expr {-$width / 2} }]
+  set index 0
+  set sum_x 0
+  set sum_y 0
   foreach inst $cells {
     set row [expr {$index % 3}]
     set dx [lindex $offsets $row]
     $inst setLocation [expr {$x + $dx}] [expr {$y + ($row - 1) * $row_pitch}]
     $inst setPlacementStatus PLACED
     lset offsets $row [expr {$dx + [[$inst getMaster] getWidth]}]
+    lassign [center $inst] cell_x cell_y
+    incr sum_x $cell_x
+    incr sum_y $cell_y
     incr index
   }
+  lappend group_places [list [expr {$sum_x / $index}] [expr {$sum_y / $index}]]
   puts $report [format "%s unit %s at %.1f %.1f clock %s reset %s cells %d" $prefix $unit [ord::dbu_to_microns $x] \
     [ord::dbu_to_microns $y] $clock [$reset getName] [llength $cells]]
   incr number
 }
 
-foreach unit [lsort [dict keys $shares]] {
-  set count [lindex [dict get $shares $unit] 0]
-  set points [lmap inst [dict get $unit_cells $unit] { center $inst }]
-  foreach part [split_points $points $count] {
-    set place [group_place $part]
-    if {$place eq ""} {
-      stop_on_faults [list "no allowed place for a spare group of $unit"]
-    }
-    make_group $unit {*}$place $spare_group
+foreach unit [lsort $units] {
+  set place [group_place [lmap inst [dict get $unit_cells $unit] { center $inst }]]
+  if {$place eq ""} {
+    stop_on_faults [list "no allowed place for a spare group of $unit"]
   }
+  make_group $unit {*}$place $spare_group
 }
 
 # REGISTER BLOCKS
@@ -330,6 +298,155 @@ foreach unit $spare_register_units {
   }
   make_group $unit {*}$place $spare_register_group
 }
+set fixed_groups $number
+
+# REACH
+# Every logic cell must lie within spare_logic_reach of a group's place, counted as a wire runs, and so must
+# every stretch of row, since the repairs of later stages put buffers where the rows were empty.
+set reach [ord::microns_to_dbu $spare_logic_reach]
+set points [lmap inst $logic { center $inst }]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [expr {[$box xMin] + $bin / 2}]} {$x < [$box xMax]} {incr x $bin} {
+    lappend points [list $x $y]
+  }
+}
+set distances [lrepeat [llength $points] [expr {[$core dx] + [$core dy]}]]
+proc bring_within {x y} {
+  global points distances
+  set index 0
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$distance < [lindex $distances $index]} { lset distances $index $distance }
+    incr index
+  }
+}
+foreach place $group_places {
+  bring_within {*}$place
+}
+
+# REACH GROUP PLACES
+# While a point lies farther, a reach group goes to the allowed point within reach of the farthest one that
+# brings the most points into reach, judged by the bins of points still out of reach.
+set reach_places {}
+set reach_bins [expr {$reach / $bin}]
+while 1 {
+  # Farthest point, and bins of the points out of reach
+  set farthest -1
+  set worst $reach
+  set outside {}
+  set index 0
+  foreach point $points distance $distances {
+    if {$distance > $reach} {
+      dict incr outside "[expr {[lindex $point 0] / $bin}],[expr {[lindex $point 1] / $bin}]"
+      if {$distance > $worst} {
+        set farthest $index
+        set worst $distance
+      }
+    }
+    incr index
+  }
+  if {$farthest < 0} break
+  lassign [lindex $points $farthest] far_x far_y
+
+  # One allowed point per bin within reach of the farthest point is tried.
+  set candidates {}
+  foreach point $points {
+    lassign $point x y
+    set key "[expr {$x / $bin}],[expr {$y / $bin}]"
+    if {[dict exists $candidates $key] || abs($x - $far_x) + abs($y - $far_y) > $reach || ![allowed $x $y]} continue
+    dict set candidates $key $point
+  }
+  if {![dict size $candidates]} {
+    stop_on_faults [list [format "no allowed place for a spare group within reach of %.1f %.1f" \
+      [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $far_y]]]
+  }
+
+  # Points out of reach in the bins of a diamond around each candidate
+  set best ""
+  set best_count -1
+  dict for {key point} $candidates {
+    lassign [split $key ,] column row
+    set count 0
+    for {set dx -$reach_bins} {$dx <= $reach_bins} {incr dx} {
+      for {set dy [expr {abs($dx) - $reach_bins}]} {$dy <= $reach_bins - abs($dx)} {incr dy} {
+        set near "[expr {$column + $dx}],[expr {$row + $dy}]"
+        if {[dict exists $outside $near]} { incr count [dict get $outside $near] }
+      }
+    }
+    if {$count > $best_count} {
+      set best $point
+      set best_count $count
+    }
+  }
+
+  lappend reach_places $best
+  bring_within {*}$best
+}
+
+# REDUNDANT REACH GROUPS
+# Later reach groups can take over the points of an earlier one. A reach group goes when every point within
+# its reach lies within reach of another group too.
+proc points_within {x y} {
+  set within {}
+  set index 0
+  foreach point $::points {
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $::reach} { lappend within $index }
+    incr index
+  }
+  return $within
+}
+set covers [lrepeat [llength $points] 0]
+foreach place [concat $group_places $reach_places] {
+  foreach index [points_within {*}$place] { lset covers $index [expr {[lindex $covers $index] + 1}] }
+}
+set needed {}
+foreach place $reach_places {
+  set within [points_within {*}$place]
+  if {[lsearch -exact [lmap index $within { lindex $covers $index }] 1] >= 0} {
+    lappend needed $place
+    continue
+  }
+  foreach index $within { lset covers $index [expr {[lindex $covers $index] - 1}] }
+}
+set reach_places $needed
+
+# REACH GROUP SIZE
+# The reach groups take as many roles of spare_reach_group, in its order, as the budget leaves room for.
+set room [expr {$spare_share * $cell_area - $spare_area}]
+set roles [expr {[llength $spare_reach_group] / 2}]
+while {$roles > 0 && [llength $reach_places] * [lindex [group_size [lrange $spare_reach_group 0 [expr {2 * $roles - 1}]]] 0] > $room} {
+  incr roles -1
+}
+if {[llength $reach_places] && !$roles} {
+  stop_on_faults [list [format "the budget leaves %.1f um2 for %d reach groups, too little for one cell each" $room \
+    [llength $reach_places]]]
+}
+set reach_group [lrange $spare_reach_group 0 [expr {2 * $roles - 1}]]
+
+# The unit of the nearest register gives a reach group its domain.
+proc nearest_unit {x y} {
+  set best ""
+  set best_distance ""
+  dict for {unit insts} $::registers {
+    foreach inst $insts {
+      lassign [center $inst] rx ry
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $unit
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+foreach place $reach_places {
+  make_group [nearest_unit {*}$place] {*}$place $reach_group
+}
+
+puts $report [format "groups %d: %d by unit and register block, %d for reach of %d roles" $number $fixed_groups \
+  [llength $reach_places] $roles]
 puts $report [format "spare cells %d, area %.1f um2 (%.3f%% of the placed cell area)" $spare_cells \
   $spare_area [expr {100 * $spare_area / $cell_area}]]
 dict for {key count} $counts {
