@@ -59,6 +59,11 @@ check that cannot read its inputs fails.
      - the sign-off run's density deck markers
      - each marker a window that reaches over the notch and meets its limit inside the L
      - 21 markers, lowest coverage 30.46% against 25% (release 1.2)
+   * - spare groups within reach
+     - ``check-spare-reach``
+     - the stage's DEF, cell and SRAM LEFs
+     - every logic cell within 300 um of a spare group, spares 0.3% to 0.4% of the placed cell area
+     - worst 290.5 um, 0.335% (release 1.5 development layout)
 
 ``make checks`` runs all of them, and ``make checks-bad`` runs each on its bad
 input, where it must fail with the fault named below. ``CHECK_STAGE`` names
@@ -437,6 +442,76 @@ sign-off does not report by class. Each fails on input that it cannot read.
        hold the same nets in picofarads
      - a missing extraction stops it
 
+Spare reach
+-----------
+
+A metal-only ECO can only use the spares that lie near the logic it changes,
+and release 1.4's ECO ran two wires 537 um unbuffered because no group lay
+near the free list's north end. ``scripts/spare_reach.py`` reads a placed DEF
+with the cell and SRAM LEFs and finds the spare cells by the names that the
+spare stage gives them (``spare_core_14_buf0``, tie cells included), with
+the domains taken from the flow's settings. A group stands at the mean of its
+cells' centres. Every logic cell is measured to its nearest group as a wire
+runs (Manhattan distance between centres). Spares, macros, fill, decap and
+antenna diodes are not logic cells. The check fails when a logic cell lies
+more than 300 um from every group, or when the spares take less than 0.3% or
+more than 0.4% of the placed cell area (logic cells and spares). It prints
+the worst cell with its distance, the group count, the spare cells and their
+share, and it writes a table of the groups, with each one's place, spread
+and farthest cell served, to ``spare_reach.txt``. It reads any stage's DEF
+(``CHECK_STAGE=spares`` for the spare stage's own).
+
+- Bad input: ``make check-spare-reach-bad`` moves every spare cell onto the
+  place of the first one in a copy of the DEF, and cuts another copy inside
+  its components. On the detailed placement of release 1.5 the first printed
+  ``SPARE REACH FAIL: 61270 logic cells lie more than 300 um from a spare
+  group, the worst rebuffer33593 at 2804.4 um`` and the second ``SPARE REACH
+  CANNOT RUN: ... no complete COMPONENTS section``. On the final DEF the
+  first gave 69,233 cells beyond 300 um.
+- The spare stage of release 1.3 failed it on the first placement of release
+  1.5, and the stage with reach groups passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - Groups
+     - Spare cells
+     - Share
+     - Worst logic cell
+     - Distance (um)
+   * - spare stage, release 1.3's groups
+     - 14
+     - 446
+     - 0.401%
+     - ``_061802_``, east edge below the notch
+     - 1,831.6 (42,554 cells beyond 300 um)
+   * - spare stage
+     - 79
+     - 469
+     - 0.362%
+     - ``u_queue_manager.u_free_list.bitmap[110]``
+     - 274.8
+   * - detailed placement
+     - 79
+     - 469
+     - 0.361%
+     - an SRAM tie cell in the channel of bank 1
+     - 290.5
+   * - final, with fill
+     - 79
+     - 469
+     - 0.335%
+     - the same tie cell
+     - 290.5
+
+The cells that come closest to the limit lie in the bank and MPCP channels,
+where no spare may go. The spare stage plans for 275 um because the
+legalization after it moves the groups. The worst cell lay 258.4 um from
+``spare_core_46`` at the spare stage, and that group moved 35 um away in
+detailed placement (``spare_core_40`` moved 50 um). The check takes about
+4 s on the final DEF.
+
 Left unchecked
 --------------
 
@@ -449,6 +524,9 @@ Left unchecked
 - The gate-open check reads toggles, not the gate's enable: a gate that
   opens for glitches alone would count as open. The activity comes from a run
   without cell delays, where no glitch is seen.
+- The spare check measures reach and area alone. Whether the nearest group
+  holds free cells of the types that a change needs is left to the ECO's
+  mapping.
 - The TopMetal2 check reads the DEF's two-point special wires. Every
   TopMetal2 wire of the current DEF is one, but a ring written as a path of
   more points, or shapes added to the GDS after the DEF, would not be read.

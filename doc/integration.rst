@@ -706,6 +706,19 @@ follows.
    placement, base layers, clock tree, pins and outline to the base, and equivalence against the new RTL's
    synthesis. ``make signoff`` runs all of this, then our own checks on the copy and the views.
 
+Release 1.5's layout spreads its groups for reach, since it is the next
+base: every logic cell must lie within 300 um of a group, measured as a wire
+runs, with all groups together at 0.3% to 0.4% of the placed cell area
+(``make check-spare-reach``). The register blocks keep their two-field groups
+and no ordinary one. Every other unit of 100 cells or more gets an ordinary
+group of one scan flop, one each of NAND2, NOR2, A21OI, O21AI, inverter,
+``sg13g2_buf_4`` and delay cell, and one diode. Reach groups then go
+wherever a logic cell or a stretch of row lies more than 275 um from every
+group, which leaves room for the moves of detailed placement. Each takes as
+many cells of a list that starts with a buffer and a diode as the budget
+leaves. The development layout holds 79 groups of 469 cells, its 67 reach
+groups one ``sg13g2_buf_4`` and one diode each.
+
 What the chip top provides
 --------------------------
 

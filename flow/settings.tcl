@@ -134,7 +134,7 @@ set spare_reach_group {
   buf sg13g2_buf_4 diode sg13g2_antennanp buf sg13g2_buf_4 inv sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
   aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 delay sg13g2_dlygate4sd3_1 flop sg13g2_sdfrbpq_1
 }
-set spare_logic_reach 275.0         ;# um, 25 under the limit for the cells that detailed placement moves or adds
+set spare_logic_reach 275.0         ;# um, 25 under the limit, since legalization moves groups and cells
 set spare_tie_cell sg13g2_tielo
 set spare_tie_loads 8
 set spare_least_unit_cells 100      ;# a unit this small gets no group of its own
