@@ -21,7 +21,7 @@ BENCH_CHECKERS := tb/dsf_tb_internal.sv
 
 VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb -j $(TB_JOBS)
 
-.PHONY: bench bench-seeds bench-faults queue-proofs rate model-test cases
+.PHONY: bench bench-seeds bench-faults queue-proofs rate rate-bad model-test cases
 
 # BENCH
 $(TB_BUILD)/bench/dsf_tb: $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_CHECKERS) $(wildcard tb/*.svh) $(MACRO_FILES)
@@ -159,9 +159,52 @@ $(TB_BUILD)/rate/dsf_rate_tb: $(RATE_FILES) $(MACRO_FILES)
 	  $(MACRO_FILES) $(RATE_FILES) > $(TB_BUILD)/rate.build.log 2>&1 \
 	  || (tail -40 $(TB_BUILD)/rate.build.log; false)
 
+# The free sink must see one word per core cycle, and the stalling sink must keep every line slot filled
 rate: $(TB_BUILD)/rate/dsf_rate_tb
 	$(TB_BUILD)/rate/dsf_rate_tb +period_ns=$(CORE_PERIOD) | tee $(TB_BUILD)/rate.log
 	@grep -v '^- ' $(TB_BUILD)/rate.log | tail -1 | grep -q '^BENCH PASS'
+	@! grep -q 'BENCH FAIL\|%Error' $(TB_BUILD)/rate.log
+
+# RAISED HOLD LEVEL
+# Each case raises the builder's HOLD_LEVEL in a copy of the RTL. The free sink must still pass, and the
+# stalling sink must fail with every message listed. The run goes on past the RTL's assertion, so that
+# the scoreboard at the FIFO port must find the overwritten word as well.
+RATE_FAULTS ?= tests/cases/rate_hold_faults.txt
+
+rate-bad: $(RATE_FILES) $(MACRO_FILES)
+	@failed=0; caught=0; \
+	while IFS='|' read -r name raise expected; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  dir=$(TB_BUILD)/rate_bad/$$name; rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
+	  sed -i "s/^\( *localparam int HOLD_LEVEL *= \)\(.*\);/\1\2 + $$raise;/" $$dir/rtl/dsf_builder.sv; \
+	  if cmp -s rtl/dsf_builder.sv $$dir/rtl/dsf_builder.sv; then \
+	    printf 'FAIL    %-18s HOLD_LEVEL not found\n' $$name; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if ! $(VERILATOR) $(VERILATOR_FLAGS) --top-module dsf_rate_tb --Mdir $$dir/obj -o dsf_rate_tb $(MACRO_FILES) \
+	       $(patsubst rtl/%,$$dir/rtl/%,$(RATE_FILES)) > $$dir/build.log 2>&1; then \
+	    printf 'FAIL    %-18s does not build\n' $$name; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  $$dir/obj/dsf_rate_tb +period_ns=$(CORE_PERIOD) +sink=free > $$dir/free.log 2>&1 < /dev/null; \
+	  $$dir/obj/dsf_rate_tb +period_ns=$(CORE_PERIOD) +sink=stall +verilator+error+limit+1000 \
+	    > $$dir/stall.log 2>&1 < /dev/null; \
+	  if ! grep -v '^- ' $$dir/free.log | tail -1 | grep -q '^BENCH PASS'; then \
+	    printf 'FAIL    %-18s free sink: %s\n' $$name "$$(grep -m1 'BENCH FAIL\|%Error' $$dir/free.log)"; \
+	    failed=$$((failed + 1)); continue; \
+	  fi; \
+	  missing=""; \
+	  for message in $$(echo "$$expected" | tr ' ;' '~ '); do \
+	    text=$$(echo "$$message" | tr '~' ' '); \
+	    grep 'BENCH FAIL\|%Error' $$dir/stall.log | grep -q -F -- "$$text" || missing="$$missing [$$text]"; \
+	  done; \
+	  if grep -v '^- ' $$dir/stall.log | tail -1 | grep -q '^BENCH PASS' || [ -n "$$missing" ]; then \
+	    printf 'MISSED  %-18s stalling sink:%s\n' $$name "$$missing"; failed=$$((failed + 1)); \
+	  else \
+	    printf 'CAUGHT  %-18s %s\n' $$name "$$(grep -m1 'BENCH FAIL\|%Error' $$dir/stall.log)"; \
+	    caught=$$((caught + 1)); \
+	  fi; \
+	done < $(RATE_FAULTS); \
+	echo "$$caught caught, $$failed failed"; \
+	test $$failed -eq 0 && test $$caught -gt 0
 
 # MODEL
 model-test:
