@@ -374,6 +374,120 @@ module dsf_free_list_full_check (
 
 endmodule
 
+// COMMIT TO FIRST READ
+// A frame committed while no frame is queued in any index has its first bank read registered 5
+// cycles after the commit: queue table, eligible set, grant, pop and read request. It may come later
+// only behind the reads of earlier frames, so every cycle from then to its read must hold a bank read.
+// The virus's first five frames are read 12 or 13 cycles after their first bank write, the latency
+// at which the dequeue's double read of bank 0 meets two writes and loads its second entry.
+module dsf_commit_read_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        sched_enable,
+  input logic [63:0] queue_nonempty,
+  input logic [3:0]  bank_write,
+  input logic [7:0]  bank_write_addr,
+  input logic        commit,
+  input logic [7:0]  commit_first,
+  input logic        grant,
+  input logic        pop_valid,
+  input logic        pop_drain,
+  input logic        retire,
+  input logic        drop_disabled,
+  input logic        deq_hold,
+  input logic [3:0]  bank_read,
+  input logic [7:0]  bank_read_addr
+);
+
+  localparam int COMMIT_TO_READ = 5;
+  localparam int IN_FLIGHT = 8;
+  localparam int READ_TIMEOUT = 200;
+  localparam int OPENING_FRAMES = 5;
+
+  typedef struct {
+    logic [7:0] first_cell;
+    longint     start_cycle;              // commit, or first bank write for the opening
+    bit         gap;                      // a cycle without any bank read once the read was due
+  } watch_t;
+
+  watch_t watched [$];
+  watch_t opening [$];
+  longint written [256];                  // last bank 0 write of each cell
+  longint cycle = 0;
+  longint granted;                        // frames granted and not retired
+  int     draining;                       // drained frames whose walk has not ended
+  int     virus_commits;
+  bit     active = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      watched.delete();
+      opening.delete();
+      granted = 0;
+      draining = 0;
+      virus_commits = 0;
+      active = 1'b1;
+    end else if (active) begin
+      // watched frames against this cycle's bank reads
+      for (int k = watched.size() - 1; k >= 0; k--) begin
+        longint latency;
+        latency = cycle - watched[k].start_cycle;
+        if (bank_read[0] && bank_read_addr == watched[k].first_cell) begin
+          if (latency < COMMIT_TO_READ) begin
+            dsf_tb.fail($sformatf("frame at cell %0d read %0d cycles after its commit, earlier than %0d",
+                                  watched[k].first_cell, latency, COMMIT_TO_READ));
+          end else if (watched[k].gap) begin
+            dsf_tb.fail($sformatf("frame at cell %0d read %0d cycles after its commit, with idle banks from cycle %0d on",
+                                  watched[k].first_cell, latency, COMMIT_TO_READ));
+          end
+          watched.delete(k);
+        end else if (deq_hold || !sched_enable || draining != 0 || (pop_valid && pop_drain)) begin
+          // held, stopped or drained frames have no fixed latency
+          watched.delete(k);
+        end else if (latency > READ_TIMEOUT) begin
+          dsf_tb.fail($sformatf("frame at cell %0d not read %0d cycles after its commit", watched[k].first_cell, latency));
+          watched.delete(k);
+        end else if (latency >= COMMIT_TO_READ && bank_read == 4'd0) begin
+          watched[k].gap = 1'b1;
+        end
+      end
+
+      // opening frames of the virus
+      for (int k = opening.size() - 1; k >= 0; k--) begin
+        longint latency;
+        latency = cycle - opening[k].start_cycle;
+        if (bank_read[0] && bank_read_addr == opening[k].first_cell) begin
+          if (latency != 12 && latency != 13) begin
+            dsf_tb.fail($sformatf("virus frame at cell %0d read %0d cycles after its first bank write, not 12 or 13",
+                                  opening[k].first_cell, latency));
+          end
+          opening.delete(k);
+        end else if (latency > READ_TIMEOUT) begin
+          dsf_tb.fail($sformatf("virus frame at cell %0d not read %0d cycles after its first bank write",
+                                opening[k].first_cell, latency));
+          opening.delete(k);
+        end
+      end
+
+      // a commit with nothing queued, nothing held and a frame credit left
+      if (commit && queue_nonempty == '0 && sched_enable && !deq_hold && draining == 0 && !grant &&
+          granted < IN_FLIGHT) begin
+        watched.push_back('{first_cell: commit_first, start_cycle: cycle, gap: 1'b0});
+      end
+      if (commit && dsf_tb.virus_armed && virus_commits < OPENING_FRAMES) begin
+        opening.push_back('{first_cell: commit_first, start_cycle: written[commit_first], gap: 1'b0});
+        virus_commits++;
+      end
+
+      if (bank_write[0]) written[bank_write_addr] = cycle;
+      granted += longint'(grant) - longint'(retire);
+      draining += int'(pop_valid && pop_drain) - int'(drop_disabled);
+    end
+    cycle++;
+  end
+
+endmodule
+
 // BINDINGS
 bind dsf_enqueue dsf_enqueue_commit_check u_commit_check (
   .clk          (clk),
@@ -447,4 +561,23 @@ bind dsf_free_list dsf_free_list_full_check u_full_check (
   .rst_n          (rst_n),
   .prefetch_valid (prefetch_valid),
   .free_cells     (free_cells)
+);
+
+bind dsf_queue_manager dsf_commit_read_check u_commit_read_check (
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .sched_enable    (sched_enable),
+  .queue_nonempty  (64'(queue_nonempty)),
+  .bank_write      (bank_write),
+  .bank_write_addr (bank_write_addr),
+  .commit          (commit),
+  .commit_first    (commit_first),
+  .grant           (grant),
+  .pop_valid       (pop_valid),
+  .pop_drain       (pop_drain),
+  .retire          (retire),
+  .drop_disabled   (drop_disabled),
+  .deq_hold        (deq_hold),
+  .bank_read       (bank_read),
+  .bank_read_addr  (bank_read_addr)
 );

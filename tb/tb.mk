@@ -21,7 +21,7 @@ BENCH_CHECKERS := tb/dsf_tb_internal.sv
 
 VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb -j $(TB_JOBS)
 
-.PHONY: bench bench-seeds bench-faults queue-proofs rate rate-bad model-test cases
+.PHONY: bench bench-seeds bench-faults bench-latency-bad queue-proofs rate rate-bad model-test cases
 
 # BENCH
 $(TB_BUILD)/bench/dsf_tb: $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_CHECKERS) $(wildcard tb/*.svh) $(MACRO_FILES)
@@ -109,6 +109,12 @@ bench-faults: $(MACRO_FILES) $(BENCH_FILES) $(BENCH_CHECKERS)
 	done < $(INTERNAL_FAULTS); \
 	echo "$$caught caught, $$failed failed"; \
 	test $$failed -eq 0
+
+# The fault that moves the commit-to-read latency, alone: one build and the virus run
+bench-latency-bad:
+	@mkdir -p $(TB_BUILD)
+	grep '^commit_read_latency|' $(INTERNAL_FAULTS) > $(TB_BUILD)/commit_read_fault.txt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-faults INTERNAL_FAULTS=$(TB_BUILD)/commit_read_fault.txt
 
 # QUEUE MANAGER PROOFS
 # The one-entry link and descriptor queues never overflow, the dequeue's descriptor matches its frame, its
