@@ -418,8 +418,8 @@ module dsf_rate_tb;
     span = last_word_cycle - first_word_cycle + 1;
     idle = int'(span) - seen_words;
     rate = real'(seen_words) / real'(span);
-    $display("%s: %0d words in %0d cycles, %0d idle, deq_hold high in %0d, queue peak %0d words", name,
-             seen_words, span, idle, hold_cycles, queue_peak);
+    $display("%s: %0d frames, %0d words in %0d cycles, %0d idle, deq_hold high in %0d, queue peak %0d words", name,
+             lengths.size(), seen_words, span, idle, hold_cycles, queue_peak);
 
     // drain the FIFO before the next run
     stalls_on = 1'b0;
