@@ -110,7 +110,7 @@ Checkers inside the queue manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tb/dsf_tb_internal.sv`` binds a checker into each of five units of the
-queue manager. The checkers state rules of the design note
+queue manager and one into the queue manager itself. The checkers state rules of the design note
 :doc:`design/queue_manager` at the unit's own signals, and they report through
 the bench's ``BENCH FAIL`` lines. Sign-off requires a bench that does not
 reach inside the design, so ``design.json`` leaves the file out. Only
@@ -153,9 +153,93 @@ checkers.
      - The end of the power window that the bench finds at the port is the
        first cycle of traffic in which the free list holds no prefetched
        cell.
+   * - ``dsf_queue_manager``
+     - A frame committed while no index holds a queued frame, with
+       ``deq_hold`` low, no drained frame in the dequeue and fewer than eight
+       frames between grant and retire, has its first bank read 5 cycles after
+       its commit. It may be read later only if the banks read earlier frames
+       in every cycle from then until its own read.
+   * - ``dsf_queue_manager``, virus run
+     - The first five frames are first read 12 or 13 cycles after their first
+       bank write.
 
 The port rules are the assumptions of the queue manager proofs (see
 `Mutants`_), so the bench holds every run to them.
+
+The last two rows hold the latency that the virus needs to load bank 0's
+second write-queue entry (DR-34). We measured it in the ``virus`` run of the
+current RTL with a probe at the queue manager's unit ports. The first five
+frames (65, 60, 60, 65 and 60 bytes, one index each) are committed 7, 6, 6,
+8 and 6 cycles after their first bank write and first read 5, 6, 6, 5 and 7
+cycles after the commit, which gives 12, 12, 12, 13 and 13 cycles from write
+to read. With the scheduler and dequeue idle, the commit-to-read part is
+5 cycles: queue table entry, eligible set, grant, pop and the registered read
+request. It is longer only while the dequeue is still reading the frame
+before. The queue table update and the round-robin pick lie on that part, so
+the checker holds it in every run. Note that it does not hold the enqueue's
+part by itself. A commit decided later than its writes allow is caught by
+the enqueue's commit check, but a longer bank write path moves the commit
+with it and is caught only by the opening rule, in the ``virus`` run.
+
+The checker reads these signals of ``dsf_queue_manager``, all of them
+connections between its units or its own ports: ``commit``,
+``commit_first``, ``queue_nonempty``, ``grant``, ``pop_valid``,
+``pop_drain``, ``retire``, ``bank_write``, ``bank_write_addr``,
+``bank_read``, ``bank_read_addr``, ``sched_enable``, ``deq_hold`` and
+``drop_disabled``, and the bench's ``virus_armed``. A copy of it that printed
+every frame it watched found the rule met in all twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames watched
+     - Read after 5 cycles
+     - Longest latency (cycles)
+   * - ``virus``
+     - 4
+     - 2
+     - 6
+   * - ``virus_valid``
+     - 5
+     - 5
+     - 5
+   * - ``mixed``
+     - 2
+     - 2
+     - 5
+   * - ``mpcp``
+     - 19
+     - 17
+     - 6
+   * - ``resets``
+     - 148
+     - 140
+     - 126
+   * - ``disable``
+     - 26
+     - 23
+     - 15
+   * - ``timeload``
+     - 3
+     - 2
+     - 7
+   * - ``traffic``
+     - 7
+     - 2
+     - 12
+   * - ``queue``
+     - 105
+     - 76
+     - 10
+   * - ``gatelimit``
+     - 8
+     - 8
+     - 5
+
+The ``registers`` and ``bridge`` runs commit no frame that meets the rule's
+condition. The longer latencies were all reached behind reads of earlier
+frames, with no idle bank cycle.
 
 Reference model
 ---------------
@@ -393,12 +477,21 @@ oldest. Each event must fall inside the window, or the run fails.
 Dequeue rate
 ------------
 
-``tb/unit/dsf_rate_tb.sv`` connects ``dsf_queue_manager`` to ``dsf_builder``,
-whose FIFO never fills and whose MPCP inputs stay idle. It fills the buffer
-with scheduling off, switches scheduling on, and counts the idle cycles at the
-dequeue between its first and last word. It checks every byte, ``deq_bytes``
-and ``deq_index``, and fails on any idle cycle
-(``make rate``).
+``tb/unit/dsf_rate_tb.sv`` connects ``dsf_queue_manager`` to ``dsf_builder``
+with the MPCP inputs idle, and runs each traffic pattern against two sinks for
+the builder's transmit FIFO port: one that never fills, and the transmit FIFO
+itself read at line rate. Each run fills the buffer with scheduling off,
+switches scheduling on and lets the buffer run out. Every byte is checked
+twice, at the dequeue (with ``deq_bytes`` and ``deq_index``) and in every
+entry that the FIFO port takes. There each frame must show /S/, the preamble
+with its LLID field, its bytes in order, four FCS lanes and /T/, so a word of
+the builder's input queue that is lost, repeated or overwritten fails the run
+even where the RTL's overflow assertion is not simulated. ``make rate`` runs
+both sinks in one simulation and passes on ``BENCH PASS``. The plusarg
+``+sink=free`` or ``+sink=stall`` runs one sink alone.
+
+With the free sink, the test counts the idle cycles at the dequeue between
+its first and last word and fails on any of them, and on ``deq_hold``.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +532,119 @@ and ``deq_hold`` stays low throughout. An earlier queue manager lost a cycle
 about every eight one-cell frames (0.955 words per cycle at 60 bytes), which
 this test showed before the number of frames allowed between pop and builder
 was raised.
+
+The stalling sink is ``dsf_tx_fifo``, read at one entry every four line
+cycles (6.4 ns, asynchronous to the core clock) as the line transmitter reads
+it, so ``fifo_full`` comes from the FIFO's own pointer synchronizers. The line
+carries 10 Gb/s against the 19.2 Gb/s of one word per core cycle, and the
+builder's gaps carry the FEC room, so the FIFO fills at every length and
+``deq_hold`` acts. Two runs also withhold read slots: a stall of 1 to 48 slots
+starts at about one slot in sixteen, which stops the builder long enough for
+its input queue to reach the hold. Here the dequeue's rate is set by the line,
+so each stalling run checks instead that:
+
+- the line takes an entry at every read slot from the run's first entry to
+  its last, so the hold never lets the FIFO run dry,
+- ``deq_hold`` rises,
+- the builder's input queue (``queue_count``) never holds more than 20 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames
+     - Words per cycle
+     - Entries in read slots
+     - Slots withheld
+     - ``deq_hold`` cycles
+     - Queue peak (words)
+     - Longest gap (bytes)
+   * - 60 bytes
+     - 250
+     - 0.374
+     - 718 of 718
+     - 0
+     - 1,693
+     - 19
+     - 28
+   * - 65 bytes
+     - 125
+     - 0.455
+     - 377 of 377
+     - 0
+     - 763
+     - 20
+     - 27
+   * - 1514 bytes
+     - 10
+     - 0.469
+     - 550 of 550
+     - 0
+     - 1,076
+     - 20
+     - 242
+   * - 1514 bytes, stalls
+     - 10
+     - 0.185
+     - 550 of 550
+     - 946
+     - 4,189
+     - 20
+     - 242
+   * - 60 to 1514 bytes
+     - 22
+     - 0.464
+     - 573 of 573
+     - 0
+     - 1,139
+     - 20
+     - 213
+   * - 60 to 1514 bytes, stalls
+     - 22
+     - 0.226
+     - 573 of 573
+     - 760
+     - 3,378
+     - 20
+     - 215
+
+The hold loop lets 6 words follow the cycle in which ``queue_count`` reaches
+``HOLD_LEVEL`` (14). ``deq_hold`` is registered one cycle later, and a send
+that the hold just misses reaches the queue 5 cycles after it (read request,
+macro input, output flop, dequeue output register). The peak is therefore
+14 + 6 = 20 of the 22 words, and every stalling run but the 60-byte one
+reaches it. The builder's sizing allows 8 words after the hold, so the loop has two
+words of margin today. We hold the peak at 20 rather than 22, because a
+stage added to the loop must lower ``HOLD_LEVEL`` by one (DR-33), and the
+run should fail on a stage that was not paid for before it can overflow the
+queue.
+
+``make rate-bad`` raises ``HOLD_LEVEL`` in copies of the RTL, as listed in
+``tests/cases/rate_hold_faults.txt``. The free sink must pass each copy, and
+the stalling sink must fail with the listed messages. That run goes on past
+the RTL's assertions, so the scoreboard is reached too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HOLD_LEVEL``
+     - Free sink
+     - Stalling sink
+   * - 15 (one higher)
+     - passes
+     - fails in five of its six runs on a peak of 21 words
+   * - 17 (three higher)
+     - passes
+     - fails on a peak of 22 words, then on the overflow assertion, and the
+       scoreboard finds the overwritten word (frame 344, bytes 0 to 15)
+
+Both copies fail as they must (1 min 16 s with a build of each). While the
+peak check was being written, copies at 16 and at 10, 6 and 3 were also run
+with the stalling sink. At 16 the queue peaked at exactly 22 words and no
+word was lost. At 10, 6 and 3 every read slot was still filled, because the
+FIFO's eight entries cover the dequeue's restart. No check of the rate test
+bounds ``HOLD_LEVEL`` from below, since the FIFO depth and not the hold level
+keeps the line busy.
 
 Planted faults
 --------------
@@ -634,7 +840,13 @@ twice), a descriptor one cycle early, a wrong descriptor field, bank 0 given a
 single write-queue entry (caught in the ``virus`` run by the bank's depth
 check), and a port that stays ready after the last free cell (caught by the
 window's free-list check). All 17 are caught (release 1.3's RTL, 62 minutes
-with a build of the bench for each). Verilator runs
+with a build of the bench for each). An 18th fault holds the scheduler's
+eligible set back one cycle after an index turns non-empty, which adds a cycle
+between commit and first read. ``make bench-latency-bad`` runs it alone (one
+build and the ``virus`` run, 5 minutes), and the run fails on both latency
+rules: the first frame is read 6 cycles after its commit with idle banks in
+the 5th, and the fourth and fifth frames 15 cycles after their first bank
+write. The other 17 were not run again on the 150 MHz RTL. Verilator runs
 the RTL's own immediate assertions, which stop a run at their first failure,
 so these runs go on past them to reach the checkers. Only the check for a
 descriptor that returns to a reader frame lacking its own has not been seen
@@ -965,6 +1177,8 @@ Running
      - every run from random start states under eight seeds
    * - ``make bench-faults``
      - the planted faults of the checkers inside the queue manager
+   * - ``make bench-latency-bad``
+     - the planted fault of the commit-to-read latency alone
    * - ``make queue-proofs``
      - the link queue and descriptor proofs, their covers, and each proof
        without one of its rules
@@ -972,7 +1186,10 @@ Running
      - the register proofs, and the same proofs on a copy of the RTL in which
        a clearing write beats a hardware set, which must fail
    * - ``make rate``
-     - the dequeue rate unit test
+     - the dequeue rate unit test, with the free and the stalling sink
+   * - ``make rate-bad``
+     - the stalling sink on copies of the RTL with ``HOLD_LEVEL`` raised,
+       which must fail while the free sink passes
    * - ``make model-test``
      - the model's own tests
    * - ``make cases``
