@@ -74,8 +74,9 @@ estimate_parasitics -placement
 # balanced the SRAMs' clock pins against the gated output registers, which left them up to 0.15 ns after the
 # mean and the read paths 0.08 ns from failing at 150 MHz. Each SRAM is moved up the tree one level at a time
 # until it arrives sram_clock_lead before the mean of the flops, and never more than sram_clock_earliest before
-# it. A leaf buffer that drives the SRAM alone moves up with it, so that no buffer is left without a load. The
-# SRAMs' inputs have over 2 ns to spare, and the clock check allows a macro 0.5 ns from the mean.
+# it. Where the SRAM hangs at the end of a string of buffers that each drive one load, the top of the string
+# moves, so that no buffer is left without a load. The SRAMs' inputs have over 2 ns to spare, and the clock
+# check allows a macro 0.5 ns from the mean.
 proc late_arrival {pin} {
   with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
   foreach line [split $text \n] {
@@ -103,11 +104,12 @@ foreach clock $clock_nets {
     set before [late_arrival $pin]
     for {set level 0} {$level < $sram_clock_levels && [late_arrival $pin] > $mean - $sram_clock_lead} {incr level} {
       set moving $iterm
-      set leaf [tree_driver [$iterm getNet]]
-      if {$leaf ne "" && [llength [[$iterm getNet] getITerms]] == 2} { set moving [$leaf findITerm A] }
+      while {[llength [[$moving getNet] getITerms]] == 2 && [tree_driver [$moving getNet]] ne ""} {
+        set moving [[tree_driver [$moving getNet]] findITerm A]
+      }
       set from [$moving getNet]
       set upper [tree_driver $from]
-      if {$upper eq "" || [llength [$from getITerms]] == 2} break
+      if {$upper eq ""} break
       set to [[$upper findITerm A] getNet]
       if {[llength [$to getITerms]] > $clock_cluster_size} break
       $moving disconnect
