@@ -7,9 +7,11 @@ DR-1 to DR-11 come from that review. DR-12 to DR-16 come from a second reading
 while the plan was turned into the specification (:doc:`spec`), which settles
 them. DR-17 to DR-21 come from the review of release 1.1 (spare cells, the ECO
 stage and the GATE run limit), DR-22 to DR-24 from the review of release
-1.2 (power recovery on all layers), and DR-25 to DR-29 from the review of
-release 1.3 (a virus that opens every clock gate). Later work that changes the architecture is
-reviewed the same way and added here.
+1.2 (power recovery on all layers), DR-25 to DR-29 from the review of
+release 1.3 (a virus that opens every clock gate), DR-30 to DR-32 from the
+review of release 1.4 (a metal-only ECO on release 1.3's layout), and DR-33
+and DR-34 from the review of release 1.5 (the 150 MHz speed grade). Later work
+that changes the architecture is reviewed the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +382,43 @@ reviewed the same way and added here.
        documents are changed in the tree for release 1.4.
      - ``make eco-frozen-bad`` (the comparison stops on a copy with one RTL
        file edited), in CI
+   * - DR-33
+     - A register between the bank and the builder's input queue overflows
+       the queue. The bank word lies inside the builder's hold loop (queue
+       count, ``deq_hold``, the dequeue's send, the SRAM, its output
+       register, the channel and the spine), where two words arrive before
+       the hold and six after it, so 14 plus 8 fill the 22 words. One more
+       stage makes 14 plus 9, and in the virus the 23rd word overwrites the
+       oldest unread row. ``make rate`` could not see it, since its sink never
+       filled. The worst path itself starts at the queue's read pointer,
+       after the queue.
+     - serious
+     - Every stage on the hold loop, the FIFO's full signal and the
+       enqueue's commit loop must be counted before it is added. At 150 MHz
+       no path class was more than 5% of the period short at placement (3
+       endpoints of the row select at -0.139 ns before repair, none after),
+       so no stage was added and ``HOLD_LEVEL`` stays 14 of 22 words. The
+       row select and the SRAM read paths are closed in the layout.
+       ``make rate`` gets a sink that stalls, in which the queue peaks at 20
+       words (``HOLD_LEVEL`` and the 6 words that follow a hold).
+     - the queue's overflow assertion in every bench run; ``make rate`` with
+       the free and the stalling sink; ``make rate-bad`` (``HOLD_LEVEL``
+       raised by one passes 20 words, raised by three overflows the queue,
+       and the stalling sink fails both)
+   * - DR-34
+     - The locked virus opens bank 0's second write-queue entry only when
+       the latency from a frame's commit to the dequeue's first bank read is
+       12 or 13 cycles for a frame entering an empty index. A queue table
+       or round-robin change that adds a cycle leaves that clock gate
+       closed, and the bench that would retune it is locked.
+     - serious
+     - The queue manager is unchanged in release 1.5. Measured in the virus
+       run, the 12 or 13 cycles run from a frame's first bank write to its
+       first read, of which 5 lie between its commit and its read when the
+       scheduler and dequeue are idle. An unlocked checker of the queue
+       manager holds the 5 cycles in every bench run and the 12 or 13 cycles
+       for the virus's first five frames.
+     - the latency checker in every bench run, and ``make
+       bench-latency-bad`` (a copy with one more cycle in the scheduler's
+       eligible set fails both rules); the gate-open check on the release
+       layout

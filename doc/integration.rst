@@ -96,7 +96,7 @@ Clocks
      - Frequency
      - Source
    * - ``clk_core``
-     - 137.5 MHz
+     - 150 MHz
      - the chip's core clock, which also clocks the traffic manager and the
        DBA engine
    * - ``clk_line``

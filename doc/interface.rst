@@ -9,10 +9,12 @@ drives a 64-bit XGMII towards the PCS. Software reaches its registers over
 AHB-Lite.
 
 This note gives what is seen at the ports and registers. The internal design
-is in the specification (:doc:`spec`). It describes release 1.4, which adds
-``STATUS`` bit 7 (``FREE_LIST_EMPTY``), ``IRQ_ENABLE`` bit 7 and the ``ID``
-value 0x4453_4602 to release 1.3 as a metal-only ECO. Ports and their timing
-are those of release 1.3.
+is in the specification (:doc:`spec`). It describes release 1.5, the 150 MHz
+speed grade of release 1.4. Release 1.4 added ``STATUS`` bit 7
+(``FREE_LIST_EMPTY``), ``IRQ_ENABLE`` bit 7 and the ``ID`` value 0x4453_4602
+to release 1.3 as a metal-only ECO, and release 1.5 keeps its registers.
+Ports, pins and port budgets are those of release 1.3, with ``clk_core`` at
+150 MHz.
 
 Clocks and resets
 -----------------
@@ -25,7 +27,7 @@ Clocks and resets
      - Domain
      - Edge of the block
    * - ``clk_core``
-     - 137.5 MHz (7.2727 ns)
+     - 150 MHz (6.6667 ns)
      - core: traffic manager, DBA engine, buffer, builder
      - west
    * - ``clk_line``

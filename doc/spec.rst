@@ -95,9 +95,9 @@ Units
 Data flow and rates
 -------------------
 
-The traffic manager port and the bank word are 128 bits wide at 137.5 MHz,
-which is 17.6 Gb/s. The enqueue writes one word per core cycle and the dequeue
-reads one, so each side moves 17.6 Gb/s against the 10 Gb/s of the line
+The traffic manager port and the bank word are 128 bits wide at 150 MHz,
+which is 19.2 Gb/s. The enqueue writes one word per core cycle and the dequeue
+reads one, so each side moves 19.2 Gb/s against the 10 Gb/s of the line
 (64 bits at 156.25 MHz). The margin lets the buffer take bursts at the traffic
 manager's full rate, and it lets the dequeue fill the transmit FIFO faster than
 the line drains it.
@@ -143,10 +143,12 @@ line bytes on average). Once the FIFO is full, the dequeue waits on
    * - enqueue from an empty buffer
      - ``FIGURE enqueue_gbps`` of the virus run, over its first 1,000 core
        cycles of traffic, words of frames stored in a queue (DR-10, DR-28)
-     - at least 17.4 Gb/s
+     - at least 18.98 Gb/s (the share of one word per cycle that 17.4 was
+       of 17.6 at 137.5 MHz)
    * - dequeue
      - unit test of the queue manager and builder with a sink that never
-       fills, frames of 60, 61, 64, 65 and 1514 bytes (DR-3)
+       fills, frames of 60, 61, 64, 65 and 1514 bytes (DR-3), and with a
+       sink that stalls (DR-33)
      - one word per core cycle
 
 Buffer and queues
@@ -351,25 +353,25 @@ included.
    * - the line side reads one entry
      - 4 line cycles, 25.6 ns
    * - the builder writes one entry inside a frame (two bank words)
-     - 2 core cycles, 14.5 ns
+     - 2 core cycles, 13.3 ns
    * - a written entry becomes visible to the line side
-     - at most 1 core and 3 line cycles, 26.5 ns
+     - at most 1 core and 3 line cycles, 25.9 ns
    * - a read entry becomes free to the core side
-     - at most 3 core cycles, 21.8 ns
+     - at most 3 core cycles, 20.0 ns
 
-Inside a frame the builder writes 1.76 times as fast as the line reads. The
-line keeps up as long as the dequeue delivers at least 0.57 words per core
+Inside a frame the builder writes 1.92 times as fast as the line reads. The
+line keeps up as long as the dequeue delivers at least 0.52 words per core
 cycle, and it delivers one.
 
 **Frame start.** The line side offers an entry that holds /S/ only when at
 least one more entry is visible behind it, and then sends the frame without a
 pause. Counting the start entry as entry 0, the line takes entry k at
-25.6·k ns after the start. Entry k is written at most 14.5 ns after entry
+25.6·k ns after the start. Entry k is written at most 13.3 ns after entry
 k − 1, and the write-pointer synchronizer can delay it by at most 12.8 ns more
 than the entry before. With one entry seen in advance, entry 1 can arrive
-27.3 ns after the start, too late. With two, entry 2 arrives by 27.3 ns
-against the 51.2 ns at which it is needed, and the margin grows by 11 ns with
-every further entry. The 23.9 ns to spare allow the builder and the queue
+26.1 ns after the start, too late. With two, entry 2 arrives by 26.1 ns
+against the 51.2 ns at which it is needed, and the margin grows by 12.3 ns
+with every further entry. The 25.1 ns to spare allow the builder and the queue
 manager a pause of up to three core cycles inside a frame. No frame fits in one
 entry, so a FIFO that holds a frame's last entry always holds two. While the
 line side waits, it sends Idle words before the /S/ word, which only adds to
@@ -377,8 +379,9 @@ the gap.
 
 **Depth.** After ``deq_hold`` falls, the first new word reaches the FIFO about
 8 core cycles later, and the entry that was read becomes free to the core
-3 core cycles after the read. Together that is about 80 ns, 3.1 read intervals,
-so 4 entries must be queued when the dequeue restarts. Up to 6 words, 3
+3 core cycles after the read. Together that is about 73 ns at 150 MHz, 2.9
+read intervals (80 ns and 3.1 intervals at 137.5 MHz), so 4 entries must be
+queued when the dequeue restarts. Up to 6 words, 3
 entries, follow the edge at which ``deq_hold`` is raised, and we keep one
 entry of margin for the pointer synchronizers. That makes 4 + 3 + 1 = 8
 entries.
@@ -645,7 +648,7 @@ Clocks, resets and crossings
      - Setup uncertainty
      - Domain
    * - ``clk_core``
-     - 7.2727 ns (137.5 MHz)
+     - 6.6667 ns (150 MHz)
      - 220 ps
      - traffic manager, DBA engine, buffer, builder, FIFO storage
    * - ``clk_line``
@@ -739,9 +742,9 @@ clear before it ends, and the reset length that covers it:
      - Length
    * - core
      - a register request that the fabric cancels (up to 42.8 ns) before the
-       core's request synchronizer samples it again, 14.5 ns after the
+       core's request synchronizer samples it again, 13.3 ns after the
        release
-     - 28.3 ns
+     - 29.5 ns
    * - core
      - the line side's FIFO pointers, reset at once through the AND of both
        resets
@@ -749,7 +752,7 @@ clear before it ends, and the reset length that covers it:
    * - line
      - the core sees the reset (4 core cycles), discards MPCP messages, drops
        the builder's frame and clears its FIFO write pointer
-     - 29 ns
+     - 27 ns
    * - line
      - a register request cancelled by the fabric, sampled again 12.8 ns
        after the release
@@ -758,7 +761,7 @@ clear before it ends, and the reset length that covers it:
      - a local-time load in flight: the core sees the request fall, ends the
        freeze and drops its acknowledge (6 core cycles), and the line sees it
        (3 line cycles)
-     - 63 ns
+     - 60 ns
    * - fabric
      - a cut register access, finished and acknowledged by its target, before
        a fabric synchronizer edge could show it to a new request
@@ -768,9 +771,9 @@ We take more than the longest of these. The longest handshake that a reset can
 meet in flight is a whole register transfer to the core: request to the core
 (3 core cycles), access (up to 4), acknowledge flop (1), acknowledge to the
 fabric (3 fabric cycles), request falls (1 fabric, 3 core) and acknowledge
-falls (1 core, 3 fabric). That is 12 core and 7 fabric cycles, 157 ns, and
-147 ns to the line. We round it up to 16 fabric cycles, 160 ns (22 core or 25
-line cycles), for all three resets, so that every handshake that was in flight
+falls (1 core, 3 fabric). That is 12 core and 7 fabric cycles, 150 ns at
+150 MHz (157 ns at 137.5 MHz), and 147 ns to the line. We round it up to 16
+fabric cycles, 160 ns (24 core or 25 line cycles), for all three resets, so that every handshake that was in flight
 when a reset began has ended on both sides before any reset is released.
 
 Register access

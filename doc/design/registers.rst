@@ -325,7 +325,7 @@ reset. The register path needs far less.
        (synchronizer capture within 16.4 ns, two more fabric edges, and the
        6.4 ns crossing bound back). The target samples at the earliest at its
        third edge after the release of the port, that is the reset plus
-       14.5 ns, so the reset must be longer than 28.3 ns.
+       13.3 ns at 150 MHz, so the reset must be longer than 29.5 ns.
    * - line
      - 35 ns
      - As for the core, with 6.4 ns cycles. The target samples at the reset
