@@ -169,9 +169,9 @@ set max_wire_length 800             ;# um between repeaters: one sg13g2_buf_1 on
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 set route_hold_margin 0.15          ;# extraction at sign-off read an SRAM data pin 0.12 ns earlier than the route
 set route_setup_margin 0.55         ;# 0.25 for sign-off's 12% more capacitance at the slow corner, 0.30 for metal fill
-set repair_setup_margin 0.2          ;# on the routed wires, scaled as the sign-off reads them; sign-off read a repaired path 0.06 ns worse
+set repair_setup_margin 0.3          ;# on the routed wires, scaled as the sign-off reads them; sign-off read the row select 0.11 ns worse, and fill costs 0.1 more
 set repair_hold_margin 0.08          ;# 0.04 left 0.042 ns at the fast corner after a setup repair at 0.2
-set clock_offset_target 0.22        ;# ns after the mean at slow, scaled, against the clock check's 0.30
+set clock_offset_target 0.15        ;# ns after the mean at slow, scaled; sign-off read the row select's launch clock 0.13 ns later than the route
 set clock_upsize {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set clock_upsize_rounds 4
 

@@ -6,7 +6,7 @@ passed=0
 failed=0
 failures=()
 
-for step in lint formal formal-bad queue-proofs eco-frozen-bad function-ci flow-ci; do
+for step in lint formal formal-bad queue-proofs eco-frozen-bad rate rate-bad function-ci flow-ci; do
   start=$(date +%s)
   if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
     result=PASS
