@@ -6,7 +6,7 @@ BASE_FINGERPRINT = eco/base_fingerprint.txt
 BASE_COMMIT ?= $(shell awk '$$1 == "commit" { print $$2 }' $(BASE_FINGERPRINT) 2>/dev/null)
 BASE_SOURCE = build/base/source
 BASE_FLOW = $(BASE_SOURCE)/build/flow
-ECO_PATCH ?= eco/free_list_empty.patch
+ECO_PATCH ?=
 ECO_DIR ?= build/eco
 ECO_SOURCE = $(ECO_DIR)/source
 ECO_DESIGN = $(ECO_DIR)/design.json
@@ -189,7 +189,7 @@ eco-patch-bad:
 	tail -3 $(ECO_DIR)/patch_bad.log
 
 # VIEWS AGAINST THE BASE
-# The chip top keeps release 1.3's abstract and pins: the base's abstract and slow and fast timing models are
+# The chip top keeps the base's abstract and pins: the base's abstract and slow and fast timing models are
 # written from its own layout and compared with the ECO's views.
 BASE_VIEWS = $(BASE_SOURCE)/build/views
 .PHONY: eco-views-compare
