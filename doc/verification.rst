@@ -348,10 +348,12 @@ the renamed virus task's name and the list of test names.
        rises.
      - DR-14, resets of one domain, coverage holes of release 1.2
      - 1.6
-   * - ``+test=bridge``
-     - Each reset asserted at 36 points spread over a core or line register
+   * - ``+test=bridge +bridge_steps=38``
+     - Each reset asserted at 38 points spread over a core or line register
        write or read, 0.6 target cycles apart, with the register checked
-       afterwards.
+       afterwards. At 150 MHz a core-register transfer takes 150 ns (12 core
+       and 7 fabric cycles), and 36 steps of 0.6 core cycles would span only
+       144 ns, so ``design.json`` gives 38 (152 ns).
      - DR-7
      - 1.2
    * - ``+test=disable``
@@ -427,43 +429,60 @@ The port cannot show that the frame was popped before the disable. A probe in
 a scratch build found it in the dequeue's waiting slot at the write, popped
 0.28 us before it, with the long frame in the reader.
 
-The virus run prints these figures on the RTL of release 1.3 (``make bench``
-in Verilator):
+The virus run prints these figures at 150 MHz on release 1.4's RTL, which
+release 1.5 keeps (the sign-off's bench on the development layout of release
+1.5; release 1.3's at 137.5 MHz beside them):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 150 MHz
+     - 137.5 MHz
    * - ``enqueue_gbps``, first 1,000 core cycles of traffic, words of frames
        stored in a queue
-     - 17.46 (992 words; 7 words of frames dropped at the port left out; goal
-       at least 17.4)
+     - 19.05 (992 words; goal at least 18.98)
+     - 17.46 (992 words; goal at least 17.4)
    * - ``virus_start_ns``, first word offered
+     - 2,859.6
      - 3,141.6
    * - ``virus_full_ns``, first cycle without a free cell
+     - 10,439.0
      - 11,468.0
    * - ``virus_window_cycles``
-     - 1,145 (release 1.2: 1,123)
+     - 1,137
+     - 1,145
    * - ``virus_spill_wait_ns``, ``virus_spill_wait_cycles``
+     - 4,326.1, 1
      - 4,741.4, 1
    * - ``virus_commit_waits``
      - 0
+     - 0
    * - frames and MPCP messages accepted
+     - 368 and 435
      - 378 and 471
    * - 65-byte frames for bank 0
      - 3
+     - 3
    * - length, index and format drops, MPCP format errors
      - 1, 1, 2, 1
-   * - frames of the disabled index discarded (index 3)
-     - 3
+     - 1, 1, 2, 1
+   * - frames of the disabled index discarded
+     - 2 (index 1)
+     - 3 (index 3)
    * - line resets, length
+     - 1, 160 ns (25 line, 24 core cycles)
      - 1, 160 ns (25 line, 22 core cycles)
    * - ``DROP_LINE_RESET_COUNT``, ``MPCP_DISCARD_COUNT``
+     - 1, 10
      - 1, 9
 
-The ``virus_valid`` run gives release 1.2's figures unchanged (17.60 Gb/s,
-3,141.6 to 11,308.0 ns). Sign-off's own bench and its gate-level runs give the
+The line reset still cuts a data frame at 150 MHz with the virus's line-reset
+settings unchanged (``+virus_reset_offset`` 20, ``+virus_reset_after`` 900),
+so ``design.json`` does not retune them.
+
+The ``virus_valid`` run gives 19.20 Gb/s at 150 MHz (release 1.2's run gave
+17.60 Gb/s, 3,141.6 to 11,308.0 ns, at 137.5 MHz). Sign-off's own bench and its gate-level runs give the
 window that the power check uses (see ``runs/power_1_3.rst``).
 
 The virus's counters are checked as the specification's virus section states:
