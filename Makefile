@@ -33,11 +33,16 @@ ci:
 # WHOLE SIGN-OFF
 # The 150 MHz level from a clean build to GDS, the sign-off command, our own checks and the dequeue rate, the
 # hand-off views of the same layout, each read back, and the fingerprint of the layout as the next ECO base.
+# Once the layout is built every step runs, so that one failed check still leaves the views and the
+# fingerprint; the target then fails at the end and names the steps that failed.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) -B -j $(words $(FILL_LAYERS)) $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks rate
-	$(MAKE) views
-	$(MAKE) views-readback
-	$(MAKE) fingerprint
+	@failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(MAKE) -k checks || failed="$$failed checks"; \
+	$(MAKE) rate || failed="$$failed rate"; \
+	$(MAKE) views || failed="$$failed views"; \
+	$(MAKE) views-readback || failed="$$failed views-readback"; \
+	$(MAKE) fingerprint || failed="$$failed fingerprint"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
