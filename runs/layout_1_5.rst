@@ -162,3 +162,18 @@ ns (47 buffers in four rounds).
      - 0.55 and 0.15 ns
      - unchanged from release 1.3; the route repair sets the result
      - global route -0.171 ns on a4
+
+The virus at 150 MHz
+--------------------
+
+Our gate-open check on a5 found 114 of 115 clock gates open in the virus window: ``u_stats.g_index[15]``'s
+gate stays closed. A scratch build of the bench with a probe bound into ``dsf_stats`` printed every counted
+frame. In the window (2,853 to 10,459 ns in that build) the first round stores indices 0 to 14, one frame
+every 380 to 390 ns, and the line reset, which the virus times 900 core cycles after the first traffic and 20
+line cycles after a data frame's /S/, cuts the next frame, index 15's. At 137.5 MHz the 900 cycles ended 0.55 us
+later than here against a line that runs at the same rate, so the reset cut a later frame. With
+``+virus_reset_after`` at 940, 970, 1,000 or 1,030 the probe saw all 16 indices stored in the window, the
+reset inside it, one data frame cut and the run passing. The plan lets ``design.json`` retune that plusarg, but
+the locked limits name the power workload ``test=virus``, and a sign-off run of the power check with
+``+test=virus +virus_reset_after=940`` stopped on it (``power.workload is plusargs, or one of the bench's
+runs``). The virus run therefore keeps its plusargs, and the closed gate stands in ``tb/pending``.
