@@ -195,3 +195,9 @@ ENDPOINT_SLACK ?= 0.0
 endpoints-%: $(FLOW_DIR)/%.odb flow/report_endpoints.tcl scripts/endpoint_classes.py
 	DSF_STAGE=$* DSF_SLACK_MAX=$(ENDPOINT_SLACK) $(call route_stage,report_endpoints)
 	python3 scripts/endpoint_classes.py $(FLOW_DIR)/reports/$*_endpoints.txt | tee $(FLOW_DIR)/reports/$*_classes.txt
+
+# REGISTER PLACES
+# Where the registers of the timing classes stand in the final layout, and how far apart the classes that share
+# a path are.
+register-places: $(FLOW_DIR)/final.def
+	python3 scripts/register_places.py --def $(FLOW_DIR)/final.def | tee $(FLOW_DIR)/reports/register_places.txt
