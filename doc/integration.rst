@@ -6,32 +6,48 @@ top beside the PCS and FEC encoder, which fills the block's notch. These notes
 give what the chip top must provide and what it receives. The ports and
 registers are specified in :doc:`interface`, and the design in :doc:`spec`.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is a metal-only ECO on release 1.3's layout, which the chip top
-has taken. For the chip top, these change:
+Release 1.5 is the 150 MHz grade of release 1.4, laid out again on all
+layers within release 1.3's outline, pins and macro places. Its release run
+is ``make signoff`` at ``026e9e2``, and the figures in these notes come from
+that run unless another release is named. For the chip top, these change:
 
-- ``STATUS`` bit 7 ``FREE_LIST_EMPTY`` and ``IRQ_ENABLE`` bit 7, which puts
-  it onto the core interrupt and so onto ``irq`` (see :doc:`interface`).
-- ``ID`` reads 0x4453_4602, so software can tell the revision with the new
-  bit.
+- ``clk_core`` runs at 150 MHz (6.6667 ns) instead of 137.5 MHz. The port
+  budgets keep their values in nanoseconds, and the scan and test ports keep
+  1.82 ns in the functional mode (25% of the 137.5 MHz period), so a chip top
+  at 137.5 MHz keeps every budget.
+- ``STATUS`` bit 7 ``FREE_LIST_EMPTY``, ``IRQ_ENABLE`` bit 7 and ``ID``
+  0x4453_4602 are now in the RTL of record. Release 1.4 added them as a
+  metal-only ECO, and software sees the same registers (see
+  :doc:`interface`).
+- The timing models come from the new layout, so the clock insertion delays,
+  the port timing and the Liberty arcs all move (tables below). ``irq``'s
+  clock to output at 10 fF goes from 1.190 to 1.208 ns at slow and from
+  0.488 to 0.495 ns at fast.
+- The virus power is 95.8 mW against release 1.3's 91.7 mW, so each rail
+  carries 79.9 mA instead of 76.4 mA, and the block takes a larger share of
+  the IR budget (see Power).
+- The spare groups are spread so that every logic cell lies within 300 um of
+  one, because this layout is the base of the next metal-only ECOs.
 
-These stay as release 1.3 gave them, by ``make eco-views-compare``, which
-writes the base's abstract and slow and fast timing models from its own
-layout and compares them with the ECO's views:
+We compared the views with release 1.4's (``scripts/view_compare.py``), whose
+abstract the release 1.4 run found equal to release 1.3's. The script reports
+faults, and they come from the new layout behind the same boundary:
 
-- The abstract is equal: its size, all 450 pins with their shapes, and its
-  obstructions.
-- The timing models hold the same 448 pins. Every table value of ``irq``'s
-  arcs is equal at both corners, so its Liberty arc did not move. The largest
-  change of any table value is 0.026 (ns or pF) on ``scan_out[5]`` at the slow
-  corner, where 162 pins move by more than 0.0005. At the fast corner 7 pins
-  do.
-- Placement, the clock tree, every layer below Metal1 and the top metals
-  are unchanged (the sign-off's ``frozen`` check and ``eco-check``), so the
-  taps, the grid and the power figures stay those of release 1.3 to within
-  0.1%.
+- The abstract keeps its size, all 450 pins with their shapes and layers,
+  the supply taps and the obstructions. The script reports it as changed
+  because the antenna properties of 421 pins differ. The cells and wires
+  behind those pins are new, so a chip top that checks antennas at the
+  boundary must read them from the new LEF.
+- The timing models hold the same 448 pins, each with the same arcs at every
+  corner. Of the 441 ports with a setup, hold or clock-to-output figure, 440
+  move at slow and typical and 439 at fast (``readback/model_CORNER.tsv`` of
+  both). The script's table-by-table comparison of ``irq`` stops, because
+  the router wrote its tables with other sizes (138 values at slow and fast,
+  against 140 and 136 in release 1.4), so the ``irq`` figures above are
+  those that ``make views-readback`` reads from the models.
 
 Outline
 -------
@@ -42,12 +58,13 @@ height) whose inner corner lies at x 1,311.84, y 1,432.62. The L covers
 4.67 mm2. The notch is left to the PCS and FEC encoder, which abuts the
 notch's east-facing edge at x 1,311.84, where the XGMII pins are.
 
-Release 1.3 keeps release 1.2's outline, pins and macro places, which the
-chip top has taken. Its cell area at sign-off is 2.0% smaller (1,656,886 um2
-against 1,690,885 um2), and the utilization
-over the L with scan flops is 51.02%, inside the floorplan band of 51% to
-53%. Release 1.2 derived the outline from its cell area at 52% utilization over
-the L, as release 1.0 did. The clock gates of release 1.2 removed about
+Releases 1.3 and 1.5 keep release 1.2's outline, pins and macro places, which
+the chip top has taken. The cell area of release 1.5 at sign-off is
+1,646,989 um2 (release 1.3: 1,656,886 um2), and the utilization over the L
+with scan flops is 51.02% at the floorplan, inside the band of 51% to 53%
+(release 1.5 run, ``build/signoff/dsf_150`` and
+``build/flow/reports/floorplan.txt``). Release 1.2 derived the outline from
+its cell area at 52% utilization over the L, as release 1.0 did. The clock gates of release 1.2 removed about
 53,000 um2 of hold multiplexers, so the box is 44.6 um narrower and 45.4 um
 lower than release 1.1's (2,429.76 um by 2,430.54 um, notch corner at
 x 1,336.32, y 1,459.08, 4.84 mm2). Every pin keeps its edge, every signal pin
@@ -127,23 +144,24 @@ propagate its clocks through them.
      - Mean at the port registers
    * - ``clk_core``
      - slow, typical, fast
-     - 2.123 to 2.786, 1.338 to 1.800, 0.886 to 1.221 ns
-     - 2.562, 1.679, 1.168 ns
+     - 1.897 to 2.749, 1.200 to 1.704, 0.802 to 1.130 ns
+     - 2.581, 1.682, 1.162 ns
    * - ``clk_line``
      - slow, typical, fast
-     - 1.359 to 1.604, 0.854 to 1.003, 0.564 to 0.661 ns
-     - 1.575, 1.014, 0.697 ns
+     - 1.465 to 1.704, 0.905 to 1.053, 0.586 to 0.701 ns
+     - 1.674, 1.067, 0.724 ns
    * - ``clk_fabric``
      - slow, typical, fast
-     - 0.577 to 0.660, 0.367 to 0.414, 0.246 to 0.279 ns
-     - 0.693, 0.447, 0.307 ns
+     - 0.571 to 0.654, 0.362 to 0.408, 0.242 to 0.275 ns
+     - 0.687, 0.445, 0.308 ns
 
 The insertion delays are the router's ``report_clock_latency`` on the final
 database with each corner's parasitics view, over every register and SRAM
 clock pin, with the 5% derates of the constraints (``make views-readback``,
-``readback/block_latency_CORNER.txt``, release 1.3). The means are the sign-off's, from its clocks check on the same layout
-(``build/signoff/dsf`` of the release 1.3 run), and a top balances
-to them. The timing models and the reference pins of the constraints views
+``readback/block_latency_CORNER.txt`` of the release 1.5 run). The means
+are the sign-off's, from its clocks check on the same layout
+(``build/signoff/dsf_150`` of the release 1.5 run), and a top balances to
+them. The timing models and the reference pins of the constraints views
 were written by the router, whose extraction and timer are not the
 sign-off's. We have not compared the two trees' arrivals register by
 register.
@@ -213,7 +231,7 @@ the router in a top that holds only the block, and the block's own figures
 come from the router on the final database with the same corner's parasitics
 view and the 5% derates of the constraints. Both are written by
 ``make views-readback`` (``readback/port_timing.rst``). The figures are those
-of release 1.3 (``runs/release_1_3.rst``).
+of the release 1.5 run.
 
 .. list-table::
    :header-rows: 1
@@ -226,142 +244,143 @@ of release 1.3 (``runs/release_1_3.rst``).
      - Clock to output, min (ns)
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - slow
-     - 1.035 / 1.032
-     - 0.101 / 0.101
-     - 1.936 / 2.033
-     - 1.178 / 1.119
+     - 0.897 / 0.891
+     - 0.149 / 0.149
+     - 2.318 / 2.434
+     - 1.192 / 1.132
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - typ
-     - 0.607 / 0.604
-     - 0.076 / 0.076
-     - 1.165 / 1.223
-     - 0.733 / 0.696
+     - 0.531 / 0.527
+     - 0.096 / 0.096
+     - 1.391 / 1.461
+     - 0.743 / 0.706
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - fast
-     - 0.382 / 0.380
-     - 0.062 / 0.062
-     - 0.732 / 0.768
-     - 0.484 / 0.460
+     - 0.331 / 0.329
+     - 0.063 / 0.063
+     - 0.868 / 0.911
+     - 0.490 / 0.466
    * - ``dba_*``
      - slow
-     - 1.237 / 1.237
-     - 1.680 / 1.680
-     - 4.955 / 5.197
-     - 3.774 / 3.587
+     - 0.604 / 0.604
+     - 1.500 / 1.500
+     - 4.380 / 4.599
+     - 3.578 / 3.399
    * - ``dba_*``
      - typ
-     - 0.695 / 0.695
-     - 1.072 / 1.072
-     - 3.021 / 3.172
-     - 2.350 / 2.234
+     - 0.334 / 0.334
+     - 0.968 / 0.968
+     - 2.654 / 2.787
+     - 2.185 / 2.076
    * - ``dba_*``
      - fast
-     - 0.396 / 0.396
-     - 0.766 / 0.766
-     - 1.935 / 2.032
-     - 1.546 / 1.469
+     - 0.185 / 0.185
+     - 0.662 / 0.662
+     - 1.678 / 1.762
+     - 1.419 / 1.348
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - slow
-     - -0.130 / -0.130
-     - 1.534 / 1.534
-     - 6.065 / 6.359
-     - 4.460 / 4.237
+     - 0.294 / 0.294
+     - 1.619 / 1.619
+     - 5.550 / 5.819
+     - 4.482 / 4.260
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - typ
-     - -0.185 / -0.185
-     - 1.026 / 1.026
-     - 3.651 / 3.831
-     - 2.678 / 2.544
+     - 0.051 / 0.051
+     - 1.038 / 1.038
+     - 3.347 / 3.513
+     - 2.680 / 2.546
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - fast
-     - -0.221 / -0.221
-     - 0.717 / 0.717
-     - 2.306 / 2.421
-     - 1.710 / 1.624
+     - -0.076 / -0.076
+     - 0.694 / 0.694
+     - 2.127 / 2.232
+     - 1.700 / 1.615
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - slow
-     - 1.119 / 1.119
-     - -0.710 / -0.710
-     - 1.752 / 1.839
-     - 1.665 / 1.582
+     - 0.587 / 0.587
+     - -0.274 / -0.274
+     - 2.650 / 2.783
+     - 2.449 / 2.327
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - typ
-     - 0.619 / 0.619
-     - -0.360 / -0.360
-     - 1.053 / 1.106
-     - 0.993 / 0.943
+     - 0.317 / 0.317
+     - -0.116 / -0.116
+     - 1.567 / 1.645
+     - 1.421 / 1.350
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - fast
-     - 0.328 / 0.328
-     - -0.174 / -0.174
-     - 0.664 / 0.697
-     - 0.635 / 0.603
+     - 0.158 / 0.158
+     - -0.039 / -0.039
+     - 0.958 / 1.006
+     - 0.888 / 0.844
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - slow
-     - -0.190 / -0.190
-     - 0.533 / 0.533
-     - 4.304 / 4.516
-     - 4.253 / 4.040
+     - 0.322 / 0.322
+     - 0.117 / 0.117
+     - 4.254 / 4.466
+     - 4.229 / 4.019
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - typ
-     - -0.139 / -0.139
-     - 0.351 / 0.351
-     - 2.560 / 2.687
-     - 2.528 / 2.402
+     - 0.174 / 0.174
+     - 0.093 / 0.093
+     - 2.528 / 2.654
+     - 2.507 / 2.382
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - fast
-     - -0.114 / -0.114
-     - 0.247 / 0.247
-     - 1.602 / 1.682
-     - 1.584 / 1.504
+     - 0.098 / 0.098
+     - 0.066 / 0.066
+     - 1.577 / 1.655
+     - 1.568 / 1.490
    * - ``tm_*``
      - slow
-     - 0.316 / 0.316
-     - 1.772 / 1.772
-     - 4.505 / 4.728
-     - 4.427 / 4.208
+     - 0.096 / 0.096
+     - 1.785 / 1.785
+     - 3.487 / 3.659
+     - 3.465 / 3.291
    * - ``tm_*``
      - typ
-     - 0.173 / 0.173
-     - 1.123 / 1.123
-     - 2.810 / 2.950
-     - 2.772 / 2.635
+     - -0.024 / -0.024
+     - 1.132 / 1.132
+     - 2.190 / 2.297
+     - 2.177 / 2.068
    * - ``tm_*``
      - fast
-     - 0.088 / 0.088
-     - 0.742 / 0.742
-     - 1.861 / 1.954
-     - 1.844 / 1.753
+     - -0.088 / -0.088
+     - 0.760 / 0.760
+     - 1.468 / 1.540
+     - 1.465 / 1.392
    * - ``xgmii_*``
      - slow
      - 
      - 
-     - 2.497 / 2.621
-     - 2.019 / 1.918
+     - 2.616 / 2.746
+     - 2.232 / 2.120
    * - ``xgmii_*``
      - typ
      - 
      - 
-     - 1.514 / 1.589
-     - 1.254 / 1.192
+     - 1.567 / 1.645
+     - 1.367 / 1.299
    * - ``xgmii_*``
      - fast
      - 
      - 
-     - 0.969 / 1.017
-     - 0.827 / 0.786
+     - 0.989 / 1.038
+     - 0.883 / 0.839
 
-Setup and hold of the models equal the block's own to within 4 ps at every
+Setup and hold of the models equal the block's own to within 6 ps at every
 corner (the AHB address-phase inputs, whose paths pass a gate or two, are the
 widest). Their clock-to-output delays are 5% shorter at the maximum and 5%
 longer at the minimum, because the router keeps the derates of the
 constraints in the models' checks but not in their delay arcs. A top that
 derates the model's cell delays by 0.95 early and 1.05 late gets the block's
-own figures again, within 9 ps at slow and 3 ps at typical and fast over
-every port (``make views-readback``, ``readback/summary.txt``). The hold figures are large on the ``tm_*`` and ``dba_*`` inputs
-(1.77 and 1.68 ns at slow), since their paths are short against the core
-tree's insertion delay, and the top's hold margin at these ports comes from
-its own clock insertion to the sending registers.
+own figures again, within 8 ps at slow, 5 ps at typical and 3 ps at fast
+over every port (``make views-readback``, ``readback/summary.txt``). The hold
+figures are large on the ``tm_*`` and ``dba_*`` inputs (1.78 and 1.50 ns at
+slow), since their paths are short against the core tree's insertion delay,
+and the top's hold margin at these ports comes from its own clock insertion
+to the sending registers.
 
 ``rst_core_n`` and ``rst_line_n`` have a setup arc only and no budget. Inside
 the block they are bounded by a 6.4 ns maximum delay to their synchronizers.
@@ -443,8 +462,8 @@ The block has one supply net, VDD at 1.20 V (1.08 V at the slow corner and
 1.32 V at the fast corner), and its ground VSS. The SRAMs' array supply is
 joined to VDD inside the block. Each rail enters at five TopMetal2 taps, and
 the two rails' taps sit side by side. The currents are those of the
-sign-off's IR check at the virus power of 91.7 mW (``dsf_top_taps.txt`` of
-the views, from ``build/signoff/dsf/ir`` of the release 1.3 run).
+sign-off's IR check at the virus power of 95.8 mW (``dsf_top_taps.txt`` of
+the views, from ``build/signoff/dsf_150/ir`` of the release 1.5 run).
 
 .. list-table::
    :header-rows: 1
@@ -461,50 +480,50 @@ the views, from ``build/signoff/dsf/ir`` of the release 1.3 run).
      - y 821 to 837
      - y 781 to 797
      - 16 um
-     - 16.6 mA
-     - 16.7 mA
+     - 17.2 mA
+     - 17.4 mA
    * - W2
      - west, north arm
      - y 1,918 to 1,938
      - y 1,886 to 1,906
      - 20 um
-     - 22.3 mA
-     - 22.5 mA
+     - 22.8 mA
+     - 23.2 mA
    * - S1
      - south
      - x 439 to 455
      - x 463 to 479
      - 16 um
-     - 11.1 mA
-     - 11.6 mA
+     - 11.8 mA
+     - 12.2 mA
    * - S2
      - south
      - x 1,241 to 1,257
      - x 1,265 to 1,281
      - 16 um
-     - 12.5 mA
-     - 12.0 mA
+     - 13.3 mA
+     - 12.8 mA
    * - S3
      - south
      - x 2,044 to 2,060
      - x 2,068 to 2,084
      - 16 um
-     - 13.9 mA
-     - 13.6 mA
+     - 14.7 mA
+     - 14.3 mA
 
-The taps carry 76.4 mA per rail in all, which is the virus power at 1.2 V.
+The taps carry 79.9 mA per rail in all, which is the virus power at 1.2 V.
 The notch edges have no tap, because the PCS grid owns that boundary, and
 neither do the north and east edges. The chip top's TopMetal2 wires that meet
 the taps keep 5 um from the block's straps where they run parallel for over
 50 um (the kit's TM2.bR).
 
 The specification limits the static drop to 2% per rail at 1.25 times the
-virus power. In the release 1.3 run the block itself drops 0.311% on VDD
-and 0.301% on VSS at the virus power, measured from its taps. The drop is
-linear in current, so at 1.25 times the virus power (95.5 mA per rail) the
-block uses 0.39% and 0.38%, a fifth of the 2%. Since the drops of the
+virus power. In the release 1.5 run the block itself drops 0.342% on VDD
+and 0.309% on VSS at the virus power, measured from its taps. The drop is
+linear in current, so at 1.25 times the virus power (99.8 mA per rail) the
+block uses 0.43% and 0.39%, about a fifth of the 2%. Since the drops of the
 levels add, the chip top's grid from the pads to the taps may drop at most
-1.61% on VDD and 1.62% on VSS at that current, if the chip keeps the 2% limit
+1.57% on VDD and 1.61% on VSS at that current, if the chip keeps the 2% limit
 for the whole path.
 
 Scan
@@ -512,7 +531,8 @@ Scan
 
 Every flop is a scan flop, and every clock gate is tested through
 ``scan_en``. The eight chains are balanced within their domains and stitched
-by location (``build/flow/reports/scan_chains.txt`` of the scan stitch stage, release 1.3).
+by location (``build/flow/reports/scan_chains.txt`` of the scan stitch stage,
+release 1.5 run).
 
 .. list-table::
    :header-rows: 1
@@ -524,19 +544,19 @@ by location (``build/flow/reports/scan_chains.txt`` of the scan stitch stage, re
    * - 0 to 5
      - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk_core``
-     - 2,494 or 2,495
+     - 2,493 or 2,494
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_line``
-     - 1,841
+     - 1,840
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_fabric``
-     - 224
+     - 221
 
 Shift runs at 25 MHz on all three clocks, with ``test_mode`` and ``scan_en``
-at 1 (``dsf_top_shift.sdc``). The release 1.3 run passed shift mode with
-+1.147 ns of setup and +0.103 ns of hold. ``test_mode`` is static during a
+at 1 (``dsf_top_shift.sdc``). The release 1.5 run passed shift mode with
++0.773 ns of setup and +0.118 ns of hold. ``test_mode`` is static during a
 test and also bypasses the reset synchronizers. ``scan_en`` selects shift (1)
 or capture (0). ``test_mode``, ``scan_en`` and ``scan_in`` must be 0 in
 functional operation, and their budgets in that mode are those of the table
@@ -551,13 +571,14 @@ layer's filler datatype (22). Activ fill is added to the GDS alone, since the
 database has no Activ layer. All fill lies in the top cell, at least 1 um
 inside the L, and none in the notch. GatPoly, TopMetal1 and TopMetal2 already
 lie within their ranges and get no fill. ``runs/fill.rst`` gives the rules
-and the run.
+and the run, and ``build/flow/fill/merge.log`` of the release 1.5 run the
+densities.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Density over the L (release 1.3)
+     - Density over the L (release 1.5)
      - Kit's global range
    * - Activ
      - 42.1%
@@ -569,13 +590,13 @@ and the run.
      - 49.4%
      - 35% to 60%
    * - Metal2
-     - 42.3%
+     - 43.2%
      - 35% to 60%
    * - Metal3
-     - 39.9%
+     - 40.0%
      - 35% to 60%
    * - Metal4
-     - 49.4%
+     - 48.8%
      - 35% to 60%
    * - Metal5
      - 47.8%
@@ -591,31 +612,49 @@ The GDS carries the L outline on prBoundary's drawing datatype (189/0), which
 the kit's density deck takes as the block's area. The deck still flags the
 800 um windows that reach over the notch, because it judges them by their
 coverage of the whole window. Its own markers give every such window's
-coverage inside the L at 30.6% or more against 25% (release 1.3). The chip top judges those
-windows with the PCS's fill in the notch.
+coverage inside the L at 31.08% or more against 25% (release 1.5 run,
+``make check-density-windows``). The chip top judges those windows with the
+PCS's fill in the notch.
 
 The sign-off times the layout from a DEF read without its fill. The fill adds
-6.1% to the total wire capacitance in the router's extraction (1,314.3 pF before fill, 1,394.6 pF
-with it, release 1.3), and the timing
-with fill is bounded from that extraction (``make check-fill-timing``).
+6.2% to the total wire capacitance in the router's extraction (1,267.5 pF
+before fill, 1,346.2 pF with it, release 1.5 run, ``make fill-capacitance``),
+and the timing with fill is bounded from that extraction
+(``make check-fill-timing``).
 
 Spare cells and ECOs
 --------------------
 
-Release 1.3 is laid out with 14 spare groups, the base for later metal-only
-ECOs. Twelve are ordinary groups, one at the densest spot of each unit of 100
-cells or more: two scan flops with reset, two each of NAND2, NOR2, A21OI,
-O21AI, inverter and ``sg13g2_buf_4``, one XNOR2 or XOR2, one MUX2, one
-``sg13g2_dlygate4sd3_1`` and two antenna diodes, with five tie cells. The core
-and line register blocks each hold one more group sized for two new register
-fields (release 1.1's one field took 25 gates and 6 buffers at the core
-register block): six scan flops, ten each of NAND2 and NOR2, six each of A21OI
-and O21AI, four MUX2, one XNOR2, one XOR2, four inverters, twelve
-``sg13g2_buf_4``, two delay cells and two diodes. The 446 spare cells take
-6,111 um2, 0.40% of the placed cell area at the spare stage and 0.37% of the cell
-area at sign-off. The flops are clocked by the domain
-of the logic around them and sit in that domain's chains. Cell names begin
-``spare_core_``, ``spare_line_`` or ``spare_fabric_`` and the group number.
+Release 1.5's layout is the base for the next metal-only ECOs, so its spare
+groups are spread for reach. Every logic cell must lie within 300 um of a
+group, measured as a wire runs, with all groups together at 0.3% to 0.4% of
+the placed cell area (``make check-spare-reach``). The core and line register
+blocks each hold one group sized for two new register fields (release 1.1's
+one field took 25 gates and 6 buffers at the core register block): six scan
+flops, ten each of NAND2 and NOR2, six each of A21OI and O21AI, four MUX2, one
+XNOR2, one XOR2, four inverters, twelve ``sg13g2_buf_4``, two delay cells and
+two diodes. Every other unit of 100 cells or more gets an ordinary group of
+one scan flop with reset, one each of NAND2, NOR2, A21OI, O21AI, inverter,
+``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``, and one diode. Reach groups then
+go wherever a logic cell or a stretch of row lies more than 275 um from every
+group, which leaves room for the moves of detailed placement. Each takes as
+many cells of a list that starts with a buffer and a diode as the budget
+leaves. Every input is tied low, at most 8 to a tie cell. The flops are
+clocked by the domain of the logic around them and sit in that domain's
+chains. Cell names begin ``spare_core_``, ``spare_line_`` or ``spare_fabric_``
+and the group number.
+
+The release 1.5 run placed 79 groups of 469 cells in 5,517.6 um2, 0.364% of
+the placed cell area at the spare stage (``build/flow/reports/spares.txt``).
+The register blocks hold 79 cells each, and the AHB slave, builder, core
+bridge, line bridge, line transmitter, local time, MPCP buffer, queue
+manager, statistics and transmit FIFO one ordinary group of 11 cells each.
+The 67 reach groups hold one ``sg13g2_buf_4``, one diode and a tie cell
+each, 39 of them in the queue manager, 14 in the builder, 5 in the transmit
+FIFO, 4 in the MPCP buffer, 2 each in the line transmitter and statistics
+and one in the line register block. On the final layout the spares take
+0.335% of the cell area, and the farthest logic cell lies 290.5 um from a
+group (``make check-spare-reach``).
 
 .. list-table::
    :header-rows: 1
@@ -632,55 +671,60 @@ of the logic around them and sit in that domain's chains. Cell names begin
      - BUF4
      - DLY
      - Diodes
+     - Tie-low
    * - core
-     - 22
-     - 26
-     - 26
-     - 4 / 6
      - 12
-     - 22
-     - 22
-     - 20
-     - 28
-     - 10
-     - 18
-   * - line
-     - 10
-     - 14
-     - 14
-     - 2 / 2
-     - 6
-     - 10
-     - 10
-     - 8
      - 16
+     - 16
+     - 1 / 1
      - 4
-     - 6
+     - 12
+     - 12
+     - 10
+     - 82
+     - 8
+     - 72
+     - 91
+   * - line
+     - 9
+     - 13
+     - 13
+     - 1 / 1
+     - 4
+     - 9
+     - 9
+     - 7
+     - 18
+     - 5
+     - 8
+     - 24
    * - fabric
-     - 4
-     - 4
-     - 4
-     - 2 / 0
+     - 1
+     - 1
+     - 1
+     - 0 / 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
      - 2
-     - 4
-     - 4
-     - 4
-     - 4
-     - 2
-     - 4
 
-By unit, the core and line register blocks hold 103 spares each (a group of
-each kind), and the AHB slave, builder, core bridge, line bridge, line
-transmitter, local time, MPCP buffer, queue manager, statistics and transmit
-FIFO one ordinary group of 24 cells each.
+Release 1.3's layout held 14 groups of 446 cells, an ordinary group of 24
+cells at the densest spot of each unit of 100 cells or more and the two
+register groups. Release 1.4, the ECO on that layout, took 61 of them, 52
+cells of the patch cone and 9 buffers (``runs/eco_1_4.rst``). No group lay
+within 200 um of the free list's north end, so ``free_cells[0]`` and ``[1]``
+ran 537 um unbuffered to the new zero detect, which is why release 1.5
+spreads its groups.
 
-Release 1.4 is the first ECO on this layout, and takes 61 spares: 52 cells
-of the patch cone and 9 buffers (``runs/eco_1_4.rst``). The core register
-block's two-field group gave the three new flops and 31 cells in all, and has
-3 spare flops, 10 BUF4, 4 MUX2, 4 NOR2, 3 inverters, 2 NAND2, one O21AI, one
-XNOR2, one XOR2 and no A21OI left, besides its delay cells and diodes. The
-next register field there would draw on the ordinary groups nearby. An ECO on this layout is run as
-follows.
+``make signoff`` writes the release layout's fingerprint to
+``build/flow/fingerprint.txt``. ``eco/base_fingerprint.txt`` still names
+release 1.3's commit (``478ce59``) and is written again for release 1.5
+(``make base-fingerprint``) before the first ECO on this layout. An ECO is
+run as follows.
 
 1. ``eco/base_fingerprint.txt`` names the base's commit and holds its fingerprint. The change is written as a
    patch in ``eco/`` on that commit's ``rtl/``, ``tb/``, ``formal/`` and ``design.json``, and on nothing else.
@@ -704,20 +748,8 @@ follows.
    ECO layout must still equal the base's fingerprint.
 4. The ECO's own sign-off configuration (``signoff/dsf_eco.toml``) judges it, with ``[frozen]`` holding
    placement, base layers, clock tree, pins and outline to the base, and equivalence against the new RTL's
-   synthesis. ``make signoff`` runs all of this, then our own checks on the copy and the views.
-
-Release 1.5's layout spreads its groups for reach, since it is the next
-base: every logic cell must lie within 300 um of a group, measured as a wire
-runs, with all groups together at 0.3% to 0.4% of the placed cell area
-(``make check-spare-reach``). The register blocks keep their two-field groups
-and no ordinary one. Every other unit of 100 cells or more gets an ordinary
-group of one scan flop, one each of NAND2, NOR2, A21OI, O21AI, inverter,
-``sg13g2_buf_4`` and delay cell, and one diode. Reach groups then go
-wherever a logic cell or a stretch of row lies more than 275 um from every
-group, which leaves room for the moves of detailed placement. Each takes as
-many cells of a list that starts with a buffer and a diode as the budget
-leaves. The development layout holds 79 groups of 469 cells, its 67 reach
-groups one ``sg13g2_buf_4`` and one diode each.
+   synthesis. Since release 1.5, ``make signoff`` builds and judges the release layout alone and runs no
+   ECO.
 
 What the chip top provides
 --------------------------
@@ -741,15 +773,13 @@ Hand-off
 --------
 
 The block is handed over at ``LLID_COUNT`` 16 with these views of the final
-database. ``make views`` writes them to ``build/views`` (``VIEWS_DIR``), from
-the layout in ``FLOW_DIR``; ``make signoff`` takes the ECO layout of release
-1.4 in ``build/eco/flow``, and ``MANIFEST.txt`` there lists each file with
-its size, the build's commit and the sign-off run that judged the layout
-(``VIEWS_RUN``, by default ``build/signoff/dsf``, and ``build/signoff/dsf-eco``
-in ``make signoff``). Each view that the router
-writes comes from a session of its own, since with several corners loaded the
-fast timing view would take the slow corner's clock-to-output delays. The
-timing views leave out the block's own input drivers, which the chip top's
+database. ``make views`` writes them to ``build/views`` (``VIEWS_DIR``) from
+the layout in ``FLOW_DIR`` (``build/flow``), and ``MANIFEST.txt`` there lists
+each file with its size, the build's commit and the sign-off run that judged
+the layout (``VIEWS_RUN``, by default ``build/signoff/dsf_150``). Each view
+that the router writes comes from a session of its own, since with several
+corners loaded the fast timing view would take the slow corner's
+clock-to-output delays. The timing views leave out the block's own input drivers, which the chip top's
 cells replace, and they leave out exceptions that name a ``-through`` or
 ``-to`` point, so they can read slightly tighter than the block's own timing.
 
@@ -794,13 +824,16 @@ flow's extraction itself. The slow and fast ones take its capacitance times
 and minimum RC from the same rules.
 
 The activity is the sign-off's power workload, the testbench run
-``+test=virus`` with simulator seed 1, counted on the final netlist from
-3,133.8 to 11,460.2 ns. ``dsf_top_virus.txt`` gives the commands that repeat
-it. Read by OpenSTA with the netlist, typical SPEF and functional
-constraints views, it gives 92.96 mW against the sign-off's 91.70 mW
-(release 1.3). The
-maps before the fixes are those of the first grid (whole-1), and the maps
-after them are drawn from the sign-off run of this layout.
+``+test=virus`` with simulator seed 1 and ``clk_core`` at 6.6667 ns, counted
+on the final netlist from 2,859.6 to 10,438.8 ns (release 1.5 run).
+``dsf_top_virus.txt`` gives the commands that repeat it. Read by OpenSTA with
+the netlist, typical SPEF and functional constraints views, it gives
+97.10 mW against the sign-off's 95.85 mW (``readback/summary.txt`` of the
+release 1.5 run). At 150 MHz the virus opens 114 of the 115 clock gates. The
+statistics gate of index 15 stays closed, because the line reset cuts that
+index's only frame of the window (``runs/layout_1_5.rst``). The maps before
+the fixes are those of the first grid (whole-1), and the maps after them are
+drawn from the sign-off run of this layout.
 
 ``make views-readback`` reads every view back once, each in a session of its
 own, and writes ``readback/summary.txt``:
