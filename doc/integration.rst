@@ -32,9 +32,12 @@ that run unless another release is named. For the chip top, these change:
 - The spare groups are spread so that every logic cell lies within 300 um of
   one, because this layout is the base of the next metal-only ECOs.
 
-We compared the views with release 1.4's (``scripts/view_compare.py``), whose
-abstract the release 1.4 run found equal to release 1.3's. The script reports
-faults, and they come from the new layout behind the same boundary:
+We compared the views with release 1.4's (``scripts/view_compare.py``). The
+views of release 1.4's release run were not kept, so release 1.4's side is the
+views of its development ECO build at ``f3dc4f4``, whose layout equalled the
+release's fingerprint and whose abstract the release 1.4 run found equal to
+release 1.3's. The script reports faults, and they come from the new layout
+behind the same boundary:
 
 - The abstract keeps its size, all 450 pins with their shapes and layers,
   the supply taps and the obstructions. The script reports it as changed
@@ -721,10 +724,10 @@ ran 537 um unbuffered to the new zero detect, which is why release 1.5
 spreads its groups.
 
 ``make signoff`` writes the release layout's fingerprint to
-``build/flow/fingerprint.txt``. ``eco/base_fingerprint.txt`` still names
-release 1.3's commit (``478ce59``) and is written again for release 1.5
-(``make base-fingerprint``) before the first ECO on this layout. An ECO is
-run as follows.
+``build/flow/fingerprint.txt``. ``eco/base_fingerprint.txt`` holds the same
+lines with release 1.5's commit (``026e9e2``), written from the release
+run's build, and ``make base`` rebuilds that layout from the commit and
+compares it (``runs/release_1_5.rst``). An ECO is run as follows.
 
 1. ``eco/base_fingerprint.txt`` names the base's commit and holds its fingerprint. The change is written as a
    patch in ``eco/`` on that commit's ``rtl/``, ``tb/``, ``formal/`` and ``design.json``, and on nothing else.
