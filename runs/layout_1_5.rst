@@ -177,3 +177,26 @@ reset inside it, one data frame cut and the run passing. The plan lets ``design.
 the locked limits name the power workload ``test=virus``, and a sign-off run of the power check with
 ``+test=virus +virus_reset_after=940`` stopped on it (``power.workload is plusargs, or one of the bench's
 runs``). The virus run therefore keeps its plusargs, and the closed gate stands in ``tb/pending``.
+
+Register places
+---------------
+
+The plan asks the placement to keep each class's registers together: the row select and the realignment at
+the spine's mouth, the queue table beside the free list. No run here constrained them, and ``make
+register-places`` on the release layout (equal to a5) shows that the placer did not gather them::
+
+  registers                                 count   mean x   mean y  spread x  spread y
+  row select (builder read pointers)            9   1947.7   1273.0     168.5      64.3
+  realignment input registers                 256   1206.9   1450.6    1230.2     136.1
+  builder input queue                        2816   1798.7   1037.8    1727.5    1054.6
+  queue table                                 450    142.0    886.5     177.6     895.9
+  free list                                   338    192.6   1668.9     341.8    1557.4
+  row select (builder read pointers) to realignment input registers: 761.9 um between the means
+  queue table to free list: 784.1 um between the means
+
+The realignment's input registers run along the top of the banks, and the input queue's 2,816 registers
+spread round the bank array with the builder, so the row select gathers its words over long wires (the worst
+path has a 217 fF repeater net and an ``and4_2`` on 183 fF). The queue table and the free list both lie in
+the west strip, 784 um apart. Both classes close at sign-off (row select +0.288 ns, the queue table and free
+list above +0.48 ns after the tree), so we left the placement as it is in this release. Fencing the builder's
+queue and realignment at the spine's mouth is the next step if the margin is needed.
