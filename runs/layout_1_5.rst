@@ -12,9 +12,10 @@ Paths first
 -----------
 
 Before any change the merged RTL was synthesised at 6.6667 ns and placed with scan flops, clock gates, 5% OCV
-and 220 ps of uncertainty in (run a1). ``make endpoints-STAGE ENDPOINT_SLACK=0.6`` grouped the core clock's
-endpoints by unit and path class at each stage. Worst slack of each class, in ns (count of endpoints under
-0 ns in parentheses where any):
+and 220 ps of uncertainty in (run a1; the tree's column is a2's, whose placement equals a1's). ``make endpoints-STAGE ENDPOINT_SLACK=0.6`` grouped the core clock's
+endpoints by unit and path class at each stage, and the last column gives the release layout after the route
+repair's second round (``make endpoints-route_hold``). Worst slack of each class, in ns (count of endpoints
+under 0 ns in parentheses where any):
 
 .. list-table::
    :header-rows: 1
@@ -23,19 +24,24 @@ endpoints by unit and path class at each stage. Worst slack of each class, in ns
      - Global placement, before repair
      - Detailed placement, after repair
      - After the clock tree
+     - Routed, release layout
    * - row select into the realignment (``u_builder.read_row`` to ``u_realign.in_data``)
      - -0.139 (3)
      - above +0.6
      - +0.431
+     - +0.314
    * - SRAM read data to its output register (banks, MPCP buffer)
      - +0.571
      - +0.364
      - +0.187
+     - +0.417
    * - queue table and free list update
      - above +0.6
      - above +0.6
      - +0.483
+     - above +0.6
    * - bank read data to the realignment and the FIFO
+     - above +0.6
      - above +0.6
      - above +0.6
      - above +0.6
@@ -197,6 +203,6 @@ register-places`` on the release layout (equal to a5) shows that the placer did 
 The realignment's input registers run along the top of the banks, and the input queue's 2,816 registers
 spread round the bank array with the builder, so the row select gathers its words over long wires (the worst
 path has a 217 fF repeater net and an ``and4_2`` on 183 fF). The queue table and the free list both lie in
-the west strip, 784 um apart. Both classes close at sign-off (row select +0.288 ns, the queue table and free
-list above +0.48 ns after the tree), so we left the placement as it is in this release. Fencing the builder's
+the west strip, 784 um apart. Both classes close (row select +0.288 ns at sign-off, the queue table and free
+list above +0.6 ns after routing), so we left the placement as it is in this release. Fencing the builder's
 queue and realignment at the spine's mouth is the next step if the margin is needed.
