@@ -209,9 +209,9 @@ check-gate-open:
 	  else cat $(CHECKS_DIR)/gate_open.txt; fi; exit $$status
 
 # The same activity with one opening gate of the transmit FIFO, or of the builder where the FIFO has none, held
-# closed must fail on that gate alone. The entry keeps its Tcl escapes, so awk reads it from a file.
+# closed must fail on that gate, with exactly one gap more than the check gives on the activity as it is. The
+# entry keeps its Tcl escapes, so awk reads it from a file.
 GATE_BAD = $(CHECKS_DIR)/gate_open_bad
-GATE_BAD_COUNTS = unlisted gaps 1, stale entries 0, unmatched patterns 0, faults 0$$
 check-gate-open-bad:
 	mkdir -p $(GATE_BAD)
 	awk '$$1 == "set" && $$2 ~ /\.u_cell\.GCLK\)"$$/ && substr($$3, 2) + 0 > 0 { \
@@ -227,7 +227,13 @@ check-gate-open-bad:
 	grep '^FAIL\|^FAULT\|^GATE-OPEN' $(GATE_BAD)/result.txt
 	grep -qF "FAIL unlisted gap: $$(cat $(GATE_BAD)/gate.txt) never opens" $(GATE_BAD)/result.txt \
 	  || { echo "the check did not name $$(cat $(GATE_BAD)/gate.txt)"; exit 1; }
-	$(call expect_failure,$(GATE_BAD)/result.txt,$(GATE_BAD_COUNTS))
+	$(call gate_open,$(GATE_ACTIVITY)) > $(GATE_BAD)/as_is.txt; \
+	gaps=$$(sed -n 's/^GATE-OPEN .*unlisted gaps \([0-9]*\), .*/\1/p' $(GATE_BAD)/as_is.txt); \
+	test -n "$$gaps" || { echo "no gap count in the check on the activity as it is"; exit 1; }; \
+	echo "gaps: $$gaps in the activity as it is, $$((gaps + 1)) expected with the gate held"; \
+	grep -q "unlisted gaps $$((gaps + 1)), stale entries 0, unmatched patterns 0, faults 0$$" $(GATE_BAD)/result.txt \
+	  || { echo "the check did not fail as expected on its bad input"; tail -20 $(GATE_BAD)/result.txt; exit 1; }
+
 # WIRE LENGTH BY CLASS
 # Routed length of clock and signal nets by layer, read from the final DEF. A DEF cut inside its nets must fail.
 wire-length:
