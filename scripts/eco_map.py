@@ -272,6 +272,13 @@ def main():
         spare_reset = base.source(base.pins[spare].get(RESET_PIN)) if RESET_PIN in base.pins[spare] else None
         return spare_clock[0] == need[0] and not spare_clock[2] and spare_reset == need[1]
 
+    # An inverter on the constant input is the cone's constant 1, which must be an idle spare inverter: a stand-in
+    # with every input tied low gives 1 as well, but the constants check holds a 1 to an inverter alone.
+    def stand_ins(cell, connections):
+        if cell == "sg13g2_inv_1" and inputs.get(connections.get("A")) == TIE_LOW:
+            return []
+        return STAND_INS.get(cell, [])
+
     order = sorted(cells, key=lambda item: (CLOCK_PIN not in item[2], len(free.get(TWINS.get(item[0], item[0]), []))))
     chosen = {}
     notes = []
@@ -284,7 +291,7 @@ def main():
         tx, ty = targets[name]
         best = None
         # A spare of the cell's own type in reach, the nearest; else the nearest stand-in in reach.
-        for kind, pins in [(spare_cell, None)] + STAND_INS.get(cell, []):
+        for kind, pins in [(spare_cell, None)] + stand_ins(cell, connections):
             for spare in free.get(kind, []):
                 if spare in taken:
                     continue
@@ -346,7 +353,7 @@ def main():
         cell, connections = cell_of[name]
         need = requirement(cell, connections)
         found = []
-        for kind, pins in [(TWINS.get(cell, cell), None)] + STAND_INS.get(cell, []):
+        for kind, pins in [(TWINS.get(cell, cell), None)] + stand_ins(cell, connections):
             for spare in free.get(kind, []):
                 if not same_domain(spare, need):
                     continue
