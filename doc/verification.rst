@@ -865,7 +865,12 @@ between commit and first read. ``make bench-latency-bad`` runs it alone (one
 build and the ``virus`` run, 5 minutes), and the run fails on both latency
 rules: the first frame is read 6 cycles after its commit with idle banks in
 the 5th, and the fourth and fifth frames 15 cycles after their first bank
-write. The other 17 were not run again on the 150 MHz RTL. Verilator runs
+write. At 150 MHz all but one are caught on release 1.5's RTL (the release
+commit, four shards side by side). The descriptor queue's depth fault is
+missed by its ``mixed`` run, which no longer fills that queue while its entry
+is held, and stays in the list as a miss. At 7.2727 ns the same build catches
+it in ``mixed``, and at 6.6667 ns eight other runs do, so a 19th entry plants
+the same fault for the ``virus`` run, which catches it. Verilator runs
 the RTL's own immediate assertions, which stop a run at their first failure,
 so these runs go on past them to reach the checkers. Only the check for a
 descriptor that returns to a reader frame lacking its own has not been seen

@@ -55,3 +55,12 @@ r14-eco2,ECO with the buffers taking a load off nets at the fanout limit; develo
 r14-trial1,trial patch eco_trial.patch on the base: a constant 1 from an idle spare inverter; 2 edits; FINGERPRINT EQUAL,0.368,0.000,0.130,n/a,74 (notch pin shorts),2580924
 r14-trial2,trial patch eco_trial_upper.patch on the base: 10 cells and a constant 0 from a tie-low net; 46 edits; FINGERPRINT EQUAL,0.113,0.000,0.130,n/a,74 (notch pin shorts),2580924
 release-1.4,make signoff from a clean checkout of 3b4ea26: base rebuilt from 478ce59 (FINGERPRINT EQUAL); ECO of eco/free_list_empty.patch with 61 spares (FINGERPRINT EQUAL); SIGNOFF OPEN on density windows over the notch; power 91.7 mW; gate-open 115 of 115; own checks; rate and read-back pass; --release fails on drc alone with record 37 of 37,0.338,0.000,0.103,0 raw,22,2580924
+r15-a1,route repair at 150 MHz: release 1.4's RTL and release 1.3's flow; worst path the SRAM read of u_bank3 (flow's own scaled figures),0.083,0.000,0.125,n/a,74 (notch pin shorts),n/a
+r15-a2,route repair with the SRAM clock pins moved up the tree; development sign-off: setup +0.125 (row select) and hold +0.120; SIGNOFF FAIL on the density windows and the missing record row; fill bound -0.096 on a scan connection,0.125,0.000,0.120,n/a,22,n/a
+r15-a3,route repair with spare groups spread for reach; u_bank1's high SRAM left at the end of a single-load buffer string,0.033,0.000,0.120,n/a,74 (notch pin shorts),n/a
+r15-a4,route repair with the SRAM move taking the top of such strings,0.201,0.000,0.120,n/a,74 (notch pin shorts),n/a
+r15-a5,route repair at 0.3 ns setup margin with late clock branches upsized from 0.15 ns; development sign-off SIGNOFF FAIL on the density windows and the missing record row; fill bound +0.183,0.288,0.000,0.118,n/a,22,2571027
+release-1.5,make signoff from a clean checkout of 026e9e2 (layout equal to r15-a5): SIGNOFF OPEN on density windows over the notch; power 95.8 mW; gate-open 114 of 115; rate with both sinks and read-back pass,0.288,0.000,0.118,0 raw,22,2571027
+r15-base,make base: release 1.5's layout rebuilt from 026e9e2 out of the history; FINGERPRINT EQUAL (83 lines),0.314,0.000,0.120,n/a,74 (notch pin shorts),2571027
+r15-trial1,trial patch eco_trial.patch on release 1.5's base: a constant 1 from an idle spare inverter after the stand-in fix; 2 edits; FINGERPRINT EQUAL,0.314,0.000,0.120,n/a,74 (notch pin shorts),2571027
+r15-trial2,trial patch eco_trial_upper.patch on release 1.5's base: 12 gates and 2 buffers with 57 edits; 7 gates 361 to 413 um away; FINGERPRINT EQUAL; misses setup,-0.348,-0.582,0.120,n/a,74 (notch pin shorts),2571027

@@ -69,3 +69,38 @@ dsf-eco,setup_slack_ns,0.338019
 dsf-eco,synth_cells,51426
 dsf-eco,timed_endpoints,81684
 dsf-eco,wire_length_um,7.91072e+06
+dsf_150,bench_enqueue_gbps,19.05
+dsf_150,bench_virus_bank0_frames,3
+dsf_150,bench_virus_commit_waits,0
+dsf_150,bench_virus_disabled_drops,2
+dsf_150,bench_virus_disabled_index,1
+dsf_150,bench_virus_format_drops,2
+dsf_150,bench_virus_frames,368
+dsf_150,bench_virus_full_ns,10438.8
+dsf_150,bench_virus_index_drops,1
+dsf_150,bench_virus_length_drops,1
+dsf_150,bench_virus_line_reset_core_cycles,24
+dsf_150,bench_virus_line_reset_drops,1
+dsf_150,bench_virus_line_reset_line_cycles,25
+dsf_150,bench_virus_line_reset_ns,160
+dsf_150,bench_virus_line_resets,1
+dsf_150,bench_virus_mpcp,435
+dsf_150,bench_virus_mpcp_discards,10
+dsf_150,bench_virus_mpcp_format_errors,1
+dsf_150,bench_virus_spill_wait_cycles,1
+dsf_150,bench_virus_spill_wait_ns,4326.1
+dsf_150,bench_virus_start_ns,2859.6
+dsf_150,bench_virus_window_cycles,1137
+dsf_150,cell_area_um2,1.64699e+06
+dsf_150,core_area_um2,5.58722e+06
+dsf_150,die_area_um2,5.68894e+06
+dsf_150,excepted_endpoints,14856
+dsf_150,exceptions,16
+dsf_150,hold_slack_ns,0.118076
+dsf_150,max_delays_ns,6.4
+dsf_150,period_ns,6.6667
+dsf_150,power_mw,95.8452
+dsf_150,setup_slack_ns,0.288209
+dsf_150,synth_cells,51292
+dsf_150,timed_endpoints,81650
+dsf_150,wire_length_um,7.70381e+06
