@@ -403,7 +403,8 @@ Release 1.2 adds two checks that read the sign-off run's power and activity
        gaps (``GATE_GAPS``, none since release 1.3) may list a gate with its reason; then no listed gate may
        open and every pattern must match a gate
      - ``check-gate-open-bad``: the first opening gate of the transmit FIFO held closed in a copy of the
-       activity
+       activity, which must name that gate and give one gap more than the activity as it is (release 1.5's
+       virus leaves index 15's statistics gate closed, so 2 against 1)
    * - the power report summed by unit and cell class
      - ``check-power-summary``
      - every instance of the report is in the netlist and parsed, and the sums by class meet the sign-off's
