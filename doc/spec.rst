@@ -664,6 +664,14 @@ The clocks are asynchronous to each other. Hold uncertainty is 50 ps on every
 clock. In the shift mode (``scan_en`` = 1, ``test_mode`` = 1) all three clocks
 run at 40 ns from their own ports.
 
+In the core clock's tree the SRAMs are clocked early. An SRAM's read data
+reaches its output register 5.45 ns after the clock at the slow corner, most
+of the 6.67 ns period, while its address and data inputs have over 2 ns to
+spare. The tree stage therefore hangs each SRAM's clock pin higher in the
+tree, so that it arrives 0.25 to 0.40 ns before the mean of the flops at the
+slow corner (release 1.5: 0.39 ns at most from the mean, against the 0.5 ns
+that a macro is allowed).
+
 .. list-table::
    :header-rows: 1
 
