@@ -668,9 +668,11 @@ In the core clock's tree the SRAMs are clocked early. An SRAM's read data
 reaches its output register 5.45 ns after the clock at the slow corner, most
 of the 6.67 ns period, while its address and data inputs have over 2 ns to
 spare. The tree stage therefore hangs each SRAM's clock pin higher in the
-tree, so that it arrives 0.25 to 0.40 ns before the mean of the flops at the
-slow corner (release 1.5: 0.39 ns at most from the mean, against the 0.5 ns
-that a macro is allowed).
+tree, a level at a time, until it arrives 0.25 ns before the mean of the
+flops at the slow corner on the placement's estimates, and never more than
+0.40 ns before it. Routed, the largest offset of an SRAM from the mean is
+0.392 ns at the slow corner in release 1.5, against the 0.5 ns that a macro
+is allowed.
 
 .. list-table::
    :header-rows: 1
