@@ -45,10 +45,12 @@ base-fingerprint: base-build
 FROZEN_PATHS = rtl tb formal design.json
 ECO_INPUTS := $(shell git ls-files 2>/dev/null | grep -v -E '^(eco|doc|runs)/|^README')
 
-# $(call frozen_compare,FOLDER) compares FOLDER's frozen paths with the base commit's.
+# $(call frozen_compare,FOLDER) compares FOLDER's frozen paths with the base commit's. The open-item list
+# tb/pending stands beside the bench but records the sign-off's open items, which later runs add to, so it is
+# left out.
 frozen_compare = rm -rf $(1).base && mkdir -p $(1).base && : > $(1).frozen.txt \
   && git archive $(BASE_COMMIT) $(FROZEN_PATHS) | tar -x -C $(1).base || exit 1; \
-  status=0; for path in $(FROZEN_PATHS); do diff -r -q $(1).base/$$path $(1)/$$path >> $(1).frozen.txt 2>&1 || status=1; done; \
+  status=0; for path in $(FROZEN_PATHS); do diff -r -q -x pending $(1).base/$$path $(1)/$$path >> $(1).frozen.txt 2>&1 || status=1; done; \
   rm -rf $(1).base; \
   if [ $$status -ne 0 ]; then cat $(1).frozen.txt; echo "ECO STOP: $(1) differs from commit $(BASE_COMMIT) in $(FROZEN_PATHS)"; exit 1; fi
 
