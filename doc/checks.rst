@@ -334,7 +334,7 @@ added the first three, and release 1.4 the frozen sources and the constants.
    * - the copy's ``rtl/``, ``tb/``, ``formal/`` and ``design.json`` equal the base commit's before the
        patch is applied, and the patch touches nothing else
      - ``eco-source`` (in ``make eco`` and CI)
-     - ``diff -r`` of the four paths against ``git archive`` of the base commit finds nothing
+     - ``diff -r`` of the four paths against ``git archive`` of the base commit finds nothing, the open-item list ``tb/pending`` left out
      - ``eco-frozen-bad``: a copy with ``SETTLE_CYCLES`` changed in ``rtl/dsf_ahb_slave.sv`` (in CI)
    * - the patch, mapped onto spare types, gives the new netlist's next states and outputs
      - ``eco-patch``
