@@ -21,8 +21,8 @@ the row select into the realignment were closed in the layout
 commit, with an empty build folder, ended in SIGNOFF OPEN with only `drc`
 open on the density windows over the notch, which `tb/pending` lists
 (`runs/release_1_5.rst`). Each marker is an 800 um window that reaches over
-the notch, which the kit's deck judges by its coverage of the whole window;
-our own check gives every such window's coverage inside the L at 31.08% or
+the notch, which the kit's deck judges by its coverage of the whole window.
+Our own check gives every such window's coverage inside the L at 31.08% or
 more against 25%. The kit's whole deck with its extra rules found nothing else
 on the release layout. DRC and LVS take the SRAMs as black boxes. `signoff
 run --release` on the same layout passed 29 checks, the lock and the record of
