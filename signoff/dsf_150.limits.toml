@@ -10,9 +10,6 @@ ir_drop_pct = 1.6              # 2% at 1.25 times the virus power; static drop i
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
-[power]
-workload = "test=virus"        # the power virus run
-
 [timing]
 max_delay_ns = 6.4             # crossings and asynchronous inputs, one line period
 
