@@ -83,7 +83,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=virus",
+      "+test=virus +virus_reset_after=985",
       "+test=mixed",
       "+test=mpcp",
       "+test=registers",

@@ -90,10 +90,12 @@ $(VIEWS_DIR)/ir_after_vdd.png $(VIEWS_DIR)/ir_after_vss.png &: $(VIEWS_RUN)/ir/V
 # READ-BACK
 # Each view is read once by the tool that takes it at the chip top, in a session of its own: the abstract and
 # each timing model by the router in a top that holds only the block, the routed block's own port timing beside
-# them, each mode's constraints by the timer on the final netlist, the GDS by KLayout against the abstract, and
-# the activity by OpenSTA. The summary judges every log and writes the port timing table.
+# them, each mode's constraints by the timer on the final netlist, the GDS by KLayout against the abstract, the
+# activity by OpenSTA, and the virus note's repeat command against the power run's command line. The summary
+# judges every log and writes the port timing table.
 READBACK_SCRIPTS = flow/readback_common.tcl flow/readback_abstract.tcl flow/readback_ports.tcl flow/readback_sdc.tcl \
-  flow/readback_activity.tcl scripts/readback_top.py scripts/readback_gds.py scripts/readback_summary.py
+  flow/readback_activity.tcl scripts/readback_top.py scripts/readback_gds.py scripts/readback_virus.py \
+  scripts/readback_summary.py
 
 views-readback: $(VIEWS_DIR)/MANIFEST.txt $(READBACK_SCRIPTS)
 	rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
@@ -104,6 +106,7 @@ views-readback: $(VIEWS_DIR)/MANIFEST.txt $(READBACK_SCRIPTS)
 	$(foreach mode,$(VIEW_MODES),$(call read_back,sdc,$(mode),$(READBACK_DIR),$(VIEWS_DIR))$(newline))
 	$(call read_back_gds,$(VIEWS_DIR),$(READBACK_DIR))
 	$(call read_back_activity,$(VIEWS_DIR),$(READBACK_DIR))
+	$(call read_back_virus,$(VIEWS_DIR),$(READBACK_DIR))
 	python3 scripts/readback_summary.py --dir $(READBACK_DIR) --table $(READBACK_DIR)/port_timing.rst
 
 # $(call read_back_gds,VIEWS,FOLDER) holds the GDS to the abstract.
@@ -114,6 +117,10 @@ read_back_gds = python3 scripts/readback_gds.py --gds $(1)/dsf_top.gds --lef $(1
 # activity (95.3 against 118.7 mW, most of it in the flops' internal power).
 read_back_activity = DSF_VIEWS=$(1) DSF_OUT=$(2) DSF_RUN=$(VIEWS_RUN) DSF_LIBS="$(TYP_LIBS)" sta -no_splash -exit \
   flow/readback_activity.tcl > $(2)/activity.log 2>&1 || echo "session exit $$?" >> $(2)/activity.log
+
+# $(call read_back_virus,VIEWS,FOLDER) holds the virus note's command to the power run's.
+read_back_virus = python3 scripts/readback_virus.py --note $(1)/dsf_top_virus.txt \
+  --command $(VIEWS_RUN)/activity/run.log.cmd > $(2)/virus.log 2>&1 || echo "session exit $$?" >> $(2)/virus.log
 
 define newline
 
@@ -135,4 +142,5 @@ views-readback-bad: views-readback tests/cases/readback_bad.txt scripts/readback
 	cp $(READBACK_TOP) $(READBACK_BAD_DIR)/sdc/
 	$(call read_back,sdc,func,$(READBACK_BAD_DIR)/sdc,$(READBACK_BAD_DIR)/sdc)
 	$(call read_back_gds,$(READBACK_BAD_DIR)/gds,$(READBACK_BAD_DIR)/gds)
+	$(call read_back_virus,$(READBACK_BAD_DIR)/virus,$(READBACK_BAD_DIR)/virus)
 	python3 scripts/readback_bad.py --cases tests/cases/readback_bad.txt --views $(VIEWS_DIR) --out $(READBACK_BAD_DIR) --judge

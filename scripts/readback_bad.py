@@ -12,12 +12,14 @@ import klayout.db as db
 
 from readback_gds import read_abstract
 
-SPOILED = {"lef": "dsf_top.lef", "lib": "dsf_top_slow.lib", "sdc": "dsf_top_func.sdc", "gds": "dsf_top.gds"}
+SPOILED = {"lef": "dsf_top.lef", "lib": "dsf_top_slow.lib", "sdc": "dsf_top_func.sdc", "gds": "dsf_top.gds",
+           "virus": "dsf_top_virus.txt"}
 LOGS = {
     "lef": ("abstract_slow.log", "abstract and timing view at slow: pass"),
     "lib": ("abstract_slow.log", "abstract and timing view at slow: pass"),
     "sdc": ("sdc_func.log", "constraints view func: pass"),
     "gds": ("gds.log", "GDS against the abstract: pass"),
+    "virus": ("virus.log", "virus note against the power run: pass"),
 }
 
 
@@ -118,6 +120,11 @@ def spoil(kind, cases, views, folder):
             text = remove_liberty_timing(text, argument)
         elif (kind, action) == ("sdc", "add_line"):
             text += argument + "\n"
+        elif (kind, action) == ("virus", "drop_plusarg"):
+            text, count = re.subn(rf"^(    build/virus/bench/dsf_tb .*?) \+{re.escape(argument)}(=\S+)?(?=\s|$)", r"\1",
+                                  text, flags=re.M)
+            if count != 1:
+                sys.exit(f"the virus note's command has no +{argument}")
         else:
             sys.exit(f"unknown {kind} action {action}")
     target.write_text(text)

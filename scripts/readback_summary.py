@@ -21,9 +21,10 @@ def sessions(corners, modes):
         yield f"sdc_{mode}.log", f"constraints view {mode}: pass"
     yield "gds.log", "GDS against the abstract: pass"
     yield "activity.log", "activity view: pass"
+    yield "virus.log", "virus note against the power run: pass"
 
 
-KEY_LINES = ("abstract:", "timing view:", "VDD:", "VSS:", "constraints ", "GDS ", "activity:", "power:",
+KEY_LINES = ("note:", "abstract:", "timing view:", "VDD:", "VSS:", "constraints ", "GDS ", "activity:", "power:",
              "u_block (", "signal pin shapes", "unconstrained:")
 
 

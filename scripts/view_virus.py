@@ -18,6 +18,9 @@ def main():
 
     command = (run / "activity" / "run.log.cmd").read_text()
     plusargs = dict(re.findall(r"\s\+(\w+)=(\S+)", command))
+    # The run's own plusargs in their order, without the sign-off's counting and window ones
+    repeated = [word for word in command.split() if word.startswith("+") and not word.startswith("+so_")]
+    bench_plusargs = [word for word in repeated if not word.startswith(("+verilator+", "+period_ns="))]
     found = re.search(r"\s\+verilator\+seed\+(\d+)", command)
     seed = found.group(1) if found else None
     test = plusargs.get("test")
@@ -41,12 +44,13 @@ def main():
     lines = [
         "Power virus of dsf_top",
         "",
-        f"The stimulus is the testbench run +test=virus of tb/dsf_tb.sv with simulator seed {seed} and the core",
-        f"clock at {period} ns. It sends back-to-back minimum frames with random payload to every LLID index,",
-        "enqueues and dequeues at once and sends MPCP messages at their highest rate. Inside the power window one",
-        "of each counted error event takes the place of ordinary words and messages, one index is disabled and",
-        "enabled again, a line reset of the minimum length cuts a data frame, and three 65-byte frames open bank",
-        "0's second write-queue entry, so that every clock gate opens.",
+        f"The stimulus is the testbench run {' '.join(bench_plusargs)} of tb/dsf_tb.sv with simulator seed {seed}",
+        f"and the core clock at {period} ns. It sends back-to-back minimum frames with random payload to every",
+        "LLID index, enqueues and dequeues at once and sends MPCP messages at their highest rate. Inside the power",
+        "window one of each counted error event takes the place of ordinary words and messages, one index is",
+        "disabled and enabled again, a line reset of the minimum length cuts a data frame, and three 65-byte",
+        "frames open bank 0's second write-queue entry, so that every clock gate opens. The run's plusargs set",
+        "where the line reset falls, and the window is signed off with exactly these.",
         "",
         f"The power window runs from {start} ns (first traffic) to {end} ns (the first cycle without a free cell,",
         f"{figures.get('virus_window_cycles', 'unknown')} core cycles),",
@@ -64,7 +68,7 @@ def main():
         f"The run repeats on the RTL of {options.bench_dir} with, in that folder:",
         "",
         "    make TB_BUILD=build/virus build/virus/bench/dsf_tb",
-        f"    build/virus/bench/dsf_tb +test=virus +verilator+seed+{seed} +period_ns={period}",
+        f"    build/virus/bench/dsf_tb {' '.join(repeated)}",
         "",
         f"which prints FIGURE virus_start_ns {figures['virus_start_ns']} and FIGURE virus_full_ns "
         f"{figures['virus_full_ns']}. Another seed moves the window by a few nanoseconds.",

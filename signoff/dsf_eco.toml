@@ -67,6 +67,9 @@ figure = "power_mw"   # virus window at the typical corner, as for release 1.5
 max = 108
 
 [power]
+# The virus run with its line reset retuned for 150 MHz: 985 core cycles of traffic put the reset after index
+# 15's first frame is counted, so every statistics gate opens in the window.
+workload = "test=virus,virus_reset_after=985"
 # The window runs from the first traffic until the buffer first fills, while the enqueue still takes one word
 # per cycle; after that the line sets the pace and the banks idle most of the time.
 from_ns = "virus_start_ns"

@@ -21,7 +21,7 @@ BENCH_CHECKERS := tb/dsf_tb_internal.sv
 
 VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb -j $(TB_JOBS)
 
-.PHONY: bench bench-seeds bench-faults bench-latency-bad queue-proofs rate rate-bad model-test cases
+.PHONY: bench bench-seeds bench-faults bench-latency-bad virus-probe queue-proofs rate rate-bad model-test cases
 
 # BENCH
 $(TB_BUILD)/bench/dsf_tb: $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_CHECKERS) $(wildcard tb/*.svh) $(MACRO_FILES)
@@ -115,6 +115,22 @@ bench-latency-bad:
 	@mkdir -p $(TB_BUILD)
 	grep '^commit_read_latency|' $(INTERNAL_FAULTS) > $(TB_BUILD)/commit_read_fault.txt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-faults INTERNAL_FAULTS=$(TB_BUILD)/commit_read_fault.txt
+
+# VIRUS PROBE
+# The bench with a probe bound in, on the virus run as design.json gives it: where the line reset falls, the
+# frame that it cuts, and each statistics index's first and last store.
+VIRUS_RUN ?= $(call design_field,[a for a in d['bench']['plusargs'] if a.split()[0] == '+test=virus'][:1])
+
+virus-probe: $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_CHECKERS) $(wildcard tb/*.svh) $(MACRO_FILES) tb/dsf_tb_virus_probe.sv
+	@mkdir -p $(TB_BUILD)/probe
+	test -n "$(VIRUS_RUN)"
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module dsf_tb --Mdir $(TB_BUILD)/probe -o dsf_tb \
+	  $(MACRO_FILES) $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_CHECKERS) tb/dsf_tb_virus_probe.sv \
+	  > $(TB_BUILD)/probe.build.log 2>&1 || (tail -40 $(TB_BUILD)/probe.build.log; false)
+	$(TB_BUILD)/probe/dsf_tb $(VIRUS_RUN) +period_ns=$(CORE_PERIOD) > $(TB_BUILD)/virus_probe.log 2>&1; \
+	  status=$$?; grep '^FIGURE virus_\(start\|full\|window\|commit\|line_reset_drops\)\|^FIGURE enqueue\|^PROBE\|^BENCH' \
+	  $(TB_BUILD)/virus_probe.log; test $$status -eq 0 && grep -q '^BENCH PASS' $(TB_BUILD)/virus_probe.log && \
+	  ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(TB_BUILD)/virus_probe.log
 
 # QUEUE MANAGER PROOFS
 # The one-entry link and descriptor queues never overflow, the dequeue's descriptor matches its frame, its
