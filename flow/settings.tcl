@@ -99,14 +99,35 @@ set clock_gate_masters sg13g2_slgcp_*  ;# each moved to the centre of the regist
 set scan_enable_port scan_en
 
 # SPARE CELLS
-# Every logic cell must lie within 300 um of a group, and all groups together stay within spare_share. The
-# ordinary group at each unit's densest spot holds a scan flop with reset and a small gate of each kind for
-# functional and hold changes after the masks. Every input is tied low, at most 8 to a tie cell.
-set spare_share 0.0039              ;# of the placed cell area, every group together; it reads 7% less at sign-off
+# Every logic cell must lie within 300 um of a group. The ordinary group at each unit's densest spot holds a scan
+# flop with reset and a small gate of each kind for functional and hold changes after the masks. Every input is
+# tied low, at most 8 to a tie cell.
 set spare_group {
   flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1
   inv sg13g2_inv_1 buf sg13g2_buf_4 delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp
 }
+# The units where a datapath change is likeliest get a deep group in place of the ordinary one. It is sized
+# from a 12-gate change at the enqueue as synthesized (4 NAND2, 5 NOR2, one each of A21OI, O21AI and INV) with
+# one more of each type and two buffers, since the mapping sends a gate up to 1,200 um for its own type before
+# it takes a stand-in. An overflow group of the same gates but no flop stands within 150 um of it.
+set spare_deep_units {
+  u_queue_manager.u_enqueue u_queue_manager.u_free_list u_queue_manager.u_queue_table u_queue_manager.u_scheduler
+  u_queue_manager.u_dequeue u_queue_manager.u_queue_store u_builder u_builder.u_realign u_tx_fifo u_line_tx
+  u_local_time
+}
+set spare_deep_group {
+  flop sg13g2_sdfrbpq_1
+  nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1
+  aoi sg13g2_a21oi_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 oai sg13g2_o21ai_1 inv sg13g2_inv_1 inv sg13g2_inv_1
+  buf sg13g2_buf_4 buf sg13g2_buf_4 delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp
+}
+set spare_overflow_group {
+  nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 inv sg13g2_inv_1 buf sg13g2_buf_4
+  delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp
+}
+set spare_overflow_reach 130.0      ;# um from the deep group, 20 under 150 for legalization
+set spare_overflow_gap 40.0         ;# um at least, so that the two groups' rows do not meet
 # A new register field took 25 gates and 6 buffers where the register block sits. In place of an ordinary
 # group, each register block gets one sized for two such fields: their flops, decode and read multiplexing,
 # and buffers for the long wires to the logic that they control.
@@ -128,8 +149,16 @@ set spare_register_group {
   delay sg13g2_dlygate4sd3_1 delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp diode sg13g2_antennanp
 }
 # Reach groups go wherever logic lies farther than spare_logic_reach from every other group. Their roles stand
-# in the order that a change far from the units needs them, a buffer and a diode for a long wire first, and
-# the budget that the other groups leave cuts the list from its end.
+# in the order that a change far from the units needs them, a buffer and a diode for a long wire first. Every
+# reach group keeps those two and its tie, and what spare_share leaves after the other groups adds roles in
+# that order.
+set spare_reach_least_roles 2
+# The share is the sum of these groups at release 1.5's placement (1,516,915 um2 of cells): 11 deep units at
+# 277.6 um2 and their overflow groups at 88.9 um2, six ordinary groups at 152.4 um2, two register groups at
+# 1,124.8 um2 (7,195.9 um2 in all, ties counted), and 61 reach groups of a buffer, a diode and a tie at 27.2 um2
+# (1,660.2 um2). That is 0.584%, so the reach groups keep their least roles. The sign-off's cell area holds the
+# later stages' buffers too, so the reach check reads about 7% less.
+set spare_share 0.0059              ;# of the placed cell area, every group together
 set spare_reach_group {
   buf sg13g2_buf_4 diode sg13g2_antennanp buf sg13g2_buf_4 inv sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
   aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 delay sg13g2_dlygate4sd3_1 flop sg13g2_sdfrbpq_1

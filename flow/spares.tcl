@@ -17,6 +17,16 @@ proc logic_cell {inst} {
   expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}}
 }
 
+# A register of a deep unit takes that unit's name, the longest that matches.
+set deep_prefixes [lsort -decreasing -command {apply {{a b} {expr {[string length $a] - [string length $b]}}}} \
+  $spare_deep_units]
+proc deep_unit {name unit} {
+  foreach prefix $::deep_prefixes {
+    if {[string first "$prefix." $name] == 0} { return $prefix }
+  }
+  return $unit
+}
+
 set registers {}
 set votes {}
 set cell_area 0
@@ -27,6 +37,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   lappend logic $inst
   if {[regexp {^(u_[a-z0-9_]+)\.} [$inst getName] -> unit] && [$inst findITerm CLK] ne "NULL"} {
+    set unit [deep_unit [$inst getName] $unit]
     lassign [center $inst] x y
     dict incr votes "[expr {$x / $bin}],[expr {$y / $bin}],$unit"
     dict lappend registers $unit $inst
@@ -111,7 +122,7 @@ proc group_size {group} {
 
 # UNITS WITH A GROUP
 # Each unit of some size gets a group of its own, so that a change in it finds spares of its clock domain
-# close by. A register block's larger group stands in for its ordinary one.
+# close by. A register block's larger group and a deep unit's two groups stand in for the ordinary one.
 set units {}
 dict for {unit cells} $unit_cells {
   if {[llength $cells] >= $spare_least_unit_cells && $unit ni $spare_register_units} { lappend units $unit }
@@ -120,13 +131,14 @@ dict for {unit cells} $unit_cells {
 # GROUP PLACES
 # A group goes to the densest spot of its unit: the allowed cell with the most cells of the unit within
 # spare_reach, since a unit's centre can fall between its clusters and a change lands where the logic is.
-proc group_place {points} {
+proc group_place {candidates {points ""}} {
+  if {$points eq ""} { set points $candidates }
   set reach [ord::microns_to_dbu $::spare_reach]
-  set step [expr {max(1, [llength $points] / 400)}]
+  set step [expr {max(1, [llength $candidates] / 400)}]
   set best ""
   set best_count -1
-  for {set index 0} {$index < [llength $points]} {incr index $step} {
-    lassign [lindex $points $index] x y
+  for {set index 0} {$index < [llength $candidates]} {incr index $step} {
+    lassign [lindex $candidates $index] x y
     if {![allowed $x $y]} continue
     set count 0
     foreach point $points {
@@ -278,11 +290,31 @@ proc make_group {unit x y group} {
 }
 
 foreach unit [lsort $units] {
-  set place [group_place [lmap inst [dict get $unit_cells $unit] { center $inst }]]
+  set points [lmap inst [dict get $unit_cells $unit] { center $inst }]
+  set place [group_place $points]
   if {$place eq ""} {
     stop_on_faults [list "no allowed place for a spare group of $unit"]
   }
-  make_group $unit {*}$place $spare_group
+  if {$unit ni $spare_deep_units} {
+    make_group $unit {*}$place $spare_group
+    continue
+  }
+  make_group $unit {*}$place $spare_deep_group
+
+  # Overflow group at the densest spot of the unit within spare_overflow_reach of the deep one
+  lassign $place deep_x deep_y
+  set near_points {}
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $deep_x) + abs([lindex $point 1] - $deep_y)}]
+    if {$distance >= [ord::microns_to_dbu $spare_overflow_gap] && $distance <= [ord::microns_to_dbu $spare_overflow_reach]} {
+      lappend near_points $point
+    }
+  }
+  set overflow [group_place $near_points $points]
+  if {$overflow eq ""} {
+    stop_on_faults [list "no allowed place for the overflow group of $unit within $spare_overflow_reach um"]
+  }
+  make_group $unit {*}$overflow $spare_overflow_group
 }
 
 # REGISTER BLOCKS
@@ -413,15 +445,19 @@ foreach place $reach_places {
 set reach_places $needed
 
 # REACH GROUP SIZE
-# The reach groups take as many roles of spare_reach_group, in its order, as the budget leaves room for.
+# The reach groups take as many roles of spare_reach_group, in its order, as the budget leaves room for, and
+# never fewer than spare_reach_least_roles.
 set room [expr {$spare_share * $cell_area - $spare_area}]
 set roles [expr {[llength $spare_reach_group] / 2}]
-while {$roles > 0 && [llength $reach_places] * [lindex [group_size [lrange $spare_reach_group 0 [expr {2 * $roles - 1}]]] 0] > $room} {
+while {$roles > $spare_reach_least_roles && [llength $reach_places] * [lindex [group_size [lrange $spare_reach_group 0 [expr {2 * $roles - 1}]]] 0] > $room} {
   incr roles -1
 }
-if {[llength $reach_places] && !$roles} {
-  stop_on_faults [list [format "the budget leaves %.1f um2 for %d reach groups, too little for one cell each" $room \
-    [llength $reach_places]]]
+set least_area [expr {[llength $reach_places] * [lindex [group_size [lrange $spare_reach_group 0 [expr {2 * $roles - 1}]]] 0]}]
+puts $report [format "unit and register groups %.1f um2, %d reach groups at least %.1f um2, share at least %.3f%%" \
+  $spare_area [llength $reach_places] $least_area [expr {100 * ($spare_area + $least_area) / $cell_area}]]
+if {$least_area > $room} {
+  stop_on_faults [list [format "spare_share leaves %.1f um2 for %d reach groups, less than their %.1f um2 of buffers, diodes and ties" \
+    $room [llength $reach_places] $least_area]]
 }
 set reach_group [lrange $spare_reach_group 0 [expr {2 * $roles - 1}]]
 

@@ -249,7 +249,7 @@ wire-length-bad:
 	cat $(CHECKS_DIR)/wire_length_bad/result.txt
 
 # SPARE REACH
-# Every logic cell of the stage's DEF within 300 um of a spare group, and the spares at 0.3% to 0.4% of the
+# Every logic cell of the stage's DEF within 300 um of a spare group, and the spares at 0.3% to 0.6% of the
 # placed cell area. The table of groups stays in the file.
 SPARE_REACH = python3 scripts/spare_reach.py --settings flow/settings.tcl --lef $(PICTURE_LEFS)
 check-spare-reach:

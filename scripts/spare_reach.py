@@ -9,7 +9,7 @@ from collections import defaultdict
 # TARGETS
 REACH_UM = 300.0
 SHARE_LOW = 0.003
-SHARE_HIGH = 0.004
+SHARE_HIGH = 0.006
 
 # Fill and decap, taps, antenna diodes and end caps are no logic, and neither are macros. A spare diode still
 # counts as a spare.
