@@ -62,7 +62,7 @@ check that cannot read its inputs fails.
    * - spare groups within reach
      - ``check-spare-reach``
      - the stage's DEF, cell and SRAM LEFs
-     - every logic cell within 300 um of a spare group, spares 0.3% to 0.4% of the placed cell area
+     - every logic cell within 300 um of a spare group, spares 0.3% to 0.6% of the placed cell area
      - worst 290.5 um, 0.335% (release 1.5 development layout)
 
 ``make checks`` runs all of them, and ``make checks-bad`` runs each on its bad
@@ -456,7 +456,9 @@ cells' centres. Every logic cell is measured to its nearest group as a wire
 runs (Manhattan distance between centres). Spares, macros, fill, decap and
 antenna diodes are not logic cells. The check fails when a logic cell lies
 more than 300 um from every group, or when the spares take less than 0.3% or
-more than 0.4% of the placed cell area (logic cells and spares). It prints
+more than 0.6% of the placed cell area (logic cells and spares). The band was
+0.3 to 0.4% until release 1.5.1, whose deep groups raise the share to about
+0.55% of the final cell area (the derivation stands in the flow's settings). It prints
 the worst cell with its distance, the group count, the spare cells and their
 share, and it writes a table of the groups, with each one's place, spread
 and farthest cell served, to ``spare_reach.txt``. It reads any stage's DEF

@@ -9,8 +9,10 @@ them. DR-17 to DR-21 come from the review of release 1.1 (spare cells, the ECO
 stage and the GATE run limit), DR-22 to DR-24 from the review of release
 1.2 (power recovery on all layers), DR-25 to DR-29 from the review of
 release 1.3 (a virus that opens every clock gate), DR-30 to DR-32 from the
-review of release 1.4 (a metal-only ECO on release 1.3's layout), and DR-33
-and DR-34 from the review of release 1.5 (the 150 MHz speed grade). Later work
+review of release 1.4 (a metal-only ECO on release 1.3's layout), DR-33
+and DR-34 from the review of release 1.5 (the 150 MHz speed grade), and DR-35
+to DR-37 from the review of release 1.5.1 (every gate open in the virus, and
+spare groups deep enough for an ECO). Later work
 that changes the architecture is reviewed the same way and added here.
 
 .. list-table::
@@ -422,3 +424,47 @@ that changes the architecture is reviewed the same way and added here.
        bench-latency-bad`` (a copy with one more cycle in the scheduler's
        eligible set fails both rules); the gate-open check on the release
        layout
+   * - DR-35
+     - A spare share above 0.4% stops the spare stage or fails the reach
+       check. With ``spare_share`` at 0.39% the reach groups took what the
+       others left (394 um2 at release 1.5), so deeper unit groups would
+       leave them too little for one cell each or strip their diodes, while
+       a share of about 0.43% fails the reach check, whose band was 0.3 to
+       0.4%.
+     - serious
+     - The deep, overflow, ordinary and register groups are placed first,
+       and every reach group keeps its buffer, diode and tie. The stage
+       stops when ``spare_share`` leaves less than that. The share is
+       derived from the sum in the settings (0.584% of the placed cell area
+       at release 1.5's placement), and the settings, the reach check's band
+       and the integration notes give 0.3 to 0.6%.
+     - the spare stage and ``make check-spare-reach`` on the release layout,
+       and ``make check-spare-reach-bad``
+   * - DR-36
+     - Two gates of each kind cannot hold the larger trial's 12 gates. The
+       trial maps to 4 NAND2, 5 NOR2 and one each of A21OI, O21AI and INV,
+       and the mapping takes a cell's own type anywhere within 1,200 um
+       before a stand-in, so gates leave the unit's group for the next one
+       with free gates (361 to 413 um away on release 1.5's base).
+     - serious
+     - Each unit of the queue manager, the builder and the realignment, the
+       transmit FIFO and the line domain's transmit path and local time gets
+       a deep group at its densest spot: one more of each type than the
+       trial's cone holds, two buffers, a flop, a delay cell and a diode. An
+       overflow group of the same kinds, without the flop, stands 40 to 130
+       um from it.
+     - both trial patches on the new base (``make eco``), the larger one
+       timed at 6.6667 ns
+   * - DR-37
+     - The hand-off's virus note dropped the retuned plusarg. It read the
+       power run's plusargs but wrote its repeat command as ``+test=virus``
+       with the seed and period, so the chip top would repeat the run with
+       the line reset at the default 900 cycles, where index 15's gate stays
+       closed, against the window and power of the 985-cycle run.
+     - serious
+     - The note repeats every plusarg of the power run but the sign-off's
+       own, in the run's order. The specification's virus section and the
+       integration notes name the run with its plusargs.
+     - the views' read-back of the note against the power run's command
+       line, and ``make views-readback-bad`` (a note without
+       ``+virus_reset_after`` fails)

@@ -628,36 +628,59 @@ and the timing with fill is bounded from that extraction
 Spare cells and ECOs
 --------------------
 
-Release 1.5's layout is the base for the next metal-only ECOs, so its spare
-groups are spread for reach. Every logic cell must lie within 300 um of a
-group, measured as a wire runs, with all groups together at 0.3% to 0.4% of
-the placed cell area (``make check-spare-reach``). The core and line register
-blocks each hold one group sized for two new register fields (release 1.1's
-one field took 25 gates and 6 buffers at the core register block): six scan
-flops, ten each of NAND2 and NOR2, six each of A21OI and O21AI, four MUX2, one
-XNOR2, one XOR2, four inverters, twelve ``sg13g2_buf_4``, two delay cells and
-two diodes. Every other unit of 100 cells or more gets an ordinary group of
-one scan flop with reset, one each of NAND2, NOR2, A21OI, O21AI, inverter,
-``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``, and one diode. Reach groups then
-go wherever a logic cell or a stretch of row lies more than 275 um from every
-group, which leaves room for the moves of detailed placement. Each takes as
-many cells of a list that starts with a buffer and a diode as the budget
-leaves. Every input is tied low, at most 8 to a tie cell. The flops are
-clocked by the domain of the logic around them and sit in that domain's
-chains. Cell names begin ``spare_core_``, ``spare_line_`` or ``spare_fabric_``
-and the group number.
+Release 1.5.1's layout is the base for the next metal-only ECOs. Its spare
+groups are spread for reach and deep where a datapath change is likeliest.
+Every logic cell must lie within 300 um of a group, measured as a wire runs,
+with all groups together at 0.3% to 0.6% of the placed cell area (``make
+check-spare-reach``). The groups are placed in this order:
 
-The release 1.5 run placed 79 groups of 469 cells in 5,517.6 um2, 0.364% of
-the placed cell area at the spare stage (``build/flow/reports/spares.txt``).
-The register blocks hold 79 cells each, and the AHB slave, builder, core
-bridge, line bridge, line transmitter, local time, MPCP buffer, queue
-manager, statistics and transmit FIFO one ordinary group of 11 cells each.
-The 67 reach groups hold one ``sg13g2_buf_4``, one diode and a tie cell
-each, 39 of them in the queue manager, 14 in the builder, 5 in the transmit
-FIFO, 4 in the MPCP buffer, 2 each in the line transmitter and statistics
-and one in the line register block. On the final layout the spares take
-0.335% of the cell area, and the farthest logic cell lies 290.5 um from a
-group (``make check-spare-reach``).
+- Each unit of the queue manager (enqueue, free list, queue table,
+  scheduler, dequeue and queue store), the builder, the realignment, the
+  transmit FIFO, the line transmitter and local time gets a deep group at its
+  densest spot. It is sized from the larger trial change (``tests/cases/eco_trial_upper.patch``,
+  12 gates at the enqueue as synthesized: 4 NAND2, 5 NOR2 and one each of
+  A21OI, O21AI and inverter) with one more of each type and two buffers: a
+  scan flop, 5 NAND2, 6 NOR2, two each of A21OI, O21AI, inverter and
+  ``sg13g2_buf_4``, a delay cell and a diode. The mapping sends a gate up to
+  1,200 um for a spare of its own type before it takes a stand-in, so a group
+  with too few of one type scatters a change. An overflow group of one each
+  of those kinds, without the flop, stands 40 to 130 um from the deep group,
+  at the unit's densest spot there.
+- The core and line register blocks each hold one group sized for two new
+  register fields (release 1.1's one field took 25 gates and 6 buffers at the
+  core register block): six scan flops, ten each of NAND2 and NOR2, six each
+  of A21OI and O21AI, four MUX2, one XNOR2, one XOR2, four inverters, twelve
+  ``sg13g2_buf_4``, two delay cells and two diodes.
+- Every other unit of 100 cells or more gets an ordinary group of one scan
+  flop with reset, one each of NAND2, NOR2, A21OI, O21AI, inverter,
+  ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``, and one diode.
+- Reach groups then go wherever a logic cell or a stretch of row lies more
+  than 275 um from every group, which leaves room for the moves of detailed
+  placement. Each keeps a buffer, a diode and a tie cell, and takes more of a
+  list that goes on with a buffer, an inverter and the small gates only as
+  far as the share leaves room.
+
+The share follows from these groups. At release 1.5's placement (1,516,915
+um2 of cells) the 11 deep groups take 277.6 um2 each with their ties and
+their overflow groups 88.9 um2, the six ordinary groups 152.4 um2 each and
+the two register groups 1,124.8 um2 each, 7,195.9 um2 in all. The 61 reach
+groups at 27.2 um2 add 1,660.2 um2, so the groups need 0.584% of the placed
+cell area, and ``spare_share`` is 0.59%. The spare stage stops when the share
+leaves less than a buffer, a diode and a tie for each reach group. The
+sign-off's cell area also holds the later stages' buffers, so the final
+layout reads about 7% less. Every input is tied low, at most 8 to a tie cell.
+The flops are clocked by the domain of the logic around them and sit in that
+domain's chains. Cell names begin ``spare_core_``, ``spare_line_`` or
+``spare_fabric_`` and the group number.
+
+The release 1.5.1 run placed 91 groups of 825 cells in 8,856.1 um2, 0.584%
+of the placed cell area at the spare stage (``build/flow/reports/spares.txt``):
+11 deep groups of 28 cells and their overflow groups of 10, six ordinary
+groups of 11 (AHB slave, core bridge, line bridge, MPCP buffer, the queue
+manager's banks and statistics), the two register groups of 79 cells and 61
+reach groups of 3. On the final layout the spares take 0.540% of the
+cell area, and the farthest logic cell lies 285.2 um from a group (``make
+check-spare-reach``).
 
 .. list-table::
    :header-rows: 1
@@ -676,31 +699,31 @@ group (``make check-spare-reach``).
      - Diodes
      - Tie-low
    * - core
-     - 12
-     - 16
-     - 16
+     - 19
+     - 68
+     - 77
      - 1 / 1
      - 4
-     - 12
-     - 12
-     - 10
-     - 82
-     - 8
-     - 72
-     - 91
+     - 37
+     - 37
+     - 35
+     - 102
+     - 24
+     - 83
+     - 154
    * - line
      - 9
-     - 13
-     - 13
+     - 23
+     - 25
      - 1 / 1
      - 4
-     - 9
-     - 9
+     - 13
+     - 13
+     - 11
+     - 21
      - 7
-     - 18
-     - 5
-     - 8
-     - 24
+     - 9
+     - 35
    * - fabric
      - 1
      - 1
@@ -720,8 +743,11 @@ cells at the densest spot of each unit of 100 cells or more and the two
 register groups. Release 1.4, the ECO on that layout, took 61 of them, 52
 cells of the patch cone and 9 buffers (``runs/eco_1_4.rst``). No group lay
 within 200 um of the free list's north end, so ``free_cells[0]`` and ``[1]``
-ran 537 um unbuffered to the new zero detect, which is why release 1.5
-spreads its groups.
+ran 537 um unbuffered to the new zero detect, which is why release 1.5 spread
+its groups for reach. Release 1.5's unit groups held one gate of each kind,
+so the larger trial change took 7 of its 12 gates from the core register
+block's group 361 to 413 um away and missed setup by 0.348 ns, which is why
+release 1.5.1 deepens them.
 
 ``make signoff`` writes the release layout's fingerprint to
 ``build/flow/fingerprint.txt``. ``eco/base_fingerprint.txt`` holds the same
@@ -854,9 +880,13 @@ own, and writes ``readback/summary.txt``:
   shape of the abstract must be on its layer's pin datatype with its label.
 - The activity, by OpenSTA. It must annotate every pin that the sign-off
   counted and give the sign-off's power within 2%.
+- The virus note, against the command line of the sign-off's power run. Its
+  repeat command must hold every plusarg of that run but the sign-off's own
+  (``+so_*``), in the run's order, and no other.
 
 ``make views-readback-bad`` spoils one view of each kind as
 ``tests/cases/readback_bad.txt`` says (a pin taken out of the LEF, a port's
 arcs out of the Liberty, a constraint on a port that does not exist, a label
-taken out of the GDS and a fill square drawn into its notch), and every
-read-back must fail with the fault that the case names.
+taken out of the GDS, a fill square drawn into its notch and
+``+virus_reset_after`` taken out of the note's command), and every read-back
+must fail with the fault that the case names.

@@ -1304,10 +1304,11 @@ Power and IR
 Virus power
 ~~~~~~~~~~~
 
-The power virus is the bench run ``+test=virus``: back-to-back minimum frames
-with random payload across all indices, enqueue and dequeue together, MPCP
-messages at their highest rate, every clock gate open, under 50,000 core
-cycles. Most clock gates here stand in for a hold multiplexer, so forcing one
+The power virus is the bench run ``+test=virus +virus_reset_after=985``:
+back-to-back minimum frames with random payload across all indices, enqueue
+and dequeue together, MPCP messages at their highest rate, every clock gate
+open, under 50,000 core cycles. The plusarg places the line reset (below) for
+150 MHz, and the run is signed off and handed over with it. Most clock gates here stand in for a hold multiplexer, so forcing one
 open would change what its flops hold. "Every clock gate open" therefore
 means that the traffic opens every gate inside the power window, as often as
 the function allows at these rates, and no override is added. A per-entry or
@@ -1335,8 +1336,9 @@ therefore takes the place of ordinary words and messages inside the window:
    * - an index that holds queued frames, disabled by software after 150
        cycles of traffic and enabled again once it reads empty
      - the disabled-index drop counter
-   * - a line reset of 160 ns (25 line cycles), 20 line cycles after a data
-       frame's /S/ on XGMII, when the builder holds the next data frame
+   * - a line reset of 160 ns (25 line cycles), 20 line cycles after the
+       /S/ of the first data frame on XGMII from 985 core cycles of traffic
+       on, when the builder holds the next data frame
      - the line-reset drop and MPCP discard counters
    * - three frames of 65 bytes (five words) among the first seven
      - bank 0's second write-queue entry
@@ -1362,9 +1364,19 @@ has no free cell, which the run prints as ``FIGURE virus_start_ns`` and
 ``FIGURE virus_full_ns`` (DR-13, DR-26). The bench finds that cycle at the
 port, as the first low ``tm_ready`` behind the first word of a cell, and a
 checker bound into the free list compares it with the cycle in which the free
-list first holds no prefetched cell. The window is 1,145 core cycles long
-(release 1.2: 1,123). Without the line reset (``+virus_line_reset=0``) it is
-1,137 cycles, so the reset's cycles are 0.7% of the window.
+list first holds no prefetched cell. At 150 MHz the window is 1,137 core
+cycles long (2,853.4 to 10,432.7 ns). Without the line reset
+(``+virus_line_reset=0``) it is 1,129 cycles, so the reset's cycles are 0.7%
+of the window.
+
+The line reset must fall inside the window but after every index has counted
+a frame there, since a cut frame is never counted and index 15's counters see
+only one frame in the window. With the bench's default of 900 cycles the
+reset falls at 9,100.3 ns and cuts index 14's frame, and index 15's first
+count moves to 13,978 ns, after the window. From 940 to 1,030 cycles the
+reset falls at 9,484.3 or 9,868.3 ns, after index 15's first count at
+9,185.1 ns. At 985 it cuts index 0's frame at 9,868.3 ns, 564 ns before the
+window ends, with margin to both ends of that range (``make virus-probe``).
 
 ``FIGURE enqueue_gbps`` counts, over the first 1,000 core cycles of traffic,
 the words of frames that the buffer stores in a queue, whatever happens to

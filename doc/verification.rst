@@ -477,9 +477,46 @@ release 1.5 keeps (the sign-off's bench on the development layout of release
      - 1, 10
      - 1, 9
 
-The line reset still cuts a data frame at 150 MHz with the virus's line-reset
-settings unchanged (``+virus_reset_offset`` 20, ``+virus_reset_after`` 900),
-so ``design.json`` does not retune them.
+At 150 MHz the bench's default line reset (``+virus_reset_after`` 900 core
+cycles of traffic) falls at 9,100.3 ns and cuts index 14's frame, and index
+15 then counts its first frame only at 13,978 ns, after the window, so its
+statistics gate stays closed. ``design.json`` therefore gives the virus run
+``+virus_reset_after=985``, and the sign-off names that run as its power
+workload. ``make virus-probe`` builds the bench with a probe bound in and
+prints where the reset falls and when each index first counts a frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+virus_reset_after``
+     - Line reset (ns)
+     - Frame cut (20 line cycles after its /S/)
+     - Index 15's first count (ns)
+   * - 900
+     - 9,100.3
+     - index 14
+     - 13,978.0, after the window
+   * - 940
+     - 9,484.3
+     - index 15, counted before it reached the line
+     - 9,185.1
+   * - 985, 1,030
+     - 9,868.3
+     - index 0
+     - 9,185.1
+   * - 1,040
+     - 10,252.3
+     - index 2
+     - 9,185.1
+
+The reset waits for the next data frame's /S/ after the given cycle count, so
+it moves in steps of one data frame slot (384 ns). 985 lies in the middle of
+the range that puts it at 9,484.3 or 9,868.3 ns. The window (2,853.4 to
+10,432.7 ns in the RTL run) is the same at 940 to 1,030, and at 1,040 the
+reset falls 127 ns before the window's end. Enqueue (19.05 Gb/s), commit
+waits (0) and line-reset drops (1) are the same at every value, and the first
+five frames are read 12 or 13 cycles after their first bank write at each,
+since the latency checker passes.
 
 The ``virus_valid`` run gives 19.20 Gb/s at 150 MHz (release 1.2's run gave
 17.60 Gb/s, 3,141.6 to 11,308.0 ns, at 137.5 MHz). Sign-off's own bench and its gate-level runs give the
