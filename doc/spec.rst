@@ -1364,18 +1364,17 @@ has no free cell, which the run prints as ``FIGURE virus_start_ns`` and
 ``FIGURE virus_full_ns`` (DR-13, DR-26). The bench finds that cycle at the
 port, as the first low ``tm_ready`` behind the first word of a cell, and a
 checker bound into the free list compares it with the cycle in which the free
-list first holds no prefetched cell. At 150 MHz the window is 1,137 core
-cycles long (2,853.4 to 10,432.7 ns). Without the line reset
-(``+virus_line_reset=0``) it is 1,129 cycles, so the reset's cycles are 0.7%
-of the window.
+list first holds no prefetched cell. At 150 MHz, in the sign-off's run
+(simulator seed 1), the window is 1,129 core cycles long (2,859.6 to
+10,385.5 ns), the same as without the line reset (``+virus_line_reset=0``).
 
 The line reset must fall inside the window but after every index has counted
 a frame there, since a cut frame is never counted and index 15's counters see
 only one frame in the window. With the bench's default of 900 cycles the
-reset falls at 9,100.3 ns and cuts index 14's frame, and index 15's first
-count moves to 13,978 ns, after the window. From 940 to 1,030 cycles the
-reset falls at 9,484.3 or 9,868.3 ns, after index 15's first count at
-9,185.1 ns. At 985 it cuts index 0's frame at 9,868.3 ns, 564 ns before the
+reset falls at 9,099.5 ns and cuts index 14's frame, and index 15's first
+count moves to 14,284.1 ns, after the window. From 940 to 1,030 cycles the
+reset falls at 9,483.5 or 9,867.5 ns, after index 15's first count at
+9,184.6 ns. At 985 it cuts index 0's frame at 9,867.5 ns, 518 ns before the
 window ends, with margin to both ends of that range (``make virus-probe``).
 
 ``FIGURE enqueue_gbps`` counts, over the first 1,000 core cycles of traffic,

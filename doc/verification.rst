@@ -478,12 +478,15 @@ release 1.5 keeps (the sign-off's bench on the development layout of release
      - 1, 9
 
 At 150 MHz the bench's default line reset (``+virus_reset_after`` 900 core
-cycles of traffic) falls at 9,100.3 ns and cuts index 14's frame, and index
-15 then counts its first frame only at 13,978 ns, after the window, so its
+cycles of traffic) falls at 9,099.5 ns and cuts index 14's frame, and index
+15 then counts its first frame only at 14,284.1 ns, after the window, so its
 statistics gate stays closed. ``design.json`` therefore gives the virus run
 ``+virus_reset_after=985``, and the sign-off names that run as its power
-workload. ``make virus-probe`` builds the bench with a probe bound in and
-prints where the reset falls and when each index first counts a frame:
+workload. ``make virus-probe`` builds the bench with a probe bound in, runs
+the virus run as ``design.json`` gives it, and prints where the reset falls
+and when each index first counts a frame. The table gives the runs with the
+sign-off's simulator seed (``VIRUS_RUN='+verilator+seed+1 +test=virus
++virus_reset_after=N'``):
 
 .. list-table::
    :header-rows: 1
@@ -492,31 +495,35 @@ prints where the reset falls and when each index first counts a frame:
      - Line reset (ns)
      - Frame cut (20 line cycles after its /S/)
      - Index 15's first count (ns)
+     - Window (ns)
    * - 900
-     - 9,100.3
+     - 9,099.5
      - index 14
-     - 13,978.0, after the window
+     - 14,284.1, after the window
+     - 2,859.6 to 10,438.8
    * - 940
-     - 9,484.3
+     - 9,483.5
      - index 15, counted before it reached the line
-     - 9,185.1
+     - 9,184.6
+     - 2,859.6 to 10,412.2
    * - 985, 1,030
-     - 9,868.3
+     - 9,867.5
      - index 0
-     - 9,185.1
+     - 9,184.6
+     - 2,859.6 to 10,385.5
    * - 1,040
-     - 10,252.3
+     - 10,251.5
      - index 2
-     - 9,185.1
+     - 9,184.6
+     - 2,859.6 to 10,385.5
 
 The reset waits for the next data frame's /S/ after the given cycle count, so
 it moves in steps of one data frame slot (384 ns). 985 lies in the middle of
-the range that puts it at 9,484.3 or 9,868.3 ns. The window (2,853.4 to
-10,432.7 ns in the RTL run) is the same at 940 to 1,030, and at 1,040 the
-reset falls 127 ns before the window's end. Enqueue (19.05 Gb/s), commit
-waits (0) and line-reset drops (1) are the same at every value, and the first
-five frames are read 12 or 13 cycles after their first bank write at each,
-since the latency checker passes.
+the range that puts it at 9,483.5 or 9,867.5 ns, and at 1,040 the reset falls
+134 ns before the window's end. Enqueue (19.05 Gb/s), commit waits (0) and
+line-reset drops (1) are the same at every value, and the first five frames
+are read 12 or 13 cycles after their first bank write at each, since the
+latency checker passes.
 
 The ``virus_valid`` run gives 19.20 Gb/s at 150 MHz (release 1.2's run gave
 17.60 Gb/s, 3,141.6 to 11,308.0 ns, at 137.5 MHz). Sign-off's own bench and its gate-level runs give the
