@@ -64,3 +64,8 @@ release-1.5,make signoff from a clean checkout of 026e9e2 (layout equal to r15-a
 r15-base,make base: release 1.5's layout rebuilt from 026e9e2 out of the history; FINGERPRINT EQUAL (83 lines),0.314,0.000,0.120,n/a,74 (notch pin shorts),2571027
 r15-trial1,trial patch eco_trial.patch on release 1.5's base: a constant 1 from an idle spare inverter after the stand-in fix; 2 edits; FINGERPRINT EQUAL,0.314,0.000,0.120,n/a,74 (notch pin shorts),2571027
 r15-trial2,trial patch eco_trial_upper.patch on release 1.5's base: 12 gates and 2 buffers with 57 edits; 7 gates 361 to 413 um away; FINGERPRINT EQUAL; misses setup,-0.348,-0.582,0.120,n/a,74 (notch pin shorts),2571027
+r151-dev,layout flow with deep spare groups (91 groups; 825 cells) and the virus run at +virus_reset_after=985; development sign-off SIGNOFF FAIL on the density windows and the changed record; gate-open 115 of 115; fill bound +0.205,0.322,0.000,0.113,n/a,22,2565453
+release-1.5.1,make signoff from a clean checkout of 84fe565 (final DEF equal to r151-dev): SIGNOFF OPEN on density windows over the notch; power 94.9 mW; gate-open 115 of 115; own checks; rate; read-back and fingerprint pass,0.322,0.000,0.113,0 raw,22,2565453
+r151-base,make base: release 1.5.1's layout rebuilt from 84fe565 out of the history; FINGERPRINT EQUAL (84 lines),0.321,0.000,0.134,n/a,74 (notch pin shorts),2565453
+r151-trial1,trial patch eco_trial.patch on release 1.5.1's base: a constant 1 from an idle spare inverter 131.4 um from its target; 2 edits; FINGERPRINT EQUAL,0.321,0.000,0.134,n/a,74 (notch pin shorts),2565453
+r151-trial2,trial patch eco_trial_upper.patch on release 1.5.1's base: 12 gates and 2 buffers with 59 edits; 11 gates within 158 um and one 193.9 um from their targets; FINGERPRINT EQUAL,0.203,0.000,0.134,n/a,74 (notch pin shorts),2565453

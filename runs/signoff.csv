@@ -75,8 +75,8 @@ dsf_150,bench_virus_commit_waits,0
 dsf_150,bench_virus_disabled_drops,2
 dsf_150,bench_virus_disabled_index,1
 dsf_150,bench_virus_format_drops,2
-dsf_150,bench_virus_frames,368
-dsf_150,bench_virus_full_ns,10438.8
+dsf_150,bench_virus_frames,366
+dsf_150,bench_virus_full_ns,10385.5
 dsf_150,bench_virus_index_drops,1
 dsf_150,bench_virus_length_drops,1
 dsf_150,bench_virus_line_reset_core_cycles,24
@@ -84,23 +84,23 @@ dsf_150,bench_virus_line_reset_drops,1
 dsf_150,bench_virus_line_reset_line_cycles,25
 dsf_150,bench_virus_line_reset_ns,160
 dsf_150,bench_virus_line_resets,1
-dsf_150,bench_virus_mpcp,435
-dsf_150,bench_virus_mpcp_discards,10
+dsf_150,bench_virus_mpcp,437
+dsf_150,bench_virus_mpcp_discards,9
 dsf_150,bench_virus_mpcp_format_errors,1
 dsf_150,bench_virus_spill_wait_cycles,1
 dsf_150,bench_virus_spill_wait_ns,4326.1
 dsf_150,bench_virus_start_ns,2859.6
-dsf_150,bench_virus_window_cycles,1137
-dsf_150,cell_area_um2,1.64699e+06
+dsf_150,bench_virus_window_cycles,1129
+dsf_150,cell_area_um2,1.64142e+06
 dsf_150,core_area_um2,5.58722e+06
 dsf_150,die_area_um2,5.68894e+06
-dsf_150,excepted_endpoints,14856
+dsf_150,excepted_endpoints,14868
 dsf_150,exceptions,16
-dsf_150,hold_slack_ns,0.118076
+dsf_150,hold_slack_ns,0.112695
 dsf_150,max_delays_ns,6.4
 dsf_150,period_ns,6.6667
-dsf_150,power_mw,95.8452
-dsf_150,setup_slack_ns,0.288209
+dsf_150,power_mw,94.9392
+dsf_150,setup_slack_ns,0.321593
 dsf_150,synth_cells,51292
-dsf_150,timed_endpoints,81650
-dsf_150,wire_length_um,7.70381e+06
+dsf_150,timed_endpoints,81676
+dsf_150,wire_length_um,7.55626e+06
