@@ -384,6 +384,11 @@ Each passed its mapped check, the constants check, the route with no new router 
 and ``eco-check`` (``FINGERPRINT EQUAL``). ``make eco-patch-bad`` on each cone failed as it must
 (``SELF-CHECK FAILED: 542 observed points differ``), and ``make eco-stop-bad`` still stops.
 
+On release 1.5.1's base, with its deep spare groups, the larger trial maps 12 gates and 2 buffers within 200
+um of their targets and keeps +0.203 ns of setup at the slow corner (``runs/release_1_5_1.rst``). Its cone
+needs no MUX2, and only the register groups hold MUX2 cells (8 in all), so ``make eco-stop-bad``, whose cone
+asks for 20, still stops at the ninth.
+
 Clock gates and power
 ---------------------
 

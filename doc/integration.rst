@@ -6,13 +6,38 @@ top beside the PCS and FEC encoder, which fills the block's notch. These notes
 give what the chip top must provide and what it receives. The ports and
 registers are specified in :doc:`interface`, and the design in :doc:`spec`.
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 keeps release 1.5's RTL, outline, pins, macro places and
+clocks, and is laid out again with deeper spare groups. Its release run is
+``make signoff`` at ``84fe565``. The power, taps, IR, activity and spare
+figures in these notes come from that run. The port timing, clock insertion
+and view comparisons below remain release 1.5's, since this release's views
+were compared with release 1.5's only as summarized here. For the chip top,
+these change:
+
+- The virus stimulus is ``+test=virus +virus_reset_after=985`` (see Hand-off).
+  Every clock gate opens in its window, and its power is 94.9 mW against
+  95.8 mW, so each rail carries 79.1 mA.
+- The layout is new behind the same boundary. ``scripts/view_compare.py`` on
+  the two releases' views finds the abstract's 450 pins, shapes, taps and 28
+  obstruction lines unchanged but for the antenna properties of 8 pins
+  (``ahb_haddr``), and the timing models' 448 pins with the same arcs. 362
+  pins at slow and 378 at fast move by more than 0.5 ps somewhere in their
+  tables, and ``irq``'s arcs by at most 15.9 ps at slow and 5.1 ps at fast.
+  The read-back gives the models within 1 ps of the block's setup and hold
+  at every corner.
+- The spare groups are deeper, as the base of the next metal-only ECOs (see
+  Spare cells and ECOs).
+
 Release 1.5
 -----------
 
 Release 1.5 is the 150 MHz grade of release 1.4, laid out again on all
 layers within release 1.3's outline, pins and macro places. Its release run
-is ``make signoff`` at ``026e9e2``, and the figures in these notes come from
-that run unless another release is named. For the chip top, these change:
+is ``make signoff`` at ``026e9e2``, and the remaining figures in these notes
+come from that run unless another release is named. For the chip top, these change:
 
 - ``clk_core`` runs at 150 MHz (6.6667 ns) instead of 137.5 MHz. The port
   budgets keep their values in nanoseconds, and the scan and test ports keep
@@ -465,8 +490,8 @@ The block has one supply net, VDD at 1.20 V (1.08 V at the slow corner and
 1.32 V at the fast corner), and its ground VSS. The SRAMs' array supply is
 joined to VDD inside the block. Each rail enters at five TopMetal2 taps, and
 the two rails' taps sit side by side. The currents are those of the
-sign-off's IR check at the virus power of 95.8 mW (``dsf_top_taps.txt`` of
-the views, from ``build/signoff/dsf_150/ir`` of the release 1.5 run).
+sign-off's IR check at the virus power of 94.9 mW (``dsf_top_taps.txt`` of
+the views, from ``build/signoff/dsf_150/ir`` of the release 1.5.1 run).
 
 .. list-table::
    :header-rows: 1
@@ -483,51 +508,51 @@ the views, from ``build/signoff/dsf_150/ir`` of the release 1.5 run).
      - y 821 to 837
      - y 781 to 797
      - 16 um
-     - 17.2 mA
-     - 17.4 mA
+     - 17.1 mA
+     - 17.3 mA
    * - W2
      - west, north arm
      - y 1,918 to 1,938
      - y 1,886 to 1,906
      - 20 um
      - 22.8 mA
-     - 23.2 mA
+     - 23.1 mA
    * - S1
      - south
      - x 439 to 455
      - x 463 to 479
      - 16 um
-     - 11.8 mA
-     - 12.2 mA
+     - 11.6 mA
+     - 12.1 mA
    * - S2
      - south
      - x 1,241 to 1,257
      - x 1,265 to 1,281
      - 16 um
-     - 13.3 mA
-     - 12.8 mA
+     - 13.2 mA
+     - 12.6 mA
    * - S3
      - south
      - x 2,044 to 2,060
      - x 2,068 to 2,084
      - 16 um
-     - 14.7 mA
-     - 14.3 mA
+     - 14.4 mA
+     - 14.0 mA
 
-The taps carry 79.9 mA per rail in all, which is the virus power at 1.2 V.
+The taps carry 79.1 mA per rail in all, which is the virus power at 1.2 V.
 The notch edges have no tap, because the PCS grid owns that boundary, and
 neither do the north and east edges. The chip top's TopMetal2 wires that meet
 the taps keep 5 um from the block's straps where they run parallel for over
 50 um (the kit's TM2.bR).
 
 The specification limits the static drop to 2% per rail at 1.25 times the
-virus power. In the release 1.5 run the block itself drops 0.342% on VDD
-and 0.309% on VSS at the virus power, measured from its taps. The drop is
-linear in current, so at 1.25 times the virus power (99.8 mA per rail) the
-block uses 0.43% and 0.39%, about a fifth of the 2%. Since the drops of the
-levels add, the chip top's grid from the pads to the taps may drop at most
-1.57% on VDD and 1.61% on VSS at that current, if the chip keeps the 2% limit
-for the whole path.
+virus power. In the release 1.5.1 run the block itself drops 0.332% on VDD
+(3.98 mV) and 0.323% on VSS (3.88 mV) at the virus power, measured from its
+taps. The drop is linear in current, so at 1.25 times the virus power (98.9
+mA per rail) the block uses 0.41% and 0.40%, about a fifth of the 2%. Since
+the drops of the levels add, the chip top's grid from the pads to the taps
+may drop at most 1.59% on VDD and 1.60% on VSS at that current, if the chip
+keeps the 2% limit for the whole path.
 
 Scan
 ----
@@ -751,9 +776,9 @@ release 1.5.1 deepens them.
 
 ``make signoff`` writes the release layout's fingerprint to
 ``build/flow/fingerprint.txt``. ``eco/base_fingerprint.txt`` holds the same
-lines with release 1.5's commit (``026e9e2``), written from the release
+lines with release 1.5.1's commit (``84fe565``), written from the release
 run's build, and ``make base`` rebuilds that layout from the commit and
-compares it (``runs/release_1_5.rst``). An ECO is run as follows.
+compares it (``runs/release_1_5_1.rst``). An ECO is run as follows.
 
 1. ``eco/base_fingerprint.txt`` names the base's commit and holds its fingerprint. The change is written as a
    patch in ``eco/`` on that commit's ``rtl/``, ``tb/``, ``formal/`` and ``design.json``, and on nothing else.
@@ -853,14 +878,15 @@ flow's extraction itself. The slow and fast ones take its capacitance times
 and minimum RC from the same rules.
 
 The activity is the sign-off's power workload, the testbench run
-``+test=virus`` with simulator seed 1 and ``clk_core`` at 6.6667 ns, counted
-on the final netlist from 2,859.6 to 10,438.8 ns (release 1.5 run).
-``dsf_top_virus.txt`` gives the commands that repeat it. Read by OpenSTA with
-the netlist, typical SPEF and functional constraints views, it gives
-97.10 mW against the sign-off's 95.85 mW (``readback/summary.txt`` of the
-release 1.5 run). At 150 MHz the virus opens 114 of the 115 clock gates. The
-statistics gate of index 15 stays closed, because the line reset cuts that
-index's only frame of the window (``runs/layout_1_5.rst``). The maps before
+``+test=virus +virus_reset_after=985`` with simulator seed 1 and ``clk_core``
+at 6.6667 ns, counted on the final netlist from 2,859.6 to 10,385.5 ns
+(release 1.5.1 run). The plusarg places the virus's line reset at 9,867.5 ns,
+after index 15 has counted its frame, so every one of the 115 clock gates
+opens in the window. The chip top must repeat the run with that plusarg, as
+``dsf_top_virus.txt`` gives it, since the bench's default of 900 cycles leaves
+index 15's gate closed. Read by OpenSTA with the netlist, typical SPEF and
+functional constraints views, the activity gives 96.35 mW against the
+sign-off's 94.94 mW (``readback/summary.txt`` of the release 1.5.1 run). The maps before
 the fixes are those of the first grid (whole-1), and the maps after them are
 drawn from the sign-off run of this layout.
 

@@ -291,9 +291,10 @@ the renamed virus task's name and the list of test names.
      - What it covers
      - Findings and rules
      - Time (s)
-   * - ``+test=virus``
-     - The power workload. Back-to-back 60-byte frames with random payload
-       over every index, the first round in index order and later ones
+   * - ``+test=virus +virus_reset_after=985``
+     - The power workload, with its line reset placed for 150 MHz (below).
+       Back-to-back 60-byte frames with random payload over every index, the
+       first round in index order and later ones
        shuffled, MPCP messages at the DBA port's full rate, both interrupt
        enables set, and software rewriting the ``LLID`` table with its own
        values while it reads the statistics. One of each counted event takes
@@ -429,51 +430,64 @@ The port cannot show that the frame was popped before the disable. A probe in
 a scratch build found it in the dequeue's waiting slot at the write, popped
 0.28 us before it, with the long frame in the reader.
 
-The virus run prints these figures at 150 MHz on release 1.4's RTL, which
-release 1.5 keeps (the sign-off's bench on the development layout of release
-1.5; release 1.3's at 137.5 MHz beside them):
+The virus run prints these figures at 150 MHz with ``+virus_reset_after=985``
+(the sign-off's bench in the release 1.5.1 run), beside release 1.5's run at
+the default of 900 and release 1.3's at 137.5 MHz:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 150 MHz
+     - 150 MHz, 985
+     - 150 MHz, 900
      - 137.5 MHz
    * - ``enqueue_gbps``, first 1,000 core cycles of traffic, words of frames
        stored in a queue
      - 19.05 (992 words; goal at least 18.98)
+     - 19.05 (992 words)
      - 17.46 (992 words; goal at least 17.4)
    * - ``virus_start_ns``, first word offered
      - 2,859.6
+     - 2,859.6
      - 3,141.6
    * - ``virus_full_ns``, first cycle without a free cell
+     - 10,385.5
      - 10,439.0
      - 11,468.0
    * - ``virus_window_cycles``
+     - 1,129
      - 1,137
      - 1,145
    * - ``virus_spill_wait_ns``, ``virus_spill_wait_cycles``
+     - 4,326.1, 1
      - 4,326.1, 1
      - 4,741.4, 1
    * - ``virus_commit_waits``
      - 0
      - 0
+     - 0
    * - frames and MPCP messages accepted
+     - 366 and 437
      - 368 and 435
      - 378 and 471
    * - 65-byte frames for bank 0
      - 3
      - 3
+     - 3
    * - length, index and format drops, MPCP format errors
+     - 1, 1, 2, 1
      - 1, 1, 2, 1
      - 1, 1, 2, 1
    * - frames of the disabled index discarded
      - 2 (index 1)
+     - 2 (index 1)
      - 3 (index 3)
    * - line resets, length
      - 1, 160 ns (25 line, 24 core cycles)
+     - 1, 160 ns (25 line, 24 core cycles)
      - 1, 160 ns (25 line, 22 core cycles)
    * - ``DROP_LINE_RESET_COUNT``, ``MPCP_DISCARD_COUNT``
+     - 1, 9
      - 1, 10
      - 1, 9
 
