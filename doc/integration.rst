@@ -11,10 +11,11 @@ Release 1.5.1
 
 Release 1.5.1 keeps release 1.5's RTL, outline, pins, macro places and
 clocks, and is laid out again with deeper spare groups. Its release run is
-``make signoff`` at ``84fe565``. The power, taps, IR, activity and spare
-figures in these notes come from that run. The port timing, clock insertion
-and view comparisons below remain release 1.5's, since this release's views
-were compared with release 1.5's only as summarized here. For the chip top,
+``make signoff`` at ``84fe565``. The power, taps, IR, activity, spare and
+port timing figures in these notes come from that run. The clock insertion
+figures and the view comparison in the release 1.5 section below remain
+release 1.5's, since this release's views were compared with release 1.5's
+only as summarized here. For the chip top,
 these change:
 
 - The virus stimulus is ``+test=virus +virus_reset_after=985`` (see Hand-off).
@@ -259,7 +260,7 @@ the router in a top that holds only the block, and the block's own figures
 come from the router on the final database with the same corner's parasitics
 view and the 5% derates of the constraints. Both are written by
 ``make views-readback`` (``readback/port_timing.rst``). The figures are those
-of the release 1.5 run.
+of the release 1.5.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -272,140 +273,139 @@ of the release 1.5 run.
      - Clock to output, min (ns)
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - slow
-     - 0.897 / 0.891
-     - 0.149 / 0.149
-     - 2.318 / 2.434
-     - 1.192 / 1.132
+     - 1.378 / 1.377
+     - 0.102 / 0.102
+     - 2.014 / 2.114
+     - 1.207 / 1.147
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - typ
-     - 0.531 / 0.527
-     - 0.096 / 0.096
-     - 1.391 / 1.461
-     - 0.743 / 0.706
+     - 0.813 / 0.812
+     - 0.078 / 0.078
+     - 1.217 / 1.278
+     - 0.751 / 0.713
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - fast
-     - 0.331 / 0.329
-     - 0.063 / 0.063
-     - 0.868 / 0.911
-     - 0.490 / 0.466
+     - 0.509 / 0.508
+     - 0.060 / 0.060
+     - 0.772 / 0.810
+     - 0.495 / 0.470
    * - ``dba_*``
      - slow
-     - 0.604 / 0.604
-     - 1.500 / 1.500
-     - 4.380 / 4.599
-     - 3.578 / 3.399
+     - 0.364 / 0.364
+     - 1.886 / 1.886
+     - 4.431 / 4.652
+     - 3.575 / 3.397
    * - ``dba_*``
      - typ
-     - 0.334 / 0.334
-     - 0.968 / 0.968
-     - 2.654 / 2.787
-     - 2.185 / 2.076
-   * - ``dba_*``
-     - fast
-     - 0.185 / 0.185
-     - 0.662 / 0.662
-     - 1.678 / 1.762
-     - 1.419 / 1.348
-   * - ``scan_in``, ``scan_out`` (``clk_core``)
-     - slow
-     - 0.294 / 0.294
-     - 1.619 / 1.619
-     - 5.550 / 5.819
-     - 4.482 / 4.260
-   * - ``scan_in``, ``scan_out`` (``clk_core``)
-     - typ
-     - 0.051 / 0.051
-     - 1.038 / 1.038
-     - 3.347 / 3.513
-     - 2.680 / 2.546
-   * - ``scan_in``, ``scan_out`` (``clk_core``)
-     - fast
-     - -0.076 / -0.076
-     - 0.694 / 0.694
-     - 2.127 / 2.232
-     - 1.700 / 1.615
-   * - ``scan_in``, ``scan_out`` (``clk_fabric``)
-     - slow
-     - 0.587 / 0.587
-     - -0.274 / -0.274
-     - 2.650 / 2.783
-     - 2.449 / 2.327
-   * - ``scan_in``, ``scan_out`` (``clk_fabric``)
-     - typ
-     - 0.317 / 0.317
-     - -0.116 / -0.116
-     - 1.567 / 1.645
-     - 1.421 / 1.350
-   * - ``scan_in``, ``scan_out`` (``clk_fabric``)
-     - fast
-     - 0.158 / 0.158
-     - -0.039 / -0.039
-     - 0.958 / 1.006
-     - 0.888 / 0.844
-   * - ``scan_in``, ``scan_out`` (``clk_line``)
-     - slow
-     - 0.322 / 0.322
-     - 0.117 / 0.117
-     - 4.254 / 4.466
-     - 4.229 / 4.019
-   * - ``scan_in``, ``scan_out`` (``clk_line``)
-     - typ
-     - 0.174 / 0.174
-     - 0.093 / 0.093
-     - 2.528 / 2.654
-     - 2.507 / 2.382
-   * - ``scan_in``, ``scan_out`` (``clk_line``)
-     - fast
-     - 0.098 / 0.098
-     - 0.066 / 0.066
-     - 1.577 / 1.655
-     - 1.568 / 1.490
-   * - ``tm_*``
-     - slow
-     - 0.096 / 0.096
-     - 1.785 / 1.785
-     - 3.487 / 3.659
-     - 3.465 / 3.291
-   * - ``tm_*``
-     - typ
-     - -0.024 / -0.024
-     - 1.132 / 1.132
-     - 2.190 / 2.297
+     - 0.211 / 0.211
+     - 1.170 / 1.170
+     - 2.675 / 2.808
      - 2.177 / 2.068
+   * - ``dba_*``
+     - fast
+     - 0.114 / 0.114
+     - 0.761 / 0.761
+     - 1.686 / 1.770
+     - 1.407 / 1.337
+   * - ``scan_in``, ``scan_out`` (``clk_core``)
+     - slow
+     - -0.044 / -0.044
+     - 1.725 / 1.725
+     - 5.648 / 5.925
+     - 4.567 / 4.339
+   * - ``scan_in``, ``scan_out`` (``clk_core``)
+     - typ
+     - -0.111 / -0.111
+     - 1.099 / 1.099
+     - 3.373 / 3.542
+     - 2.728 / 2.591
+   * - ``scan_in``, ``scan_out`` (``clk_core``)
+     - fast
+     - -0.159 / -0.159
+     - 0.736 / 0.736
+     - 2.101 / 2.206
+     - 1.734 / 1.648
+   * - ``scan_in``, ``scan_out`` (``clk_fabric``)
+     - slow
+     - 0.646 / 0.646
+     - -0.319 / -0.319
+     - 2.657 / 2.790
+     - 2.467 / 2.343
+   * - ``scan_in``, ``scan_out`` (``clk_fabric``)
+     - typ
+     - 0.351 / 0.351
+     - -0.139 / -0.139
+     - 1.581 / 1.660
+     - 1.446 / 1.374
+   * - ``scan_in``, ``scan_out`` (``clk_fabric``)
+     - fast
+     - 0.172 / 0.172
+     - -0.048 / -0.048
+     - 0.974 / 1.023
+     - 0.911 / 0.866
+   * - ``scan_in``, ``scan_out`` (``clk_line``)
+     - slow
+     - -0.177 / -0.177
+     - 0.502 / 0.502
+     - 4.478 / 4.700
+     - 4.234 / 4.024
+   * - ``scan_in``, ``scan_out`` (``clk_line``)
+     - typ
+     - -0.138 / -0.138
+     - 0.341 / 0.341
+     - 2.686 / 2.818
+     - 2.516 / 2.391
+   * - ``scan_in``, ``scan_out`` (``clk_line``)
+     - fast
+     - -0.114 / -0.114
+     - 0.241 / 0.241
+     - 1.671 / 1.753
+     - 1.594 / 1.514
+   * - ``tm_*``
+     - slow
+     - -0.004 / -0.004
+     - 1.880 / 1.880
+     - 3.622 / 3.801
+     - 3.600 / 3.420
+   * - ``tm_*``
+     - typ
+     - -0.023 / -0.023
+     - 1.179 / 1.179
+     - 2.250 / 2.361
+     - 2.238 / 2.126
    * - ``tm_*``
      - fast
-     - -0.088 / -0.088
-     - 0.760 / 0.760
-     - 1.468 / 1.540
-     - 1.465 / 1.392
+     - -0.036 / -0.036
+     - 0.783 / 0.783
+     - 1.488 / 1.561
+     - 1.486 / 1.411
    * - ``xgmii_*``
      - slow
      - 
      - 
-     - 2.616 / 2.746
-     - 2.232 / 2.120
+     - 2.471 / 2.594
+     - 2.149 / 2.042
    * - ``xgmii_*``
      - typ
      - 
      - 
-     - 1.567 / 1.645
-     - 1.367 / 1.299
+     - 1.494 / 1.568
+     - 1.324 / 1.258
    * - ``xgmii_*``
      - fast
      - 
      - 
-     - 0.989 / 1.038
-     - 0.883 / 0.839
+     - 0.953 / 1.000
+     - 0.863 / 0.820
 
-Setup and hold of the models equal the block's own to within 6 ps at every
-corner (the AHB address-phase inputs, whose paths pass a gate or two, are the
-widest). Their clock-to-output delays are 5% shorter at the maximum and 5%
+Setup and hold of the models equal the block's own to within 1 ps at every
+corner. Their clock-to-output delays are 5% shorter at the maximum and 5%
 longer at the minimum, because the router keeps the derates of the
 constraints in the models' checks but not in their delay arcs. A top that
 derates the model's cell delays by 0.95 early and 1.05 late gets the block's
-own figures again, within 8 ps at slow, 5 ps at typical and 3 ps at fast
+own figures again, within 8 ps at slow, 2 ps at typical and 2 ps at fast
 over every port (``make views-readback``, ``readback/summary.txt``). The hold
-figures are large on the ``tm_*`` and ``dba_*`` inputs (1.78 and 1.50 ns at
+figures are large on the ``tm_*`` and ``dba_*`` inputs (1.88 and 1.89 ns at
 slow), since their paths are short against the core tree's insertion delay,
 and the top's hold margin at these ports comes from its own clock insertion
 to the sending registers.
@@ -560,7 +560,7 @@ Scan
 Every flop is a scan flop, and every clock gate is tested through
 ``scan_en``. The eight chains are balanced within their domains and stitched
 by location (``build/flow/reports/scan_chains.txt`` of the scan stitch stage,
-release 1.5 run).
+release 1.5.1 run).
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +572,7 @@ release 1.5 run).
    * - 0 to 5
      - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk_core``
-     - 2,493 or 2,494
+     - 2,494 to 2,496
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_line``
@@ -583,8 +583,8 @@ release 1.5 run).
      - 221
 
 Shift runs at 25 MHz on all three clocks, with ``test_mode`` and ``scan_en``
-at 1 (``dsf_top_shift.sdc``). The release 1.5 run passed shift mode with
-+0.773 ns of setup and +0.118 ns of hold. ``test_mode`` is static during a
+at 1 (``dsf_top_shift.sdc``). The release 1.5.1 run passed shift mode with
++0.971 ns of setup and +0.113 ns of hold. ``test_mode`` is static during a
 test and also bypasses the reset synchronizers. ``scan_en`` selects shift (1)
 or capture (0). ``test_mode``, ``scan_en`` and ``scan_in`` must be 0 in
 functional operation, and their budgets in that mode are those of the table
@@ -640,13 +640,13 @@ The GDS carries the L outline on prBoundary's drawing datatype (189/0), which
 the kit's density deck takes as the block's area. The deck still flags the
 800 um windows that reach over the notch, because it judges them by their
 coverage of the whole window. Its own markers give every such window's
-coverage inside the L at 31.08% or more against 25% (release 1.5 run,
+coverage inside the L at 30.78% or more against 25% (release 1.5.1 run,
 ``make check-density-windows``). The chip top judges those windows with the
 PCS's fill in the notch.
 
 The sign-off times the layout from a DEF read without its fill. The fill adds
-6.2% to the total wire capacitance in the router's extraction (1,267.5 pF
-before fill, 1,346.2 pF with it, release 1.5 run, ``make fill-capacitance``),
+6.5% to the total wire capacitance in the router's extraction (1,250.7 pF
+before fill, 1,331.5 pF with it, release 1.5.1 run, ``make fill-capacitance``),
 and the timing with fill is bounded from that extraction
 (``make check-fill-timing``).
 
