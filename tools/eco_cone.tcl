@@ -3,7 +3,7 @@ set eco_dir [lindex $argv 0]
 set_thread_count 4
 
 # LIBRARY
-source flow/settings.tcl
+source $::env(DSF_SETTINGS)
 read_liberty [lindex $slow_libs 0]
 read_lef -tech $tech_lef
 read_lef $cell_lef

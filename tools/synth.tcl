@@ -7,7 +7,7 @@ set_thread_count 8
 # LIBRARIES
 # The layout flow's settings name the views. The slow corner goes first, since the first library sets the
 # units, and macro views go last.
-source flow/settings.tcl
+source $::env(DSF_SETTINGS)
 foreach lib $slow_libs {
   read_liberty $lib
 }

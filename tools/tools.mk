@@ -8,7 +8,7 @@ EQCHECK ?= eqcheck
 
 # VIEWS
 # The slow-corner Liberty files, in the order that the layout flow's settings give them.
-SLOW_LIBS := $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tclsh)
+SLOW_LIBS := $(shell printf 'source $(SETTINGS)\nputs $$slow_libs\n' | tclsh)
 
 # SYNTHESIS
 # $(call synthesize,FOLDER,LLID_COUNT) builds FOLDER/dsf_synth.v with its stages and reports.
