@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
+include flow/levels.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
@@ -10,11 +11,13 @@ include tools/sim.mk
 include model/model.mk
 include formal/formal.mk
 include flow/eco.mk
+include flow/compare.mk
+include flow/tables.mk
 include scripts/checks.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: ci lint function-ci signoff
+.PHONY: ci lint function-ci signoff signoff-one
 
 # LINT
 lint:
@@ -31,12 +34,20 @@ ci:
 	bash scripts/ci.sh
 
 # WHOLE SIGN-OFF
-# The 150 MHz level from a clean build to GDS, the sign-off command, our own checks and the dequeue rate, the
+# Each level in turn, from a clean build to GDS: the sign-off command, our own checks and the dequeue rate, the
 # hand-off views of the same layout, each read back, and the fingerprint of the layout as the next ECO base.
-# Once the layout is built every step runs, so that one failed check still leaves the views and the
-# fingerprint; the target then fails at the end and names the steps that failed.
+# The L is also compared with release 1.5.1's layout as its base rebuilds it. Once a layout is built every step
+# runs, so that one failed check still leaves the views and the fingerprint; the target then fails at the end
+# and names the levels and steps that failed.
 SIGNOFF_FLAGS ?=
 signoff:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-one || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed at$$failed"; exit 1; fi
+
+signoff-one:
 	$(MAKE) -B -j $(words $(FILL_LAYERS)) $(FLOW_DIR)/final.gds
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
@@ -45,4 +56,5 @@ signoff:
 	$(MAKE) views || failed="$$failed views"; \
 	$(MAKE) views-readback || failed="$$failed views-readback"; \
 	$(MAKE) fingerprint || failed="$$failed fingerprint"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	$(if $(filter dsf_150,$(LEVEL)),$(MAKE) layout-unchanged || failed="$$failed layout-unchanged";) \
+	if [ -n "$$failed" ]; then echo "make signoff $(LEVEL): failed:$$failed"; exit 1; fi

@@ -2,12 +2,17 @@
 # The base is a released layout with spare cells, laid out again from its commit in this repository's history
 # and held to its committed fingerprint. A change is a patch in eco/ on a copy of the sources, named by
 # ECO_PATCH, and the ECO stage makes it on the base's routed, filled database with spare cells and metal alone.
-BASE_FINGERPRINT = eco/base_fingerprint.txt
+# Each level has its own base: its fingerprint file, its base folder, and the level passed to the base's build.
+ifeq ($(LEVEL),dsf_150)
+BASE_FINGERPRINT ?= eco/base_fingerprint.txt
+else
+BASE_FINGERPRINT ?= eco/base_fingerprint_$(LEVEL:dsf_%=%).txt
+endif
 BASE_COMMIT ?= $(shell awk '$$1 == "commit" { print $$2 }' $(BASE_FINGERPRINT) 2>/dev/null)
-BASE_SOURCE = build/base/source
-BASE_FLOW = $(BASE_SOURCE)/build/flow
+BASE_SOURCE = $(LEVEL_DIR)/base/source
+BASE_FLOW = $(BASE_SOURCE)/$(LEVEL_DIR)/flow
 ECO_PATCH ?=
-ECO_DIR ?= build/eco
+ECO_DIR ?= $(LEVEL_DIR)/eco
 ECO_SOURCE = $(ECO_DIR)/source
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_FLOW = $(ECO_DIR)/flow
@@ -25,7 +30,8 @@ base-build:
 	  rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE) && \
 	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE) && echo $(BASE_COMMIT) > $(BASE_SOURCE)/.commit; \
 	fi
-	$(MAKE) -C $(BASE_SOURCE) -j $(words $(FILL_LAYERS)) build/flow/final.gds build/flow/fingerprint.txt
+	$(MAKE) -C $(BASE_SOURCE) LEVEL=$(LEVEL) -j $(words $(FILL_LAYERS)) $(LEVEL_DIR)/flow/final.gds \
+	  $(LEVEL_DIR)/flow/fingerprint.txt
 
 base: base-build
 	python3 scripts/base_fingerprint.py --def $(BASE_FLOW)/final.def --gds $(BASE_FLOW)/final.gds --lyp $(KIT_LAYERS) \
@@ -87,19 +93,19 @@ eco-ci: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) lint formal formal-bad
 
 # The comparison must fail on a base built from the same commit with one flow setting changed: here the hold
-# margin at global route, which gives other hold buffers.
-BASE_BAD = build/base_bad/source
+# margin at global route, which gives other hold buffers. The level's settings file takes the change last.
+BASE_BAD = $(LEVEL_DIR)/base_bad/source
+BASE_BAD_FLOW = $(BASE_BAD)/$(LEVEL_DIR)/flow
 base-fingerprint-bad:
 	rm -rf $(BASE_BAD) && mkdir -p $(BASE_BAD)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_BAD)
-	sed -i 's/^set route_hold_margin 0.15 /set route_hold_margin 0.14 /' $(BASE_BAD)/flow/settings.tcl
-	grep -q '^set route_hold_margin 0.14 ' $(BASE_BAD)/flow/settings.tcl
-	$(MAKE) -C $(BASE_BAD) -j $(words $(FILL_LAYERS)) build/flow/final.gds
-	! python3 scripts/base_fingerprint.py --def $(BASE_BAD)/build/flow/final.def --gds $(BASE_BAD)/build/flow/final.gds \
-	  --lyp $(KIT_LAYERS) --check $(BASE_FINGERPRINT) > build/base_bad/fingerprint_check.txt
-	grep -q 'FINGERPRINT DIFFERS' build/base_bad/fingerprint_check.txt
-	grep -E '^(base|built): (instances|layer)' build/base_bad/fingerprint_check.txt | head -20 || true
-	tail -1 build/base_bad/fingerprint_check.txt
+	echo 'set route_hold_margin 0.14' >> $(BASE_BAD)/$(SETTINGS)
+	$(MAKE) -C $(BASE_BAD) LEVEL=$(LEVEL) -j $(words $(FILL_LAYERS)) $(LEVEL_DIR)/flow/final.gds
+	! python3 scripts/base_fingerprint.py --def $(BASE_BAD_FLOW)/final.def --gds $(BASE_BAD_FLOW)/final.gds \
+	  --lyp $(KIT_LAYERS) --check $(BASE_FINGERPRINT) > $(BASE_BAD)/../fingerprint_check.txt
+	grep -q 'FINGERPRINT DIFFERS' $(BASE_BAD)/../fingerprint_check.txt
+	grep -E '^(base|built): (instances|layer)' $(BASE_BAD)/../fingerprint_check.txt | head -20 || true
+	tail -1 $(BASE_BAD)/../fingerprint_check.txt
 
 # ECO SYNTHESIS
 # The patched RTL goes through the same synthesis as the base. Its netlist is what the ECO layout is proved
@@ -193,9 +199,10 @@ eco-patch-bad:
 # VIEWS AGAINST THE BASE
 # The chip top keeps the base's abstract and pins: the base's abstract and slow and fast timing models are
 # written from its own layout and compared with the ECO's views.
-BASE_VIEWS = $(BASE_SOURCE)/build/views
+BASE_VIEWS = $(BASE_SOURCE)/$(LEVEL_DIR)/views
 .PHONY: eco-views-compare
 eco-views-compare:
-	$(MAKE) --no-print-directory -C $(BASE_SOURCE) build/views/dsf_top.lef build/views/dsf_top_slow.lib build/views/dsf_top_fast.lib
+	$(MAKE) --no-print-directory -C $(BASE_SOURCE) LEVEL=$(LEVEL) $(addprefix $(LEVEL_DIR)/views/,dsf_top.lef dsf_top_slow.lib \
+	  dsf_top_fast.lib)
 	python3 scripts/view_compare.py --base $(BASE_VIEWS) --eco $(VIEWS_DIR) > $(VIEWS_DIR)/compare_base.txt; status=$$?; \
 	  cat $(VIEWS_DIR)/compare_base.txt; exit $$status

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(DSF_SETTINGS)
 source flow/stage.tcl
 set_thread_count $thread_count
 
@@ -34,9 +34,9 @@ foreach inst [$block getInsts] {
 }
 
 # The die is a square box less the notch. Its core, inset by the margins, must hold cells and macros at the
-# starting utilization: (S - 2m)^2 - notch_share * S^2 = area.
+# starting utilization: (S - 2m)^2 - notch_share * S^2 = area. A rectangle has no notch.
 set core_target [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set notch_share [expr {$notch_width_share * $notch_height_share}]
+set notch_share [expr {$die_shape eq "rectangle" ? 0.0 : $notch_width_share * $notch_height_share}]
 set margin [expr {($core_margin_x + $core_margin_y) / 2}]
 set a [expr {1 - $notch_share}]
 set b [expr {-4 * $margin}]
@@ -50,6 +50,9 @@ set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set least_width [expr {(2 * $bank_width + $bank_spine + 2 * $macro_halo) / (1 - $bank_west_share)}]
 set die_width [expr {max($side, $least_width)}]
 set die_height [expr {$side * $side / $die_width}]
+if {$die_shape eq "rectangle"} {
+  set die_height [expr {$core_target / ($die_width - 2 * $core_margin_x) + 2 * $core_margin_y}]
+}
 set die_width [expr {2 * $core_margin_x + ceil(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
 set die_height [expr {2 * $core_margin_y + ceil(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
 if {[llength $die_outline] == 2} {
@@ -68,6 +71,12 @@ set core_notch_x [expr {$notch_x - $core_margin_x}]
 set core_notch_y [expr {$notch_y - $core_margin_y}]
 set core_points [list $core_left $core_bottom $core_right $core_bottom $core_right $core_notch_y \
                    $core_notch_x $core_notch_y $core_notch_x $core_top $core_left $core_top]
+if {$die_shape eq "rectangle"} {
+  set die_points [list 0 0 $die_width $die_height]
+  set core_points [list $core_left $core_bottom $core_right $core_top]
+  set core_notch_x $core_right
+  set core_notch_y $core_top
+}
 initialize_floorplan -die_area $die_points -core_area $core_points -site $site
 set core_l_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - ($core_right - $core_notch_x) * ($core_top - $core_notch_y)}]
 
@@ -191,6 +200,10 @@ proc place_pin_row {ports edge from to} {
         set along [expr {round($along / $::track_pitch_y) * $::track_pitch_y}]
         place_pin -pin_name $port -layer $layer -location [list [expr {$::notch_x - $depth / 2}] $along] -pin_size [list $depth 0.2]
       }
+      east {
+        set along [expr {round($along / $::track_pitch_y) * $::track_pitch_y}]
+        place_pin -pin_name $port -layer $layer -location [list [expr {$::die_width - $depth / 2}] $along] -pin_size [list $depth 0.2]
+      }
     }
     incr index
   }
@@ -209,7 +222,9 @@ proc ports_of {patterns} {
 place_pin_row [ports_of {clk_core rst_core_n tm_valid tm_ready tm_sof tm_eof tm_llid* tm_bytes* tm_data*}] west $array_bottom $array_top
 place_pin_row [ports_of {clk_fabric rst_fabric_n ahb_* irq test_mode scan_en scan_in* scan_out* dba_valid dba_ready dba_sof dba_eof dba_llid* dba_time* dba_data*}] \
   south $core_left $core_right
-place_pin_row [ports_of {clk_line rst_line_n xgmii_txc* xgmii_txd*}] notch [expr {$line_bottom_share * $die_height}] $core_top
+# The line domain's pins face the PCS: on the notch's east-facing edge of the L, on the east edge of a rectangle.
+set line_edge [expr {$die_shape eq "rectangle" ? "east" : "notch"}]
+place_pin_row [ports_of {clk_line rst_line_n xgmii_txc* xgmii_txd*}] $line_edge [expr {$line_bottom_share * $die_height}] $core_top
 
 # SUMMARY
 set utilization [expr {($cell_area + $macro_area) / $core_l_area}]

@@ -1,18 +1,17 @@
 # LAYOUT FLOW
 # Stages run in order, each from the checkpoint of the one before. FLOW_DIR holds checkpoints, logs and
 # reports; DESIGN_JSON names the RTL.
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(LEVEL_DIR)/flow
 DESIGN_JSON ?= design.json
 LLID_COUNT ?= 16
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG ?= signoff/dsf_150.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_DIR = $(FLOW_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/dsf_synth.v
-FLOW_COMMON = flow/settings.tcl flow/stage.tcl constraints/dsf_func.sdc constraints/dsf_common.sdc
+FLOW_COMMON = $(SETTINGS_FILES) flow/stage.tcl constraints/dsf_func.sdc constraints/dsf_common.sdc
 FLOW_CORNERS = $(FLOW_COMMON) flow/corners.tcl
 
-.PHONY: synth floorplan scan_swap pdn place_global spares scan_stitch place_detail cts route_global route_detail route_repair route_hold finish \
+.PHONY: flow-ci-dsf_150 flow-ci-dsf_rect synth floorplan scan_swap pdn place_global spares scan_stitch place_detail cts route_global route_detail route_repair route_hold finish \
         fill gds fingerprint ir-maps layout-image flow-ci early equivalence check-floorplan check-floorplan-bad llid-sweep signoff-level
 
 # SYNTHESIS
@@ -92,7 +91,7 @@ FILL_LAYERS = Activ $(FILL_METALS)
 merge_gds = klayout -b -r scripts/merge_gds.py -rd def_file=$(1) -rd gds_file=$(2) > $(2:.gds=_gds.log) 2>&1 \
   || { tail -20 $(2:.gds=_gds.log); exit 1; }
 
-$(FLOW_DIR)/routed.gds: scripts/merge_gds.py $(FLOW_DIR)/routed.def flow/settings.tcl
+$(FLOW_DIR)/routed.gds: scripts/merge_gds.py $(FLOW_DIR)/routed.def $(SETTINGS_FILES)
 	$(call merge_gds,$(FLOW_DIR)/routed.def,$@)
 
 $(FILL_DIR)/%.gds: scripts/fill_layer.py $(FLOW_DIR)/routed.gds
@@ -107,7 +106,7 @@ $(FLOW_DIR)/final.def: flow/fill.tcl $(FLOW_DIR)/routed.def $(FILL_METALS:%=$(FI
 # GDS
 # The final DEF with the cells' and SRAMs' own layouts, merged by KLayout, then the Activ fill and the outline on
 # prBoundary's drawing datatype.
-$(FLOW_DIR)/merged.gds: scripts/merge_gds.py $(FLOW_DIR)/final.def flow/settings.tcl
+$(FLOW_DIR)/merged.gds: scripts/merge_gds.py $(FLOW_DIR)/final.def $(SETTINGS_FILES)
 	$(call merge_gds,$(FLOW_DIR)/final.def,$@)
 
 gds: $(FLOW_DIR)/final.gds
@@ -127,10 +126,10 @@ $(FLOW_DIR)/fingerprint.txt: scripts/base_fingerprint.py $(FLOW_DIR)/final.gds
 # IR MAPS
 # Static drop of each rail from a sign-off run's IR analysis, drawn over the die and the SRAMs. Red stands at
 # IR_FULL_SCALE_MV, so that maps of the grid before and after a change compare.
-IR_RUN ?= build/signoff/dsf_150
-IR_MAPS ?= build/maps
+IR_RUN ?= $(SIGNOFF_RUN)
+IR_MAPS ?= $(LEVEL_DIR)/maps
 IR_FULL_SCALE_MV ?= 6.5
-MACRO_LEFS = $(shell printf 'source flow/settings.tcl\nputs $$macro_lefs\n' | tclsh)
+MACRO_LEFS = $(shell printf 'source $(SETTINGS)\nputs $$macro_lefs\n' | tclsh)
 ir-maps:
 	mkdir -p $(IR_MAPS)
 	python3 scripts/plot_map.py drop $(IR_RUN)/ir/VDD.voltage.csv --def $(FLOW_DIR)/final.def --supply 1.2 \
@@ -141,7 +140,7 @@ ir-maps:
 # LAYOUT PICTURES
 # The README's picture shows the placed cells by unit, the SRAMs and the pin edges; the routed picture shows the
 # signal metals. Text needs Qt's offscreen platform.
-PICTURE_LEFS = $(shell printf 'source flow/settings.tcl\nputs "$$cell_lef $$macro_lefs"\n' | tclsh)
+PICTURE_LEFS = $(shell printf 'source $(SETTINGS)\nputs "$$cell_lef $$macro_lefs"\n' | tclsh)
 layout-image: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
 	mkdir -p $(IR_MAPS)
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/unit_map.py -rd def_file=$(FLOW_DIR)/final.def \
@@ -166,20 +165,39 @@ early: $(FLOW_DIR)/scan_stitch.odb
 
 check-floorplan: $(FLOW_DIR)/scan_stitch.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/scan_stitch.def --floorplan-def $(FLOW_DIR)/scan_swap.def \
-	  --settings flow/settings.tcl --chains
+	  --settings $(SETTINGS) --chains
 
-# The check must fail on the bad floorplan kept in tests/cases, and say why.
+# The check must fail on the level's bad floorplan kept in tests/cases, and say why. The rectangle's bad case
+# has an L-shaped die, so that the L's outline and notch pins are seen to fail there.
 check-floorplan-bad:
 	mkdir -p $(FLOW_DIR)
-	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
+ifeq ($(LEVEL),dsf_150)
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings $(SETTINGS) \
 	  > $(FLOW_DIR)/check_floorplan_bad.txt 2>&1
 	grep -q 'orientation R90' $(FLOW_DIR)/check_floorplan_bad.txt
 	grep -q 'not on the notch edge' $(FLOW_DIR)/check_floorplan_bad.txt
 	grep -q 'inside its 20 um halo' $(FLOW_DIR)/check_floorplan_bad.txt
 	grep -q 'TM2.bR' $(FLOW_DIR)/check_floorplan_bad.txt
+else
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_rect_bad.def --settings $(SETTINGS) \
+	  > $(FLOW_DIR)/check_floorplan_bad.txt 2>&1
+	grep -q 'not a rectangle of four corners' $(FLOW_DIR)/check_floorplan_bad.txt
+	grep -q 'orientation R90' $(FLOW_DIR)/check_floorplan_bad.txt
+	grep -q 'xgmii_txd\[0\]: on the another edge, not on the east edge' $(FLOW_DIR)/check_floorplan_bad.txt
+	grep -q 'clk_line: on the north edge, which holds no pins' $(FLOW_DIR)/check_floorplan_bad.txt
+	grep -q 'inside its 20 um halo' $(FLOW_DIR)/check_floorplan_bad.txt
+	grep -q 'its pins face the core edge' $(FLOW_DIR)/check_floorplan_bad.txt
+	grep -q 'its pins face macro' $(FLOW_DIR)/check_floorplan_bad.txt
+	grep -q 'VSS: a pin at 1990, 300 um is not on the west or south edge' $(FLOW_DIR)/check_floorplan_bad.txt
+	grep -q 'TM2.bR' $(FLOW_DIR)/check_floorplan_bad.txt
+endif
 	cat $(FLOW_DIR)/check_floorplan_bad.txt
 
 flow-ci: scan_stitch equivalence early check-floorplan check-floorplan-bad
+
+# The same for one level, by name: make flow-ci-dsf_rect
+flow-ci-%:
+	$(MAKE) --no-print-directory LEVEL=$* flow-ci
 
 # LLID SWEEP
 # Cells per LLID from synthesis at three sizes.

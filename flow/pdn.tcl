@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(DSF_SETTINGS)
 source flow/stage.tcl
 set_thread_count $thread_count
 load_stage scan_swap
@@ -83,17 +83,26 @@ proc strap_box {net_name x_min y_min x_max y_max} {
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set die_right [ord::dbu_to_microns [$die xMax]]
+
+# A rectangle has no notch: its wide straps, if any, cover the north band from the west edge to the east edge,
+# starting at topmetal2_wide_share of the die height.
+set lower_top $notch_y
+set arm_right $notch_x
+if {$die_shape eq "rectangle"} {
+  set lower_top [expr {min($topmetal2_wide_share * [ord::dbu_to_microns [$die dy]], $core_top + $wide_spacing)}]
+  set arm_right $die_right
+}
 set straps {}
 set count 0
 set y [expr {$core_bottom + $topmetal2_pitch / 8}]
-while {$y + $topmetal2_width <= $notch_y - $wide_spacing} {
+while {$y + $topmetal2_width <= $lower_top - $wide_spacing} {
   lappend straps [lindex {VDD VSS} [expr {$count % 2}]] $y [expr {$y + $topmetal2_width}] $die_right
   set y [expr {$y + $topmetal2_pitch / 2}]
   incr count
 }
-set y [expr {max($y - $topmetal2_pitch / 2 + $topmetal2_width + $wide_spacing * 2, $notch_y + $wide_spacing)}]
+set y [expr {max($y - $topmetal2_pitch / 2 + $topmetal2_width + $wide_spacing * 2, $lower_top + $wide_spacing)}]
 while {$y + $topmetal2_arm_width <= $core_top} {
-  lappend straps [lindex {VDD VSS} [expr {$count % 2}]] $y [expr {$y + $topmetal2_arm_width}] $notch_x
+  lappend straps [lindex {VDD VSS} [expr {$count % 2}]] $y [expr {$y + $topmetal2_arm_width}] $arm_right
   set y [expr {$y + $topmetal2_arm_pitch / 2}]
   incr count
 }

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(DSF_SETTINGS)
 source flow/readback_common.tcl
 set corner $::env(DSF_CASE)
 

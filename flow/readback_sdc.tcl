@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(DSF_SETTINGS)
 source flow/readback_common.tcl
 set mode $::env(DSF_CASE)
 set sdc $::env(DSF_VIEWS)/dsf_top_$mode.sdc

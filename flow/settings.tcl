@@ -39,6 +39,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13
 # FLOORPLAN
 # Shares are of the die's width or height; the plan's coordinates for a 2,080 um die scale with them.
 set floorplan_utilization 0.52  ;# cells with scan flops and macros over the L-shaped core
+set die_shape L                 ;# a box less its north-east corner, or a rectangle
 # The chip top has taken release 1.2's outline, derived at the starting utilization, with its pins and macro
 # places. It stays while the utilization over the L keeps within the floorplan band; empty derives a new one.
 set die_outline {2385.12 2385.18}
@@ -187,6 +188,7 @@ set clock_nets {clk_core clk_line clk_fabric}
 set sram_clock_lead 0.25            ;# ns before the flops' mean at slow, of the 0.5 ns that the clock check allows a macro
 set sram_clock_earliest 0.40
 set sram_clock_levels 3
+set sram_chains_held 0              ;# hold the SRAMs' read chains while the port buffers are legalized
 set hold_margin 0.1                 ;# the SRAMs' data pins need it at both corners
 set setup_margin 0.05
 set slew_margin 30                  ;# percent, for the routed wires beyond the estimates

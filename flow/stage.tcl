@@ -102,6 +102,7 @@ proc check_macros {} {
 # The notch corner, in microns, for a die of the given size. Both edges of the notch fall on the site and row
 # grids of the core.
 proc notch_corner {die_width die_height} {
+  if {$::die_shape eq "rectangle"} { return [list $die_width $die_height] }
   set x [expr {2 * $::core_margin_x + round(($die_width * (1 - $::notch_width_share) - 2 * $::core_margin_x) / $::site_width) * $::site_width}]
   set y [expr {2 * $::core_margin_y + round(($die_height * (1 - $::notch_height_share) - 2 * $::core_margin_y) / $::row_height) * $::row_height}]
   list $x $y

@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # Every view is written from the final layout in FLOW_DIR, each in a session of its own, and MANIFEST.txt names
 # the build and the sign-off run in VIEWS_RUN that judged the layout.
-VIEWS_DIR ?= build/views
-VIEWS_RUN ?= build/signoff/dsf_150
+VIEWS_DIR ?= $(LEVEL_DIR)/views
+VIEWS_RUN ?= $(SIGNOFF_RUN)
 VIEWS_CONFIG ?= $(SIGNOFF_CONFIG)
 VIEWS_BENCH ?= .
 VIEWS_MAKE_FLAGS ?=
@@ -11,7 +11,7 @@ READBACK_BAD_DIR = $(VIEWS_DIR)/readback_bad
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
 LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-TYP_LIBS = $(shell printf 'source flow/settings.tcl\nputs $$typ_libs\n' | tclsh)
+TYP_LIBS = $(shell printf 'source $(SETTINGS)\nputs $$typ_libs\n' | tclsh)
 
 # The layout's files are named by their absolute paths, which no rule of the flow makes, so that writing the
 # views never rebuilds the layout. views-layout stops the views instead when the layout is older than its sources.
@@ -36,15 +36,15 @@ $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) scripts/view
 $(VIEWS_DIR)/dsf_top.gds: $(LAYOUT)/final.gds | views-layout
 	cp $< $@
 
-$(VIEWS_DIR)/dsf_top.v: $(LAYOUT)/final.odb flow/views.tcl flow/settings.tcl | views-layout
+$(VIEWS_DIR)/dsf_top.v: $(LAYOUT)/final.odb flow/views.tcl $(SETTINGS_FILES) | views-layout
 	$(call write_view,netlist)
 
-$(VIEWS_DIR)/dsf_top_pg.v: $(LAYOUT)/final.odb flow/views.tcl flow/settings.tcl | views-layout
+$(VIEWS_DIR)/dsf_top_pg.v: $(LAYOUT)/final.odb flow/views.tcl $(SETTINGS_FILES) | views-layout
 	$(call write_view,netlist_pg)
 
 # ABSTRACT
 # The router writes each whole-layer obstruction as the bounding box, and the outline script gives it the L.
-$(VIEWS_DIR)/dsf_top.lef: $(LAYOUT)/final.odb flow/views.tcl flow/settings.tcl scripts/abstract_outline.py | views-layout
+$(VIEWS_DIR)/dsf_top.lef: $(LAYOUT)/final.odb flow/views.tcl $(SETTINGS_FILES) scripts/abstract_outline.py | views-layout
 	$(call write_view,lef)
 	python3 scripts/abstract_outline.py --lef $@ --def $(FLOW_DIR)/final.def
 
@@ -76,8 +76,13 @@ $(VIEWS_DIR)/dsf_top_taps.txt: $(VIEWS_DIR)/dsf_top.lef $(VIEWS_RUN)/ir/VDD.curr
                               scripts/view_taps.py
 	python3 scripts/view_taps.py --lef $< --run $(VIEWS_RUN) --out $@
 
-# The maps before the fixes come from a run of the first grid, which only runs/ still holds.
-$(VIEWS_DIR)/ir_before_%.png: runs/ir_before_%.png | views-layout
+# The maps before the fixes come from a run of each level's first grid, which only runs/ still holds.
+ifeq ($(LEVEL),dsf_150)
+IR_BEFORE = runs/ir_before
+else
+IR_BEFORE = runs/ir_before_$(LEVEL:dsf_%=%)
+endif
+$(VIEWS_DIR)/ir_before_%.png: $(IR_BEFORE)_%.png | views-layout
 	cp $< $@
 
 $(VIEWS_DIR)/ir_after_vdd.png $(VIEWS_DIR)/ir_after_vss.png &: $(VIEWS_RUN)/ir/VDD.voltage.csv $(VIEWS_RUN)/ir/VSS.voltage.csv \

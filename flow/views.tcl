@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(DSF_SETTINGS)
 set view $::env(DSF_VIEW)
 set out_dir $::env(DSF_VIEWS)
 

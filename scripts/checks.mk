@@ -5,7 +5,7 @@ ifndef CHECKS_MK
 CHECKS_MK := scripts/checks.mk
 include tools/checks.mk
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(LEVEL_DIR)/checks
 CHECK_STAGE ?= final
 CHECK_THREADS ?= 2
 CHECK_NETLIST = $(FLOW_DIR)/$(CHECK_STAGE).v
@@ -76,11 +76,11 @@ check-four-state-bad:
 
 # TIMESTAMP TO OUTPUT REGISTER
 check-timestamp:
-	python3 scripts/timestamp_stages.py --netlist $(CHECK_NETLIST) --settings flow/settings.tcl
+	python3 scripts/timestamp_stages.py --netlist $(CHECK_NETLIST) --settings $(SETTINGS)
 
 check-timestamp-bad:
 	mkdir -p $(CHECKS_DIR)/timestamp_bad
-	! python3 scripts/timestamp_stages.py --netlist $(CHECK_NETLIST) --settings flow/settings.tcl \
+	! python3 scripts/timestamp_stages.py --netlist $(CHECK_NETLIST) --settings $(SETTINGS) \
 	  --bad-case tests/cases/timestamp_extra_stages.txt --out $(CHECKS_DIR)/timestamp_bad > $(CHECKS_DIR)/timestamp_bad/result.txt
 	cat $(CHECKS_DIR)/timestamp_bad/result.txt
 	$(call expect_failure,$(CHECKS_DIR)/timestamp_bad/result.txt,TIMESTAMP FAULT: 7 line cycles)
@@ -89,7 +89,7 @@ check-timestamp-bad:
 # The floorplan check on the final DEF: outline, macros, pins, routing layers, chains and the TopMetal2 wide
 # spacing (TM2.bR) over the power straps and rings. Its bad input is check-floorplan-bad.
 check-final-layout:
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl --chains
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings $(SETTINGS) --chains
 
 # CLOCK SKEW AND INSERTION DELAY
 # Every register and macro of each clock against the sign-off's window around the mean arrival, at both corners.
@@ -102,7 +102,6 @@ check-clocks:
 # The sign-off extracts the layout without its metal fill. The router's extraction sees it, so every endpoint is
 # timed before and with fill in each mode, and the largest loss is taken off the slack of the sign-off run in
 # SIGNOFF_RUN, endpoint by endpoint, which must stay positive.
-SIGNOFF_RUN ?= build/signoff/dsf_150
 FILL_TIMING_DIR = $(CHECKS_DIR)/fill_timing
 check-fill-timing:
 	mkdir -p $(FILL_TIMING_DIR)
@@ -136,15 +135,23 @@ check-fill-timing-bad: check-fill-timing
 # DENSITY WINDOWS OVER THE NOTCH
 # The kit's density deck flags 800 um windows that reach over the notch for the notch's empty area, and reports
 # each one's coverage inside the outline. Each marker of the sign-off run must be such a window and meet its limit
-# inside the outline.
+# inside the outline. The rectangle has no notch, so it must have no marker.
 check-density-windows:
-	python3 scripts/density_windows.py $(SIGNOFF_RUN)/drc/density.lyrdb
+	python3 scripts/density_windows.py $(SIGNOFF_RUN)/drc/density.lyrdb --settings $(SETTINGS)
 
-# A window under its minimum inside the outline, and one that does not reach the notch, must fail.
+# On the L, a window under its minimum inside the outline, and one that does not reach the notch, must fail. On
+# the rectangle, a window that the L would pass must fail.
 check-density-windows-bad:
 	mkdir -p $(CHECKS_DIR)
-	! python3 scripts/density_windows.py tests/cases/density_window_low.lyrdb > $(CHECKS_DIR)/density_windows_bad.txt
+ifeq ($(LEVEL),dsf_150)
+	! python3 scripts/density_windows.py tests/cases/density_window_low.lyrdb --settings $(SETTINGS) \
+	  > $(CHECKS_DIR)/density_windows_bad.txt
 	$(call expect_failure,$(CHECKS_DIR)/density_windows_bad.txt,DENSITY WINDOWS FAIL: 2 of 2 markers)
+else
+	! python3 scripts/density_windows.py tests/cases/density_window_rect.lyrdb --settings $(SETTINGS) \
+	  > $(CHECKS_DIR)/density_windows_bad.txt
+	$(call expect_failure,$(CHECKS_DIR)/density_windows_bad.txt,DENSITY WINDOWS FAIL: 1 of 1 markers)
+endif
 
 # POWER BY UNIT AND CLASS
 # The power check's per-instance report of the sign-off run in POWER_RUN, summed by unit and cell class. The sums
@@ -153,7 +160,7 @@ check-density-windows-bad:
 POWER_RUN ?= $(SIGNOFF_RUN)
 POWER_NETLIST ?= $(CHECK_NETLIST)
 POWER_DIR = $(CHECKS_DIR)/power
-POWER_LIBS = $(shell printf 'source flow/settings.tcl\nputs $$typ_libs\n' | tclsh)
+POWER_LIBS = $(shell printf 'source $(SETTINGS)\nputs $$typ_libs\n' | tclsh)
 POWER_INPUTS = --netlist $(POWER_NETLIST) --liberty $(POWER_LIBS) --activity $(POWER_RUN)/activity/activity.tcl
 check-power-summary:
 	mkdir -p $(POWER_DIR)
@@ -251,7 +258,7 @@ wire-length-bad:
 # SPARE REACH
 # Every logic cell of the stage's DEF within 300 um of a spare group, and the spares at 0.3% to 0.6% of the
 # placed cell area. The table of groups stays in the file.
-SPARE_REACH = python3 scripts/spare_reach.py --settings flow/settings.tcl --lef $(PICTURE_LEFS)
+SPARE_REACH = python3 scripts/spare_reach.py --settings $(SETTINGS) --lef $(PICTURE_LEFS)
 check-spare-reach:
 	mkdir -p $(CHECKS_DIR)
 	$(SPARE_REACH) --def $(CHECK_DEF) > $(CHECKS_DIR)/spare_reach.txt; status=$$?; \

@@ -6,7 +6,7 @@ passed=0
 failed=0
 failures=()
 
-for step in lint formal formal-bad queue-proofs eco-frozen-bad rate rate-bad function-ci flow-ci; do
+for step in lint formal formal-bad queue-proofs eco-frozen-bad rate rate-bad function-ci flow-ci-dsf_150 flow-ci-dsf_rect; do
   start=$(date +%s)
   if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
     result=PASS
@@ -16,7 +16,7 @@ for step in lint formal formal-bad queue-proofs eco-frozen-bad rate rate-bad fun
     failed=$((failed + 1))
     failures+=("$step")
   fi
-  printf '%-4s %-12s %5d s\n' "$result" "$step" $(( $(date +%s) - start ))
+  printf '%-4s %-16s %5d s\n' "$result" "$step" $(( $(date +%s) - start ))
   if [ "$result" = FAIL ]; then
     tail -25 "build/ci/$step.log"
   fi

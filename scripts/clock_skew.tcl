@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(DSF_SETTINGS)
 source flow/stage.tcl
 source flow/corners.tcl
 set stage $::env(CHECK_STAGE)

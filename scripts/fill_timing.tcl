@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(DSF_SETTINGS)
 set_thread_count $::env(CHECK_THREADS)
 set mode $::env(CHECK_MODE)
 set out_dir $::env(CHECK_OUT)

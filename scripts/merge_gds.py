@@ -1,15 +1,17 @@
 # Run as: klayout -b -r scripts/merge_gds.py -rd def_file=FINAL.def -rd gds_file=FINAL.gds
 import os
-import re
+import subprocess
 
 import pya
 
-settings = open("flow/settings.tcl").read()
 pdk_root = os.environ["PDK_ROOT"]
 flow_home = os.environ["FLOW_HOME"]
 platform = os.path.join(flow_home, "platforms", "ihp-sg13g2")
 kit = os.path.join(pdk_root, "ihp-sg13g2", "libs.ref")
-masters = re.search(r"set macro_masters \{([^}]*)\}", settings).group(1).split()
+
+# The level's settings name the SRAM masters.
+settings_query = f"source {os.environ['DSF_SETTINGS']}\nputs $macro_masters\n"
+masters = subprocess.run(["tclsh"], input=settings_query, capture_output=True, text=True, check=True).stdout.split()
 
 
 # Views come from the platform where it has them, else from the kit, as the flow reads them.
