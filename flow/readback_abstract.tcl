@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(DSF_SETTINGS)
 source flow/readback_common.tcl
 set corner $::env(DSF_CASE)
 set views $::env(DSF_VIEWS)
@@ -28,6 +28,17 @@ puts "u_block ([$master getName]) placed FIRM at [ord::dbu_to_microns [$box xMin
 set source [open $out_dir/outline.txt]
 set points [lmap value [read $source] { ord::microns_to_dbu $value }]
 close $source
+
+# A rectangle's DIEAREA gives two corners, which go on as its four.
+if {[llength $points] == 4} {
+  lassign $points x0 y0 x1 y1
+  set points [list $x0 $y0 $x0 $y1 $x1 $y1 $x1 $y0]
+}
+set corners [expr {[llength $points] / 2}]
+set outline_kind [expr {$corners == 4 ? "box" : "L"}]
+if {$corners != ($die_shape eq "L" ? 6 : 4)} {
+  fault "the die has $corners corners, the level's outline is $die_shape"
+}
 set die_width [tcl::mathfunc::max {*}[lmap {x y} $points { set x }]]
 set die_height [tcl::mathfunc::max {*}[lmap {x y} $points { set y }]]
 if {[$master getType] ne "BLOCK"} {
@@ -61,7 +72,8 @@ proc edge_of {box} {
   return ""
 }
 
-# The notch is the part of the bounding box outside the L, which the outline's inner corner bounds.
+# The notch is the part of the bounding box outside the L, which the outline's inner corner bounds. A box has
+# none, so its notch corner is its own north-east corner.
 set notch_x [tcl::mathfunc::min {*}[lmap {x y} $points { expr {$x > 0 && $x < $die_width ? $x : $die_width} }]]
 set notch_y [tcl::mathfunc::min {*}[lmap {x y} $points { expr {$y > 0 && $y < $die_height ? $y : $die_height} }]]
 proc in_notch {box} {
@@ -146,7 +158,7 @@ foreach {net type} {VDD POWER VSS GROUND} {
 }
 
 # OBSTRUCTIONS
-# Every routing layer is blocked over the L and nowhere in the notch.
+# Every routing layer is blocked over the L or box and nowhere in the notch.
 set blocked {}
 foreach shape [$master getObstructions] {
   set layer [[$shape getTechLayer] getName]
@@ -156,7 +168,7 @@ foreach shape [$master getObstructions] {
   dict set blocked $layer [expr {[dict exists $blocked $layer] ? [dict get $blocked $layer] : 0.0}]
   dict set blocked $layer [expr {[dict get $blocked $layer] + double([$shape getDX]) * [$shape getDY]}]
 }
-set l_area [expr {double($die_width) * $die_height - double($die_width - $notch_x) * ($die_height - $notch_y)}]
+set outline_area [expr {double($die_width) * $die_height - double($die_width - $notch_x) * ($die_height - $notch_y)}]
 set routing_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
@@ -166,8 +178,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
 foreach layer [concat OVERLAP $routing_layers] {
   if {![dict exists $blocked $layer]} {
     fault "$layer has no obstruction"
-  } elseif {abs([dict get $blocked $layer] - $l_area) > 1.0} {
-    fault "$layer obstructions cover [format %.0f [expr {[dict get $blocked $layer] * 1e-6}]] um2, the L [format %.0f [expr {$l_area * 1e-6}]]"
+  } elseif {abs([dict get $blocked $layer] - $outline_area) > 1.0} {
+    fault "$layer obstructions cover [format %.0f [expr {[dict get $blocked $layer] * 1e-6}]] um2, the $outline_kind [format %.0f [expr {$outline_area * 1e-6}]]"
   }
 }
 puts "abstract: $pin_count of [llength $ports] ports have pins, [dict size $blocked] layers obstructed"

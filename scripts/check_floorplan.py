@@ -21,17 +21,19 @@ SUPPLY_EDGE_REACH_UM = 120.0
 WIDE_LINE_UM = 5.0       # TM2.bR: a TopMetal2 line wider than this
 WIDE_SPACING_UM = 5.0    # keeps this far from a parallel neighbour
 WIDE_RUN_UM = 50.0       # over a run longer than this
+SHAPES = ["L", "rectangle"]
 PIN_EDGES = [
     ("west", ["tm_*", "clk_core", "rst_core_n"]),
     ("south", ["dba_*", "ahb_*", "irq", "clk_fabric", "rst_fabric_n", "test_mode", "scan_en", "scan_in*", "scan_out*"]),
-    ("notch", ["xgmii_*", "clk_line", "rst_line_n"]),
+    ("line", ["xgmii_*", "clk_line", "rst_line_n"]),
 ]
+LINE_EDGES = {"L": "notch", "rectangle": "east"}
 CHAINS = {"clk_core": [0, 1, 2, 3, 4, 5], "clk_line": [6], "clk_fabric": [7]}
 CHAIN_IMBALANCE = 2
 FANOUT_LIMIT = 8
-SETTINGS = ["floorplan_utilization", "notch_width_share", "notch_height_share", "core_margin_x", "core_margin_y",
-            "macro_halo", "macro_orientations", "signal_layers", "top_signal_layer", "pin_layer_horizontal",
-            "pin_layer_vertical", "scan_chains", "scan_twins", "tech_lef", "cell_lef", "macro_lefs"]
+SETTINGS = ["die_shape", "floorplan_utilization", "notch_width_share", "notch_height_share", "core_margin_x",
+            "core_margin_y", "macro_halo", "macro_orientations", "signal_layers", "top_signal_layer",
+            "pin_layer_horizontal", "pin_layer_vertical", "scan_chains", "scan_twins", "tech_lef", "cell_lef", "macro_lefs"]
 
 faults = []
 
@@ -55,13 +57,17 @@ def read_settings(path):
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
         values[name] = value.split()
+    shape = " ".join(values.get("die_shape", []))
+    if shape not in SHAPES:
+        raise Unreadable(f"settings {path}: die_shape is '{shape}', not L or rectangle")
     return values
 
 
 def check_settings(settings):
     if float(settings["floorplan_utilization"][0]) != UTILIZATION:
         fault(f"settings: floorplan_utilization is {settings['floorplan_utilization'][0]}, the target is {UTILIZATION}")
-    if float(settings["notch_width_share"][0]) != NOTCH_WIDTH_SHARE or float(settings["notch_height_share"][0]) != NOTCH_HEIGHT_SHARE:
+    shares = float(settings["notch_width_share"][0]), float(settings["notch_height_share"][0])
+    if settings["die_shape"][0] == "L" and shares != (NOTCH_WIDTH_SHARE, NOTCH_HEIGHT_SHARE):
         fault("settings: the notch is not 45% of the width by 40% of the height")
     if float(settings["macro_halo"][0]) < LEAST_HALO_UM:
         fault(f"settings: macro_halo {settings['macro_halo'][0]} um is under {LEAST_HALO_UM} um")
@@ -208,10 +214,18 @@ def read_def(path):
 
 
 # OUTLINE
-def outline(die):
+def outline(die, shape):
     xs = sorted({x for x, _ in die})
     ys = sorted({y for _, y in die})
     box = (xs[0], ys[0], xs[-1], ys[-1])
+
+    # A rectangle's notch corner is its own north-east corner, so nothing ever falls in the notch.
+    if shape == "rectangle":
+        corners = {(x, y) for x in xs for y in ys}
+        if len(xs) != 2 or len(ys) != 2 or len(die) not in (2, 4) or len(die) == 4 and set(die) != corners:
+            fault(f"outline: the die is not a rectangle of four corners ({len(die)} points)")
+        return box, (box[2], box[3])
+
     if len(die) != 6 or len(xs) != 3 or len(ys) != 3:
         fault(f"outline: the die is not an L of six corners ({len(die)} points)")
         return box, (box[2], box[3])
@@ -302,7 +316,7 @@ def check_macros(design, masters, box, notch, settings):
             fault(f"macro {name}: not placed")
         x0, y0, x1, y1 = placed_box(component, master)
         if not inside_l(box, notch, x0, y0, x1, y1, margin_x, margin_y):
-            fault(f"macro {name}: outside the L-shaped core")
+            fault(f"macro {name}: outside the {'L-shaped ' if settings['die_shape'][0] == 'L' else ''}core")
         side = pin_side(master)
         if side and orient in TURNS:
             facing = TURNS[orient][side]
@@ -368,13 +382,14 @@ def check_utilization(design, masters, box, notch, settings, stage, spares=None)
         if master and master["class"][0] in ("CORE", "BLOCK") and "SPACER" not in master["class"]:
             area += master["width"] * master["height"]
     utilization = area / core
-    print(f"utilization over the L ({stage}): {utilization:.4f} of {core:.0f} um2")
+    region = "the L" if settings["die_shape"][0] == "L" else "the rectangle"
+    print(f"utilization over {region} ({stage}): {utilization:.4f} of {core:.0f} um2")
 
     # The spare groups join after global placement. The floorplan's figure with them counts their area too.
     if spares:
         spare_area = sum(masters[component["master"]]["width"] * masters[component["master"]]["height"]
                          for name, component in spares["components"].items() if name.startswith("spare_"))
-        print(f"utilization over the L ({stage}, with {spare_area:.0f} um2 of spare cells): {(area + spare_area) / core:.4f}")
+        print(f"utilization over {region} ({stage}, with {spare_area:.0f} um2 of spare cells): {(area + spare_area) / core:.4f}")
         utilization = (area + spare_area) / core
     if stage == "floorplan" and abs(utilization - UTILIZATION) > UTILIZATION_SLACK:
         fault(f"utilization at the floorplan with scan flops is {utilization:.4f}, the target is {UTILIZATION}")
@@ -388,7 +403,8 @@ def matches(name, patterns):
     return any(re.fullmatch(pattern.replace("*", ".*"), base) or re.fullmatch(pattern.replace("*", ".*"), name) for pattern in patterns)
 
 
-def check_pins(design, box, notch):
+def check_pins(design, box, notch, shape):
+    edges = [(LINE_EDGES[shape] if wanted == "line" else wanted, patterns) for wanted, patterns in PIN_EDGES]
     seen = {}
     supplies = {}
     for pin in design["pins"]:
@@ -403,14 +419,20 @@ def check_pins(design, box, notch):
             edge = "west"
         elif abs(y - box[1]) <= 2.0:
             edge = "south"
-        elif abs(x - notch[0]) <= 2.0 and y >= notch[1]:
+        elif shape == "L" and abs(x - notch[0]) <= 2.0 and y >= notch[1]:
             edge = "notch"
+        elif shape == "rectangle" and abs(x - box[2]) <= 2.0:
+            edge = "east"
+        elif shape == "rectangle" and abs(y - box[3]) <= 2.0:
+            edge = "north"
         else:
             edge = "another"
-        for wanted, patterns in PIN_EDGES:
+        if edge == "north":
+            fault(f"pin {name}: on the north edge, which holds no pins")
+        for wanted, patterns in edges:
             if matches(name, patterns) and edge != wanted:
                 fault(f"pin {name}: on the {edge} edge, not on the {wanted} edge")
-    for wanted, patterns in PIN_EDGES:
+    for wanted, patterns in edges:
         if not any(matches(name, patterns) for name in seen):
             fault(f"pins: none of {', '.join(patterns)} found")
     for net in ("VDD", "VSS"):
@@ -422,9 +444,12 @@ def check_pins(design, box, notch):
                 fault(f"supply {net}: a pin on {pin['layer']}, not on {SUPPLY_LAYER}")
             west = pin["x"] - box[0] <= SUPPLY_EDGE_REACH_UM
             south = pin["y"] - box[1] <= SUPPLY_EDGE_REACH_UM
-            near_notch = abs(pin["x"] - notch[0]) <= SUPPLY_EDGE_REACH_UM and pin["y"] > notch[1] \
-                or abs(pin["y"] - notch[1]) <= SUPPLY_EDGE_REACH_UM and pin["x"] > notch[0]
-            if not (west or south) or near_notch:
+            if shape == "rectangle":
+                far_side = box[2] - pin["x"] <= SUPPLY_EDGE_REACH_UM or box[3] - pin["y"] <= SUPPLY_EDGE_REACH_UM
+            else:
+                far_side = abs(pin["x"] - notch[0]) <= SUPPLY_EDGE_REACH_UM and pin["y"] > notch[1] \
+                    or abs(pin["y"] - notch[1]) <= SUPPLY_EDGE_REACH_UM and pin["x"] > notch[0]
+            if not (west or south) or far_side:
                 fault(f"supply {net}: a pin at {pin['x']:.0f}, {pin['y']:.0f} um is not on the west or south edge")
 
 
@@ -613,12 +638,13 @@ def main():
         print(f"CHECK CANNOT RUN: {error}")
         return 2
     check_settings(settings)
-    box, notch = outline(design["die"])
+    shape = settings["die_shape"][0]
+    box, notch = outline(design["die"], shape)
     check_macros(design, masters, box, notch, settings)
     if floorplan:
         check_utilization(floorplan, masters, box, notch, settings, "floorplan", design)
     check_utilization(design, masters, box, notch, settings, "placed")
-    check_pins(design, box, notch)
+    check_pins(design, box, notch, shape)
     check_layers(design, settings)
     check_wide_spacing(design)
     if args.chains:

@@ -4,10 +4,12 @@ The deck flags a window of its local rules by the coverage over the whole window
 marker, the coverage over the part of the window inside the outline. Windows that reach over the notch, which
 belongs to the PCS, are flagged for the notch's empty area alone. A marker passes here only when its window
 reaches outside the outline and its own reported coverage meets the rule's limit. Every other marker, and every
-global marker, fails.
+global marker, fails. A rectangle has no notch, and the deck's edge windows end on its edges, so there every marker
+fails.
 """
 import argparse
 import re
+import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
 
@@ -26,10 +28,21 @@ def markers(path):
         yield rule, fields
 
 
+def die_shape(path):
+    result = subprocess.run(["tclsh"], input=f"source {path}\nputs $die_shape\n", capture_output=True, text=True)
+    shape = result.stdout.strip()
+    if result.returncode or shape not in ("L", "rectangle"):
+        problem = result.stderr.strip() or f"die_shape is '{shape}', not L or rectangle"
+        sys.exit(f"DENSITY WINDOWS FAIL: settings {path}: {problem}")
+    return shape
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lyrdb", help="the density deck's report")
+    parser.add_argument("--settings", required=True, help="the level's layout settings, for its die_shape")
     args = parser.parse_args()
+    shape = die_shape(args.settings)
 
     faults = 0
     count = 0
@@ -52,7 +65,7 @@ def main():
             faults += 1
             continue
         met = ratio >= limit if sense == "min" else ratio <= limit
-        reaches_out = inside < window - 1.0
+        reaches_out = shape == "L" and inside < window - 1.0
         if not (met and reaches_out):
             faults += 1
             print(f"{rule}: window {fields['window_bbox_um']} coverage {ratio:.2f}% over {inside:.0f} um2 inside "

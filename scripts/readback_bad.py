@@ -1,7 +1,8 @@
 """Spoils hand-off views for the read-back's bad cases, and with --judge holds each read-back to its expected fault.
 
-A case line reads KIND | ACTION | ARGUMENT | FAULT. Every case of a kind goes into one copy of the views folder,
-OUT/KIND, whose other views are links to the good ones.
+A case line reads KIND | ACTION | ARGUMENT | FAULT, with a fifth field OUTLINE (L or rectangle) on a case that
+holds for one outline alone. The good abstract's OVERLAP gives the outline. Every case of a kind goes into one copy
+of the views folder, OUT/KIND, whose other views are links to the good ones.
 """
 import argparse
 import re
@@ -21,17 +22,19 @@ LOGS = {
     "gds": ("gds.log", "GDS against the abstract: pass"),
     "virus": ("virus.log", "virus note against the power run: pass"),
 }
+OUTLINES = ["L", "rectangle"]
 
 
-def read_cases(path):
+def read_cases(path, outline):
     cases = []
     for line in open(path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = [field.strip() for field in line.split("|")]
-        if len(fields) != 4 or fields[0] not in SPOILED:
+        if len(fields) not in (4, 5) or fields[0] not in SPOILED or fields[4:] and fields[4] not in OUTLINES:
             sys.exit(f"{path}: unparsed case: {line.strip()}")
-        cases.append(fields)
+        if fields[4:] in ([], [outline]):
+            cases.append(fields[:4])
     return cases
 
 
@@ -88,11 +91,20 @@ def spoil_gds(source, target, lef, actions):
                 sys.exit(f"the GDS has no label {argument}")
         elif action == "draw_in_notch":
             _, (width, height), polygon, _ = read_abstract(lef)
+            if len(polygon) == 4:
+                sys.exit("the abstract is a box, so it has no notch to draw in")
             notch_x = min(x for x, _ in polygon if 0 < x < width)
             notch_y = min(y for _, y in polygon if 0 < y < height)
             layer, datatype = (int(value) for value in argument.split("/"))
             x = (notch_x + width) / 2
             y = (notch_y + height) / 2
+            top.shapes(layout.layer(layer, datatype)).insert(db.DBox(x, y, x + 2.0, y + 2.0))
+        elif action == "draw_outside":
+            # Just beyond the east edge at the line domain's height, where the PCS abuts the rectangle.
+            _, (width, height), _, _ = read_abstract(lef)
+            layer, datatype = (int(value) for value in argument.split("/"))
+            x = width + 1.0
+            y = 0.9 * height
             top.shapes(layout.layer(layer, datatype)).insert(db.DBox(x, y, x + 2.0, y + 2.0))
         else:
             sys.exit(f"unknown GDS action {action}")
@@ -152,7 +164,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--judge", action="store_true", help="judge the read-backs of the spoiled views")
     options = parser.parse_args()
-    cases = read_cases(options.cases)
+    _, _, polygon, _ = read_abstract(Path(options.views) / "dsf_top.lef")
+    outline = "rectangle" if len(polygon) == 4 else "L"
+    cases = read_cases(options.cases, outline)
     kinds = sorted({case[0] for case in cases})
     out = Path(options.out)
 

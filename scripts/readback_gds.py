@@ -1,5 +1,6 @@
-"""Holds the GDS view to the LEF abstract: the top cell's outline against the abstract's L, nothing drawn in the
-notch or outside the bounding box, and every pin shape of the abstract on its layer's pin datatype with its label.
+"""Holds the GDS view to the LEF abstract: the top cell's outline against the abstract's L or box, nothing drawn in
+the L's notch or outside the bounding box, and every pin shape of the abstract on its layer's pin datatype with its
+label.
 """
 import argparse
 import re
@@ -17,11 +18,18 @@ def read_abstract(path):
         sys.exit(f"{path}: no MACRO")
     name, body = macro.group(1), macro.group(2)
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
-    overlap = re.search(r"LAYER OVERLAP ;\s*POLYGON ([^;]+);", body)
+    overlap = re.search(r"LAYER OVERLAP ;\s*(POLYGON|RECT) ([^;]+);", body)
     if not size or not overlap:
         sys.exit(f"{path}: no SIZE or no OVERLAP polygon")
-    values = [float(value) for value in overlap.group(1).split()]
+    values = [float(value) for value in overlap.group(2).split()]
     polygon = list(zip(values[0::2], values[1::2]))
+
+    # A rectangle's abstract gives its box as the OVERLAP, which goes on as its four corners.
+    if overlap.group(1) == "RECT":
+        if len(values) != 4:
+            sys.exit(f"{path}: the OVERLAP rectangle has {len(values)} values")
+        x0, y0, x1, y1 = values
+        polygon = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
     pins = {}
     for found in re.finditer(r"^  PIN (\S+)\s*$(.*?)^  END \1\s*$", body, re.M | re.S):
         shapes = []
@@ -77,6 +85,7 @@ def main():
         return int(round(value / layout.dbu))
 
     # OUTLINE
+    outline_kind = "box" if len(polygon) == 4 else "L"
     outline = db.Region(db.Polygon([db.Point(units(x), units(y)) for x, y in polygon]))
     box = db.Box(0, 0, units(width), units(height))
     index = layout.find_layer(*BOUNDARY)
@@ -84,12 +93,13 @@ def main():
     if boundary.count() != 1:
         fault(f"{boundary.count()} outline shapes on {BOUNDARY[0]}/{BOUNDARY[1]} in the top cell, not one")
     elif not (boundary ^ outline).is_empty():
-        fault(f"the GDS outline {list(boundary.each())[0]} is not the abstract's L {list(outline.each())[0]}")
+        fault(f"the GDS outline {list(boundary.each())[0]} is not the abstract's {outline_kind} {list(outline.each())[0]}")
     if outline.bbox() != box:
-        fault(f"the abstract's L spans {outline.bbox()}, its SIZE {box}")
+        fault(f"the abstract's {outline_kind} spans {outline.bbox()}, its SIZE {box}")
 
     # NOTHING IN THE NOTCH
-    # Every layer of the top cell and the cells below it, fill included. Shapes may touch the notch's edges.
+    # Every layer of the top cell and the cells below it, fill included. Shapes may touch the notch's edges. A box
+    # has no notch, so only the bounding box holds it.
     notch = db.Region(box) - outline
     for layer in layout.layer_indexes():
         info = layout.get_info(layer)

@@ -109,6 +109,11 @@ with open(def_file) as source:
                     if word == "(" and words[index + 1] != "PIN":
                         nets[-1][1].append(words[index + 1])
 
+# A rectangle's DIEAREA gives two corners, which are drawn as its four.
+if len(outline) == 2:
+    (x0, y0), (x1, y1) = outline
+    outline = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
+
 
 # STANDARD CELLS AND MACROS
 def unit_of_name(name):
@@ -219,7 +224,27 @@ def pixel_font(pixels, bold=False):
     return font
 
 
-picture = pya.QImage(size, size, pya.QImage.Format_RGB32)
+tick = 8 * zoom
+gap = 2 * zoom
+label_font = pixel_font(18 * zoom, bold=True)
+text_height = pya.QFontMetricsF(label_font).height()
+entries = [(name, rgb) for name, rgb, units in GROUPS]
+if unattributed:
+    entries.append(("unattributed", UNATTRIBUTED))
+if spare_groups:
+    entries.append(("spare group", None))
+legend_pixels = 24 * zoom
+
+# A rectangle has no notch to hold the legend, so the picture is widened and the legend stands right of the
+# east edge's pin labels.
+picture_width = size
+if len(outline) == 4:
+    legend_left = left_margin + die_width * scale + tick + gap + text_height + 12 * zoom
+    legend_metrics = pya.QFontMetricsF(pixel_font(legend_pixels))
+    legend_width = 1.5 * legend_pixels + max(legend_metrics.horizontalAdvance(name) for name, rgb in entries)
+    picture_width = int(legend_left + legend_width + 2 * right_margin + 1)
+
+picture = pya.QImage(picture_width, size, pya.QImage.Format_RGB32)
 picture.fill(colour((255, 255, 255)))
 painter = pya.QPainter(picture)
 painter.setRenderHint(pya.QPainter.Antialiasing, True)
@@ -341,8 +366,6 @@ def nearest_edge(x, y):
     return edge_x, edge_y, dx, dy
 
 
-tick = 8 * zoom
-gap = 2 * zoom
 spans = defaultdict(list)
 painter.setPen(pen((40, 40, 40), 1.2 * zoom))
 for name, x, y in pins:
@@ -353,8 +376,6 @@ for name, x, y in pins:
     if group:
         spans[(group, dx, dy)].append(start)
 
-label_font = pixel_font(18 * zoom, bold=True)
-text_height = pya.QFontMetricsF(label_font).height()
 for (group, dx, dy), points in spans.items():
     middle_x = (min(point.x for point in points) + max(point.x for point in points)) / 2
     middle_y = (min(point.y for point in points) + max(point.y for point in points)) / 2
@@ -367,23 +388,22 @@ for (group, dx, dy), points in spans.items():
     painter.restore()
 
 # LEGEND
-# The legend fills the notch, right of the XGMII label, in the largest font that fits.
-box_x = sorted({x for x, y in outline})
-box_y = sorted({y for x, y in outline})
-inner_x, inner_y = next((x, y) for x, y in outline if x not in (box_x[0], box_x[-1]) and y not in (box_y[0], box_y[-1]))
-outer_x = box_x[-1] if inside(inner_x - 1, inner_y) else box_x[0]
-outer_y = box_y[-1] if inside(inner_x, inner_y - 1) else box_y[0]
-corner_a, corner_b = to_pixels(inner_x, inner_y), to_pixels(outer_x, outer_y)
-notch = pya.QRectF(min(corner_a.x, corner_b.x), min(corner_a.y, corner_b.y),
-                   abs(corner_a.x - corner_b.x), abs(corner_a.y - corner_b.y))
-room = pya.QRectF(notch.left + tick + gap + text_height + 8 * zoom, notch.top + 6 * zoom,
-                  notch.width - tick - gap - text_height - 12 * zoom, notch.height - 12 * zoom)
-entries = [(name, rgb) for name, rgb, units in GROUPS]
-if unattributed:
-    entries.append(("unattributed", UNATTRIBUTED))
-if spare_groups:
-    entries.append(("spare group", None))
-pixels = 24 * zoom
+# The legend fills the L's notch, right of the XGMII label, or the rectangle's widened margin, in the largest font
+# that fits.
+if len(outline) == 4:
+    room = pya.QRectF(legend_left, top_margin, picture_width - right_margin - legend_left, size - top_margin - bottom_margin)
+else:
+    box_x = sorted({x for x, y in outline})
+    box_y = sorted({y for x, y in outline})
+    inner_x, inner_y = next((x, y) for x, y in outline if x not in (box_x[0], box_x[-1]) and y not in (box_y[0], box_y[-1]))
+    outer_x = box_x[-1] if inside(inner_x - 1, inner_y) else box_x[0]
+    outer_y = box_y[-1] if inside(inner_x, inner_y - 1) else box_y[0]
+    corner_a, corner_b = to_pixels(inner_x, inner_y), to_pixels(outer_x, outer_y)
+    notch = pya.QRectF(min(corner_a.x, corner_b.x), min(corner_a.y, corner_b.y),
+                       abs(corner_a.x - corner_b.x), abs(corner_a.y - corner_b.y))
+    room = pya.QRectF(notch.left + tick + gap + text_height + 8 * zoom, notch.top + 6 * zoom,
+                      notch.width - tick - gap - text_height - 12 * zoom, notch.height - 12 * zoom)
+pixels = legend_pixels
 while True:
     font = pixel_font(pixels)
     metrics = pya.QFontMetricsF(font)
@@ -410,4 +430,4 @@ for index, (name, rgb) in enumerate(entries):
 picture.setText("Software", "scripts/unit_map.py")
 painter.end()
 picture.save(image, "PNG")
-print(f"{image}: {size} x {size} pixels")
+print(f"{image}: {picture_width} x {size} pixels")
