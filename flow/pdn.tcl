@@ -85,11 +85,12 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set die_right [ord::dbu_to_microns [$die xMax]]
 
 # A rectangle has no notch: its wide straps, if any, cover the north band from the west edge to the east edge,
-# starting at topmetal2_wide_share of the die height.
+# starting at topmetal2_wide_share of the die height. That height is snapped to whole microns, because straps off
+# the manufacturing grid lose their TopVia2 arrays.
 set lower_top $notch_y
 set arm_right $notch_x
 if {$die_shape eq "rectangle"} {
-  set lower_top [expr {min($topmetal2_wide_share * [ord::dbu_to_microns [$die dy]], $core_top + $wide_spacing)}]
+  set lower_top [expr {min(round($topmetal2_wide_share * [ord::dbu_to_microns [$die dy]]), $core_top + $wide_spacing)}]
   set arm_right $die_right
 }
 set straps {}

@@ -19,3 +19,8 @@ set topmetal2_wide_share 0.60
 
 # CLOCK TREE
 set sram_chains_held 1
+
+# SPARE CELLS
+# Derived again at the rectangle's placement (1,514,561 um2 of cells): the 30 unit and register groups take
+# 7,195.9 um2 and 60 reach groups of their least roles 1,633.0 um2, 0.583% in all, so the L's share holds.
+set spare_share 0.0059
