@@ -21,6 +21,9 @@ set topmetal2_wide_share 0.60
 set sram_chains_held 1
 
 # SPARE CELLS
-# Derived again at the rectangle's placement (1,514,561 um2 of cells): the 30 unit and register groups take
-# 7,195.9 um2 and 60 reach groups of their least roles 1,633.0 um2, 0.583% in all, so the L's share holds.
-set spare_share 0.0059
+# At the L's reach of 275 um, repair buffers added after the spare stage in bank channel A lay up to 311.7 um from
+# the nearest group as a wire runs, since no group may stand in a channel. Reach groups are placed for 265 um
+# instead: 74 of them at their least roles take 2,014.0 um2 and the 30 unit and register groups 7,195.9 um2, 0.608%
+# of the placed cell area (1,514,561 um2), and about 0.57% of the larger cell area at sign-off.
+set spare_logic_reach 265.0
+set spare_share 0.0061
