@@ -468,3 +468,72 @@ that changes the architecture is reviewed the same way and added here.
      - the views' read-back of the note against the power run's command
        line, and ``make views-readback-bad`` (a note without
        ``+virus_reset_after`` fails)
+   * - DR-38
+     - The project's own checks and view scripts assumed the L. On a
+       rectangle's two-point die the floorplan check reported no L of six
+       corners and faulted all 74 east-edge line pins, the abstract's outline
+       script stopped ``make views`` at the LEF, the GDS and abstract
+       read-backs found no OVERLAP to hold the layout to, and the views took
+       the L's first-grid IR maps as the rectangle's maps before the fixes.
+     - serious
+     - Each script takes the outline kind (``die_shape``) from the level's
+       settings. On a rectangle the floorplan check wants a box, the line
+       pins on the east edge, no pin on the north edge and taps on the west
+       and south edges only. The abstract takes the box as its OVERLAP, the
+       density-window check fails every marker, and the rectangle's maps
+       before the fixes come from its own first grid.
+     - ``make flow-ci-dsf_rect`` in CI (floorplan check), ``make views`` and
+       ``make views-readback`` for both levels, and the rectangular bad
+       cases of ``make check-floorplan-bad``, ``make
+       check-density-windows-bad`` and ``make views-readback-bad``
+   * - DR-39
+     - Nothing passed the level to the flow. Scripts and make files named
+       the L's settings file, so a rectangle run with its own build folder
+       laid out the L again, and the sign-off, views, IR and check folders
+       defaulted to the L's, so one level's fill bound, gate-open check,
+       power summary and views would read the other's reports.
+     - serious
+     - One make variable, ``LEVEL``, gives the settings file (exported to
+       every script as ``DSF_SETTINGS``), the build folder, the sign-off
+       configuration and its run folder, and every check, view, map and
+       ECO folder (``flow/levels.mk``). The rectangle's settings source the
+       L's and override. ``make signoff`` builds and judges both levels in
+       turn.
+     - the release run of ``make signoff`` with both levels' folders, and
+       CI's flow of both levels through global placement
+   * - DR-40
+     - The ECO base held one level. One fingerprint file named the base
+       commit, and the base build laid out the default level, so an ECO of
+       the rectangle would have been mapped onto the L.
+     - serious
+     - Each level has its own fingerprint file (``eco/base_fingerprint.txt``
+       for the L, ``eco/base_fingerprint_rect.txt`` for the rectangle) and
+       base folder, and ``make base`` and ``make eco`` pass ``LEVEL`` to the
+       base's build.
+     - ``make base`` for both levels with FINGERPRINT EQUAL, and the larger
+       trial patch on the rectangle's base
+   * - DR-41
+     - Nothing showed that the L was unchanged. The fingerprint skips Metal1
+       to Metal5 and their vias, and ``make base`` builds the base commit's
+       own tree, so a change to the shared routing scripts would have passed.
+       The shared settings also invited the rectangle's first miss to be
+       fixed in the L's file.
+     - serious
+     - The rectangle overrides any setting in its own file, and a setting
+       that only the rectangle uses is off in the L's. ``make
+       layout-unchanged`` compares the L built from this tree with release
+       1.5.1's as ``make base`` rebuilds it: fingerprint, final DEF byte for
+       byte, and a digest of every GDS layer.
+     - ``make layout-unchanged`` in the release run, and ``make
+       layout-unchanged-bad`` (a build with one flow setting changed)
+   * - DR-42
+     - The far corner lost the L's wider straps. The L draws its 20 um
+       TopMetal2 straps at 64 um pitch only above the notch's corner, while
+       the rectangle's line domain in the north-east corner lies about
+       2.4 mm along the grid from the nearest tap.
+     - lesser
+     - The rectangle's TopMetal2 straps above 60% of the die height take the
+       wider width and pitch from the west edge to the east edge, and the
+       integration notes give the rectangle's IR share.
+     - the rectangle's IR maps before and after, and the sign-off's ``ir``
+       check

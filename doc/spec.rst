@@ -1298,6 +1298,98 @@ The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally, so no signal
 crosses the bank array from north to south. The wide buses use the channels
 and the spine on Metal2 to Metal4.
 
+Rectangular outline
+~~~~~~~~~~~~~~~~~~~
+
+A second chip top places the PCS and FEC encoder against the block's east
+edge, so the same netlist is also laid out on a rectangle, the level
+``dsf_rect`` (settings ``flow/settings_rect.tcl``, which source the L's and
+override what differs). The L stays the first chip top's block.
+
+The core holds the same 2,329,122 um2 of cells with scan flops and macros at
+52% starting utilization, 4,479,081 um2. A square core would be 2,116.4 um on
+a side. The width must hold the west strip (15.38% of the width) and the bank
+array, two 784.48 um columns with the 200 um spine and two 20 um halos, which
+gives 1,808.96 / 0.8462 = 2,137.7 um. The two agree to 0.1 um, so the box is
+square. Rounded to sites and rows the die is 2,137.92 by 2,139.48 um
+(4.574 mm2, against the goal of 4.70 mm2), and the core of 2,117.76 by
+2,116.80 um holds the cells and macros at 51.96%.
+
+Data runs west to east as in the L. The line domain moves into the north-east
+corner beside its pins, and the FIFO stands between the builder and it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west strip, x below 329
+     - traffic manager pins and skid buffer, enqueue, free list, queue table
+       and scheduler, link and descriptor macros at its north end
+   * - bank array, x 329 to 2,098, y 370 to 1,173
+     - the 8 bank macros, channels and spine as in the L
+   * - band above the array
+     - dequeue, bank and MPCP read select at the spine's mouth, realignment
+       and builder, then the transmit FIFO towards the east
+   * - north-east corner
+     - line transmitter, CRC-32, local time and line registers, beside the
+       XGMII pins
+   * - south band
+     - AHB slave, bridges, statistics and core registers at the west end,
+       DBA skid buffer and both 64x64 macros below the spine's mouth
+
+The bank array keeps the L's height of 802.5 um rather than 33.65% of the
+rectangle's, so that the gap between rows 2 and 3 keeps its 127.4 um. Scaled
+down it would shrink to 45 um, less than two halos, and leave no rows there
+for the logic and spare groups inside the array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - x
+     - y
+     - Orientation
+   * - banks 0 to 3, bits 63:0
+     - 328.80
+     - 370.35, 589.13, 835.31, 1,054.09
+     - MX, R0, MX, R0
+   * - banks 0 to 3, bits 127:64
+     - 1,313.28
+     - as bits 63:0
+     - as bits 63:0
+   * - MPCP, even and odd
+     - 1,332.96
+     - 40.00, 164.36
+     - MX, R0
+   * - link, descriptor
+     - 19.68, 276.48
+     - 2,000.70
+     - R0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+   * - west
+     - ``tm_*``, ``clk_core``, ``rst_core_n``
+     - 151
+     - y 370 to 1,173, beside the array
+   * - south
+     - as in the L
+     - 223
+     - the whole edge
+   * - east
+     - ``xgmii_*``, ``clk_line``, ``rst_line_n``
+     - 74
+     - y 1,749 to 2,128, beside the line domain
+
+The north edge carries no pins. The east edge's pins are on Metal3, as the
+L's notch pins are.
+
 Power and IR
 ------------
 
