@@ -196,8 +196,8 @@ endif
 flow-ci: scan_stitch equivalence early check-floorplan check-floorplan-bad
 
 # The same for one level, by name: make flow-ci-dsf_rect
-flow-ci-%:
-	$(MAKE) --no-print-directory LEVEL=$* flow-ci
+$(addprefix flow-ci-,$(LEVELS)):
+	$(MAKE) --no-print-directory LEVEL=$(@:flow-ci-%=%) flow-ci
 
 # LLID SWEEP
 # Cells per LLID from synthesis at three sizes.
