@@ -104,3 +104,38 @@ dsf_150,setup_slack_ns,0.321593
 dsf_150,synth_cells,51292
 dsf_150,timed_endpoints,81676
 dsf_150,wire_length_um,7.55626e+06
+dsf_rect,bench_enqueue_gbps,19.05
+dsf_rect,bench_virus_bank0_frames,3
+dsf_rect,bench_virus_commit_waits,0
+dsf_rect,bench_virus_disabled_drops,2
+dsf_rect,bench_virus_disabled_index,1
+dsf_rect,bench_virus_format_drops,2
+dsf_rect,bench_virus_frames,366
+dsf_rect,bench_virus_full_ns,10385.5
+dsf_rect,bench_virus_index_drops,1
+dsf_rect,bench_virus_length_drops,1
+dsf_rect,bench_virus_line_reset_core_cycles,24
+dsf_rect,bench_virus_line_reset_drops,1
+dsf_rect,bench_virus_line_reset_line_cycles,25
+dsf_rect,bench_virus_line_reset_ns,160
+dsf_rect,bench_virus_line_resets,1
+dsf_rect,bench_virus_mpcp,437
+dsf_rect,bench_virus_mpcp_discards,9
+dsf_rect,bench_virus_mpcp_format_errors,1
+dsf_rect,bench_virus_spill_wait_cycles,1
+dsf_rect,bench_virus_spill_wait_ns,4326.1
+dsf_rect,bench_virus_start_ns,2859.6
+dsf_rect,bench_virus_window_cycles,1129
+dsf_rect,cell_area_um2,1.63508e+06
+dsf_rect,core_area_um2,4.48287e+06
+dsf_rect,die_area_um2,4.57404e+06
+dsf_rect,excepted_endpoints,14870
+dsf_rect,exceptions,16
+dsf_rect,hold_slack_ns,0.106437
+dsf_rect,max_delays_ns,6.4
+dsf_rect,period_ns,6.6667
+dsf_rect,power_mw,95.6583
+dsf_rect,setup_slack_ns,0.164267
+dsf_rect,synth_cells,51292
+dsf_rect,timed_endpoints,81678
+dsf_rect,wire_length_um,7.3934e+06
