@@ -313,6 +313,73 @@ its rule's limit inside it. Its bad input, ``tests/cases/density_window_low.lyrd
 holds a window under its minimum and one that lies wholly inside the L, and
 must fail on both.
 
+A rectangle has no notch, and the deck's edge windows end on its edges, so on
+the rectangle (``LEVEL=dsf_rect``) every marker fails and the check passes only
+when the deck flags none. Its bad input there,
+``tests/cases/density_window_rect.lyrdb``, holds one marker that the L would
+accept.
+
+Checks on the rectangle
+-----------------------
+
+Every check reads the level's settings (``DSF_SETTINGS``), and the ones that
+assume an outline take its kind from ``die_shape``. On the rectangle the
+floorplan check wants a box of four corners, the line pins on the east edge,
+no pin on the north edge and the supply taps on the west and south edges
+alone, and it measures utilization over the box's core. The abstract takes the
+box as its OVERLAP, and the abstract and GDS read-backs hold the layout to
+the box. Each check with a bad case has a rectangular one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad case on the rectangle
+     - Must report
+   * - ``check-floorplan-bad``
+     - ``tests/cases/floorplan_rect_bad.def``, an L-shaped die given to the
+       rectangle, with a line pin on the notch edge and one on the north edge,
+       a VSS tap on the east edge, a macro in R90, halo and pin-facing faults
+       and a TM2.bR pair
+     - not a rectangle of four corners, each of those faults
+   * - ``check-density-windows-bad``
+     - ``tests/cases/density_window_rect.lyrdb``
+     - ``DENSITY WINDOWS FAIL: 1 of 1 markers``
+   * - ``views-readback-bad``
+     - the case ``draw_outside`` of ``tests/cases/readback_bad.txt``, a shape
+       drawn outside the abstract's box (the L keeps its case drawn in the
+       notch)
+     - reaches outside the abstract's box
+
+The L against its release
+-------------------------
+
+The L must stay release 1.5.1's layout while the flow gains the rectangle.
+``make layout-unchanged`` rebuilds release 1.5.1 with ``make base`` from its
+commit, holds the L of this tree to the base's fingerprint, and then compares
+the two layouts with ``scripts/layout_compare.py``: the final DEFs byte for
+byte, and each GDS layer by a digest of its shapes. The digest is taken per
+cell, leaf cells first, over the cell's own sorted shapes and its sorted child
+placements, so that equal digests mean equal flattened shapes without
+flattening 41 million shapes, and the write order of either file does not
+matter. The GDS files themselves differ in their date fields, so they are not
+compared byte for byte. The fingerprint alone skips Metal1 to Metal5 and their
+vias: a metal-only ECO of the base passes it but fails the comparison on nine
+layers. ``make layout-unchanged-bad`` compares the base with the base commit
+built with the route's hold margin at 0.14 instead of 0.15, and must report
+``LAYOUT DIFFERS`` (24 of 43 layers differ there).
+
+Integration tables
+------------------
+
+``make integration-tables`` writes each level's clock insertion and port
+timing tables for the integration notes (``doc/tables``) from the read-back
+of its views and its sign-off run. It stops without writing either table on a
+missing file, corner, clock or figure. ``make integration-tables-bad`` runs it
+on three spoiled copies of the read-back (one corner's latency report gone,
+one clock cut from another, a latency line without its earliest figure), and
+each must stop with ``TABLES CANNOT RUN``.
+
 Base fingerprint and ECO checks
 -------------------------------
 

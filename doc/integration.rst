@@ -2,9 +2,22 @@ Integration notes
 =================
 
 Tikopia-DSF is hardened as one flat block, ``dsf_top``, and placed at the chip
-top beside the PCS and FEC encoder, which fills the block's notch. These notes
+top beside the PCS and FEC encoder, which fills the block's notch. A second
+chip top takes the same block on a rectangle (see The rectangle). These notes
 give what the chip top must provide and what it receives. The ports and
 registers are specified in :doc:`interface`, and the design in :doc:`spec`.
+
+Release 1.6
+-----------
+
+Release 1.6 adds a second block for a second chip top, which places the PCS
+and FEC encoder against the block's east edge: the same design on a
+rectangle, ``dsf_rect`` (see The rectangle below). The L of these notes is
+built from the same commit and equals release 1.5.1's layout in its final DEF
+and every GDS layer, so its views, figures and timing models are release
+1.5.1's. Its release run is ``make signoff`` at ``11f5759``, and the two
+tables of clock insertion and port timing are now written from each level's
+views by ``make integration-tables`` (``doc/tables``).
 
 Release 1.5.1
 -------------
@@ -12,10 +25,10 @@ Release 1.5.1
 Release 1.5.1 keeps release 1.5's RTL, outline, pins, macro places and
 clocks, and is laid out again with deeper spare groups. Its release run is
 ``make signoff`` at ``84fe565``. The power, taps, IR, activity, spare and
-port timing figures in these notes come from that run. The clock insertion
-figures and the view comparison in the release 1.5 section below remain
-release 1.5's, since this release's views were compared with release 1.5's
-only as summarized here. For the chip top,
+port timing figures in these notes come from that run, and the clock
+insertion figures from release 1.6's, whose L is the same layout. The view
+comparison in the release 1.5 section below remains release 1.5's, since this
+release's views were compared with release 1.5's only as summarized here. For the chip top,
 these change:
 
 - The virus stimulus is ``+test=virus +virus_reset_after=985`` (see Hand-off).
@@ -164,36 +177,18 @@ mean arrival sees exactly the budget. The timing models carry the insertion
 delay as clock tree paths and leave it out of their arcs, so the top must
 propagate its clocks through them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Insertion delay, earliest to latest
-     - Mean at the port registers
-   * - ``clk_core``
-     - slow, typical, fast
-     - 1.897 to 2.749, 1.200 to 1.704, 0.802 to 1.130 ns
-     - 2.581, 1.682, 1.162 ns
-   * - ``clk_line``
-     - slow, typical, fast
-     - 1.465 to 1.704, 0.905 to 1.053, 0.586 to 0.701 ns
-     - 1.674, 1.067, 0.724 ns
-   * - ``clk_fabric``
-     - slow, typical, fast
-     - 0.571 to 0.654, 0.362 to 0.408, 0.242 to 0.275 ns
-     - 0.687, 0.445, 0.308 ns
+.. include:: tables/dsf_150_clock_insertion.rst
 
 The insertion delays are the router's ``report_clock_latency`` on the final
 database with each corner's parasitics view, over every register and SRAM
-clock pin, with the 5% derates of the constraints (``make views-readback``,
-``readback/block_latency_CORNER.txt`` of the release 1.5 run). The means
-are the sign-off's, from its clocks check on the same layout
-(``build/signoff/dsf_150`` of the release 1.5 run), and a top balances to
-them. The timing models and the reference pins of the constraints views
-were written by the router, whose extraction and timer are not the
-sign-off's. We have not compared the two trees' arrivals register by
-register.
+clock pin, with the 5% derates of the constraints, rising edges (``make
+views-readback``, ``readback/block_latency_CORNER.txt``). The means are the
+sign-off's, from its clocks check on the same layout, and a top balances to
+them. ``make integration-tables`` writes the table from the release's views
+and sign-off run (release 1.6, ``build/views`` and ``build/signoff/dsf_150``).
+The timing models and the reference pins of the constraints views were
+written by the router, whose extraction and timer are not the sign-off's. We
+have not compared the two trees' arrivals register by register.
 
 Port budgets
 ------------
@@ -258,145 +253,10 @@ an output with 10 fF on it. Each figure is the worst of its group, inputs
 have no drive, and no clock uncertainty is included. The models are timed by
 the router in a top that holds only the block, and the block's own figures
 come from the router on the final database with the same corner's parasitics
-view and the 5% derates of the constraints. Both are written by
-``make views-readback`` (``readback/port_timing.rst``). The figures are those
-of the release 1.5.1 run.
+view and the 5% derates of the constraints. ``make integration-tables``
+writes the table from the read-back of the release's views (release 1.6).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Corner
-     - Setup (ns)
-     - Hold (ns)
-     - Clock to output, max (ns)
-     - Clock to output, min (ns)
-   * - ``ahb_*``, ``irq``, ``rst_fabric_n``
-     - slow
-     - 1.378 / 1.377
-     - 0.102 / 0.102
-     - 2.014 / 2.114
-     - 1.207 / 1.147
-   * - ``ahb_*``, ``irq``, ``rst_fabric_n``
-     - typ
-     - 0.813 / 0.812
-     - 0.078 / 0.078
-     - 1.217 / 1.278
-     - 0.751 / 0.713
-   * - ``ahb_*``, ``irq``, ``rst_fabric_n``
-     - fast
-     - 0.509 / 0.508
-     - 0.060 / 0.060
-     - 0.772 / 0.810
-     - 0.495 / 0.470
-   * - ``dba_*``
-     - slow
-     - 0.364 / 0.364
-     - 1.886 / 1.886
-     - 4.431 / 4.652
-     - 3.575 / 3.397
-   * - ``dba_*``
-     - typ
-     - 0.211 / 0.211
-     - 1.170 / 1.170
-     - 2.675 / 2.808
-     - 2.177 / 2.068
-   * - ``dba_*``
-     - fast
-     - 0.114 / 0.114
-     - 0.761 / 0.761
-     - 1.686 / 1.770
-     - 1.407 / 1.337
-   * - ``scan_in``, ``scan_out`` (``clk_core``)
-     - slow
-     - -0.044 / -0.044
-     - 1.725 / 1.725
-     - 5.648 / 5.925
-     - 4.567 / 4.339
-   * - ``scan_in``, ``scan_out`` (``clk_core``)
-     - typ
-     - -0.111 / -0.111
-     - 1.099 / 1.099
-     - 3.373 / 3.542
-     - 2.728 / 2.591
-   * - ``scan_in``, ``scan_out`` (``clk_core``)
-     - fast
-     - -0.159 / -0.159
-     - 0.736 / 0.736
-     - 2.101 / 2.206
-     - 1.734 / 1.648
-   * - ``scan_in``, ``scan_out`` (``clk_fabric``)
-     - slow
-     - 0.646 / 0.646
-     - -0.319 / -0.319
-     - 2.657 / 2.790
-     - 2.467 / 2.343
-   * - ``scan_in``, ``scan_out`` (``clk_fabric``)
-     - typ
-     - 0.351 / 0.351
-     - -0.139 / -0.139
-     - 1.581 / 1.660
-     - 1.446 / 1.374
-   * - ``scan_in``, ``scan_out`` (``clk_fabric``)
-     - fast
-     - 0.172 / 0.172
-     - -0.048 / -0.048
-     - 0.974 / 1.023
-     - 0.911 / 0.866
-   * - ``scan_in``, ``scan_out`` (``clk_line``)
-     - slow
-     - -0.177 / -0.177
-     - 0.502 / 0.502
-     - 4.478 / 4.700
-     - 4.234 / 4.024
-   * - ``scan_in``, ``scan_out`` (``clk_line``)
-     - typ
-     - -0.138 / -0.138
-     - 0.341 / 0.341
-     - 2.686 / 2.818
-     - 2.516 / 2.391
-   * - ``scan_in``, ``scan_out`` (``clk_line``)
-     - fast
-     - -0.114 / -0.114
-     - 0.241 / 0.241
-     - 1.671 / 1.753
-     - 1.594 / 1.514
-   * - ``tm_*``
-     - slow
-     - -0.004 / -0.004
-     - 1.880 / 1.880
-     - 3.622 / 3.801
-     - 3.600 / 3.420
-   * - ``tm_*``
-     - typ
-     - -0.023 / -0.023
-     - 1.179 / 1.179
-     - 2.250 / 2.361
-     - 2.238 / 2.126
-   * - ``tm_*``
-     - fast
-     - -0.036 / -0.036
-     - 0.783 / 0.783
-     - 1.488 / 1.561
-     - 1.486 / 1.411
-   * - ``xgmii_*``
-     - slow
-     - 
-     - 
-     - 2.471 / 2.594
-     - 2.149 / 2.042
-   * - ``xgmii_*``
-     - typ
-     - 
-     - 
-     - 1.494 / 1.568
-     - 1.324 / 1.258
-   * - ``xgmii_*``
-     - fast
-     - 
-     - 
-     - 0.953 / 1.000
-     - 0.863 / 0.820
+.. include:: tables/dsf_150_port_timing.rst
 
 Setup and hold of the models equal the block's own to within 1 ps at every
 corner. Their clock-to-output delays are 5% shorter at the maximum and 5%
@@ -804,6 +664,132 @@ compares it (``runs/release_1_5_1.rst``). An ECO is run as follows.
    placement, base layers, clock tree, pins and outline to the base, and equivalence against the new RTL's
    synthesis. Since release 1.5, ``make signoff`` builds and judges the release layout alone and runs no
    ECO.
+
+The rectangle
+-------------
+
+A second chip top places the PCS and FEC encoder against the block's east
+edge. For it the same netlist, constraints, clocks, port budgets and virus
+are laid out on a rectangle, the level ``dsf_rect`` (``make gds
+LEVEL=dsf_rect``, views in ``build/dsf_rect/views``). Everything above holds
+for it but the outline, the pin places, the taps, the IR share, the fill
+figures, the spare groups and the two tables below, which come from the
+rectangle's run in the release 1.6 ``make signoff``
+(``build/signoff/dsf_rect``).
+
+The block is a box of 2,137.92 um by 2,139.48 um (4.574 mm2), whose core
+holds the cells with scan flops and the macros at 51.96% at the floorplan.
+The abstract's OVERLAP and its obstructions are the box, and the block uses
+every routing layer over it, as the L does over the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span (um from the south-west corner)
+   * - west
+     - ``tm_*``, ``clk_core``, ``rst_core_n``, supply taps
+     - signals at y 373 to 1,170, taps at y 701 to 757 and 1,673 to 1,725
+   * - south
+     - ``dba_*``, ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, supply taps
+     - x 15 to 2,123, taps at x 391 to 431, 1,110 to 1,150 and 1,830 to
+       1,870
+   * - east
+     - ``xgmii_*``, ``clk_line``, ``rst_line_n``
+     - y 1,751 to 2,126, beside the line domain in the north-east corner
+   * - north
+     - none
+     -
+
+The XGMII pins stand on Metal3 at the east edge, and the PCS's flops should
+stand close to them, since the budget of 2.3 ns assumes short wires.
+
+Each rail enters at five TopMetal2 taps on the west and south edges, at the
+same shares of the edges as the L's, and none on the east and north edges,
+since the PCS grid owns the east boundary. The currents are those of the
+sign-off's IR check at the virus power of 95.7 mW (``dsf_top_taps.txt`` of
+the rectangle's views, release 1.6 run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Edge
+     - VDD
+     - VSS
+     - Width
+     - VDD current
+     - VSS current
+   * - W1
+     - west
+     - y 741 to 757
+     - y 701 to 717
+     - 16 um
+     - 17.5 mA
+     - 18.5 mA
+   * - W2
+     - west
+     - y 1,673 to 1,693
+     - y 1,705 to 1,725
+     - 20 um
+     - 23.6 mA
+     - 24.6 mA
+   * - S1
+     - south
+     - x 391 to 407
+     - x 415 to 431
+     - 16 um
+     - 10.9 mA
+     - 11.9 mA
+   * - S2
+     - south
+     - x 1,110 to 1,126
+     - x 1,134 to 1,150
+     - 16 um
+     - 13.2 mA
+     - 12.1 mA
+   * - S3
+     - south
+     - x 1,830 to 1,846
+     - x 1,854 to 1,870
+     - 16 um
+     - 14.6 mA
+     - 12.7 mA
+
+The taps carry 79.7 mA per rail in all.
+
+The rectangle's TopMetal2 straps above 60% of the height are 20 um wide at
+64 um instead of 16 um at 80 um, because the north-east corner lies farthest
+from every tap, about 2.4 mm along the grid from the nearest. The first grid,
+without them, dropped 0.369% on VDD and 0.394% on VSS at 93.7 mW, worst in
+that corner (the views' ``ir_before`` maps). In the release 1.6 run the rectangle
+drops 0.332% on VDD (3.99 mV) and 0.389% on VSS (4.67 mV) at the virus power
+of 95.7 mW, measured from its taps. At 1.25 times the virus power that is
+0.42% and 0.49%, so the chip top's grid from the pads to the taps may drop at
+most 1.58% on VDD and 1.51% on VSS at that current, if the chip keeps the 2%
+limit for the whole path. The worst VSS point lies at the XGMII output
+buffers on the east edge, the far end of the straps from the west taps.
+
+.. include:: tables/dsf_rect_clock_insertion.rst
+
+.. include:: tables/dsf_rect_port_timing.rst
+
+The rectangle is delivered filled as the L is. The sign-off's density deck
+flags no window on it, because no window reaches past a rectangle's edges.
+The fill adds 6.7% to the total wire capacitance in the router's extraction
+(1,216.9 pF before fill, 1,299.0 pF with it, ``make fill-capacitance``), and
+the timing with fill keeps +0.036 ns of setup and +0.106 ns of hold at its
+bound (``make check-fill-timing``), at a bank 3 write data register.
+
+The rectangle's layout is the base of its own metal-only ECOs
+(``make base LEVEL=dsf_rect``). Its spare groups follow the L's rules, with
+the reach groups placed for 265 um instead of 275 um, because repair buffers
+in bank channel A came to lie 311.7 um from the nearest group at 275 um:
+104 groups (30 unit and register groups, 74 reach groups of a buffer and a
+diode) with 864 cells, 0.563% of the placed cell area, and every logic cell
+within 289.1 um of a group (``make check-spare-reach``).
 
 What the chip top provides
 --------------------------

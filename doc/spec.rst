@@ -1717,3 +1717,17 @@ north arm, at a group of 15 ``clk_line`` inverters within 60 um of each other
 and at the arm's east end beside the notch, so the added TopMetal1 straps
 followed, and every clock buffer keeps 10 free sites on either side
 (``runs/ir_fixes.rst``).
+
+The rectangle keeps the taps' shares of the die's edges (W1 and W2 at y 729
+and 1,699, S1 to S3 at x 411, 1,130 and 1,850, each pair's centre) and the
+L's straps, but has no notch above which to widen them. Its line domain sits
+in the north-east corner, about 2.4 mm along the grid from the nearest tap
+against 1.8 mm for the L's worst point. Its first grid, 16 um at 80 um
+everywhere, dropped 0.369% on VDD and 0.394% on VSS at 93.7 mW, worst in that
+corner. The straps above 60% of the die height (1,284 um, snapped to whole
+microns) then take the L's arm width and pitch, 20 um at 64 um, from the west
+edge to the east edge. The first layout with them dropped 0.339% and 0.363%
+at 93.5 mW, and the release layout, whose spare groups moved the logic a
+little, 0.332% and 0.389% at 95.7 mW. The worst VSS point is at the XGMII
+output buffers on the east edge, the far end of the straps from the west taps
+(``runs/layout_1_6.rst``).

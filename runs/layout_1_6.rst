@@ -82,14 +82,14 @@ Runs
        height
      - +0.295 ns
      - +0.120 ns
-     - see the release
+     - 0.339%, 0.363%
      - every sign-off check passes but the record; our spare reach check fails (311.7 um)
    * - 3
      - reach groups placed for 265 um
-     - see the release
-     -
-     -
-     - the release's layout
+     - +0.164 ns
+     - +0.106 ns
+     - 0.332%, 0.389%
+     - every sign-off check and our own checks pass; the release's layout
 
 Run 1's sign-off (all checks but ``record``, which only a ``--record`` run fills) failed ``slack`` alone::
 
@@ -119,6 +119,22 @@ buffers came after the spare stage. Run 3 places reach groups for 265 um instead
 instead of 60, 104 groups and 864 cells in all, 0.608% of the placed cell area at the stage), and its worst
 logic cell lies 289.1 um from a group.
 
+Run 3 passed every sign-off check but ``record``, and every check of our own (``make checks
+LEVEL=dsf_rect``)::
+
+  SPARE REACH PASS: every logic cell within 300 um of a spare group (worst 289.1 um), 104 groups, 864 cells, ...
+  slow   clk_core    14970     12    1.801    2.197    2.455    0.654     0.258     0.396    0.300    0.500
+  func   slow   setup      40840     0.164      -0.473    0.036  u_queue_manager.u_bank3.sram_wdata[107]$_DFF_P_/D
+  GATE-OPEN PASS: 115 gates, 115 open, 0 never open (0 listed), unlisted gaps 0, stale entries 0, ...
+  DENSITY WINDOWS PASS: the deck flagged no window
+
+Its setup slack is 0.13 ns below run 2's, in the statistics octet adder and the bank write data, and the bound
+with fill keeps only +0.036 ns, at a bank 3 write data register (``make check-fill-timing``, which takes each
+endpoint's loss with fill, scaled by 1.12, off its sign-off slack). We accepted run 3 for the release, since every figure meets its target,
+and list the thin fill margin as open. ``make checks-bad LEVEL=dsf_rect`` on run 2's layout saw every check fail
+on its bad input, the rectangular cases among them, and ``make views-readback-bad LEVEL=dsf_rect`` on run 2's
+views saw each view's bad case fail, the GDS with a shape drawn outside the box.
+
 Trials on a development base
 ----------------------------
 
@@ -129,4 +145,6 @@ fault, FINGERPRINT EQUAL and +0.123 ns setup, +0.132 ns hold on the routed wires
 landed 444 to 692 um from their targets. The cone sits at the skid buffer's head registers beside the traffic
 manager's pins (x 30, y 440 to 600), and the enqueue's deep group stands at the unit's densest spot, about 500
 um further north (x 186, y 995), since the rectangle's west strip runs the enqueue up past the array. Run 3's
-reach groups do not change that, so the trial on the release base is recorded in ``runs/release_1_6.rst``.
+reach groups add buffers and diodes, not gates of these kinds, so we expect the same there. The smaller trial
+took one idle spare inverter 43.0 um from its target (2 edits, FINGERPRINT EQUAL, setup unchanged at +0.309 ns
+in the ECO stage's routed timing).

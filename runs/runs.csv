@@ -69,3 +69,9 @@ release-1.5.1,make signoff from a clean checkout of 84fe565 (final DEF equal to 
 r151-base,make base: release 1.5.1's layout rebuilt from 84fe565 out of the history; FINGERPRINT EQUAL (84 lines),0.321,0.000,0.134,n/a,74 (notch pin shorts),2565453
 r151-trial1,trial patch eco_trial.patch on release 1.5.1's base: a constant 1 from an idle spare inverter 131.4 um from its target; 2 edits; FINGERPRINT EQUAL,0.321,0.000,0.134,n/a,74 (notch pin shorts),2565453
 r151-trial2,trial patch eco_trial_upper.patch on release 1.5.1's base: 12 gates and 2 buffers with 59 edits; 11 gates within 158 um and one 193.9 um from their targets; FINGERPRINT EQUAL,0.203,0.000,0.134,n/a,74 (notch pin shorts),2565453
+r16-rect-0,dsf_rect floorplan with the L's bank-array shares: spare stage stopped (no allowed place within reach in the 45 um gap between bank rows 2 and 3),n/a,n/a,n/a,n/a,n/a,n/a
+r16-rect-1,dsf_rect first grid (TopMetal2 16 um at 80 um): sign-off fails slack on one bank read path; IR 0.369% VDD 0.394% VSS at 93.7 mW,-0.061,-0.061,0.132,2503 edges at global route,0,2543907
+r16-rect-2,dsf_rect with SRAM read chains held through the tree stage's first legalization and wider TopMetal2 in the north band: every sign-off check but record passes; spare reach fails at 311.7 um,0.295,0.000,0.120,0 edges at global route,0,2537500
+r16-rect-3,dsf_rect with reach groups for 265 um: every sign-off check but record and our own checks pass; fill bound +0.036 ns; spare reach 289.1 um,0.164,0.000,0.106,3431 edges at global route,0,2559115
+r16-rect-dev-trial2,trial patch eco_trial_upper.patch on a development base of r16-rect-2 (dfde9ed): 12 gates and 6 buffers with 68 edits; 8 gates 444 to 692 um from their targets; FINGERPRINT EQUAL,0.123,0.000,0.132,n/a,n/a,2537500
+r16-rect-dev-trial1,trial patch eco_trial.patch on the same base: one idle spare inverter 43.0 um from its target; 2 edits; FINGERPRINT EQUAL,0.309,0.000,0.132,n/a,n/a,2537500
