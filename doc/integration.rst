@@ -816,7 +816,10 @@ The block is handed over at ``LLID_COUNT`` 16 with these views of the final
 database. ``make views`` writes them to ``build/views`` (``VIEWS_DIR``) from
 the layout in ``FLOW_DIR`` (``build/flow``), and ``MANIFEST.txt`` there lists
 each file with its size, the build's commit and the sign-off run that judged
-the layout (``VIEWS_RUN``, by default ``build/signoff/dsf_150``). Each view
+the layout (``VIEWS_RUN``, by default ``build/signoff/dsf_150``). With
+``LEVEL=dsf_rect`` the rectangle's views go to ``build/dsf_rect/views`` from
+``build/dsf_rect/flow``, judged by ``build/signoff/dsf_rect``, and its abstract
+takes the box as its outline. Each view
 that the router writes comes from a session of its own, since with several
 corners loaded the fast timing view would take the slow corner's
 clock-to-output delays. The timing views leave out the block's own input drivers, which the chip top's

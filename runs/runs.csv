@@ -75,3 +75,7 @@ r16-rect-2,dsf_rect with SRAM read chains held through the tree stage's first le
 r16-rect-3,dsf_rect with reach groups for 265 um: every sign-off check but record and our own checks pass; fill bound +0.036 ns; spare reach 289.1 um,0.164,0.000,0.106,3431 edges at global route,0,2559115
 r16-rect-dev-trial2,trial patch eco_trial_upper.patch on a development base of r16-rect-2 (dfde9ed): 12 gates and 6 buffers with 68 edits; 8 gates 444 to 692 um from their targets; FINGERPRINT EQUAL,0.123,0.000,0.132,n/a,n/a,2537500
 r16-rect-dev-trial1,trial patch eco_trial.patch on the same base: one idle spare inverter 43.0 um from its target; 2 edits; FINGERPRINT EQUAL,0.309,0.000,0.132,n/a,n/a,2537500
+release-1.6-rect,make signoff from a clean checkout of 11f5759 (final DEF equal to r16-rect-3): SIGNOFF PASS; power 95.7 mW; gate-open 115 of 115; own checks; rate; read-back; tables and fingerprint pass,0.164,0.000,0.106,3431 edges at global route,0,2559115
+release-1.6-L,make signoff from the same clean checkout: SIGNOFF OPEN on density windows over the notch; final DEF and 43 GDS layers equal release 1.5.1's rebuilt base (make layout-unchanged),0.322,0.000,0.113,0 raw,22,2565453
+r16-rect-base,make base LEVEL=dsf_rect: release 1.6's rectangle rebuilt from 11f5759 out of the history; FINGERPRINT EQUAL (84 lines),n/a,n/a,n/a,n/a,n/a,2559115
+r16-rect-trial2,trial patch eco_trial_upper.patch on the rectangle's base: 12 gates and 6 buffers with 69 edits; 4 gates within 125 um and 8 at 444 to 707 um from their targets; FINGERPRINT EQUAL,0.090,0.000,0.135,n/a,n/a,2559115
