@@ -178,8 +178,10 @@ The release bars allow no open item, so the L's density windows fail there, as i
 Not run
 -------
 
-- The smaller trial patch on the rectangle's base (it passed on the development base) and ``make
-  eco-stop-bad`` and ``eco-patch-bad`` there.
+- The smaller trial patch on the rectangle's base (it passed on the development base). On that base ``make
+  eco-stop-bad LEVEL=dsf_rect`` still stops at ``m8`` (``ECO STOP: m8 needs a free sg13g2_mux2_1 within 1200 um
+  of (286.1, 347.8), and none is left``), and ``make eco-patch-bad`` fails the larger trial's self-check with
+  one output inverted (``SELF-CHECK FAILED: 542 observed points differ``).
 - The kit's whole deck with its extra rules on the rectangle (the sign-off's routine deck passed).
 - ``make bench-faults`` (RTL only, unchanged since release 1.5.1).
 
