@@ -515,9 +515,9 @@ that changes the architecture is reviewed the same way and added here.
    * - DR-41
      - Nothing showed that the L was unchanged. The fingerprint skips Metal1
        to Metal5 and their vias, and ``make base`` builds the base commit's
-       own tree, so a change to the shared routing scripts would have passed.
-       The shared settings also invited the rectangle's first miss to be
-       fixed in the L's file.
+       own tree, so a change to the routing scripts that both levels use
+       would have passed. The common settings also invited the rectangle's
+       first miss to be fixed in the L's file.
      - serious
      - The rectangle overrides any setting in its own file, and a setting
        that only the rectangle uses is off in the L's. ``make

@@ -10,7 +10,7 @@ The L beside the rectangle
 --------------------------
 
 The flow now takes the level's settings file from ``LEVEL``, and the stage scripts branch on ``die_shape``
-where a rectangle differs. After each change to shared scripts the L was laid out again from synthesis. Its
+where a rectangle differs. After each change to scripts that both levels use the L was laid out again from synthesis. Its
 floorplan, power grid and global placement DEFs, and then its routed and final DEFs, were byte-identical to
 release 1.5.1's development build (``cmp`` against that build's DEFs). The last such run followed the clock
 tree change below, which the L's settings leave off (``sram_chains_held 0``).
