@@ -32,6 +32,9 @@ module dsf_local_time (
   logic acknowledge_line;
   logic acknowledge_core;
 
+  logic core_down_line;
+  logic load_now;
+
   dsf_sync u_acknowledge_sync (
     .clk   (clk_line),
     .rst_n (rst_line_n),
@@ -39,9 +42,21 @@ module dsf_local_time (
     .q     (acknowledge_line)
   );
 
+  // A core held in reset cannot acknowledge, and its dba_time is 0, so the
+  // line loads on its own then. The core stays frozen after its release
+  // until it sees that the line has stopped doing so.
+  dsf_sync u_core_down_sync (
+    .clk   (clk_line),
+    .rst_n (rst_line_n),
+    .d     (~rst_core_n),
+    .q     (core_down_line)
+  );
+
+  assign load_now = handshake_request & (acknowledge_line | core_down_line);
+
   always_comb begin
     local_time_next = local_time + {31'd0, step};
-    if (handshake_request && acknowledge_line) begin
+    if (load_now) begin
       local_time_next = load_value;
     end
   end
@@ -70,7 +85,7 @@ module dsf_local_time (
       if (load_request && !load_done && !handshake_request && !handshake_loaded && !acknowledge_line) begin
         handshake_request <= 1'b1;
       end
-      if (handshake_request && acknowledge_line) begin
+      if (load_now) begin
         handshake_request <= 1'b0;
         handshake_loaded <= 1'b1;
       end
@@ -83,6 +98,7 @@ module dsf_local_time (
 
   // LOAD HANDSHAKE, CORE SIDE
   logic       request_core;
+  logic       core_down_echo;
   logic [1:0] release_count;
   logic       frozen;
 
@@ -93,24 +109,29 @@ module dsf_local_time (
     .q     (request_core)
   );
 
-  // The freeze lasts three cycles beyond the fall of the request. The new
-  // count leaves the line with that fall, but may reach its first stage two
-  // edges later, and then passes the two delay stages.
+  dsf_sync #(.RESET_VALUE(1'b1)) u_core_down_echo_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (core_down_line),
+    .q     (core_down_echo)
+  );
+
+  // The freeze lasts three cycles beyond the fall of the request, or of the
+  // echo of the line's view of a core reset. The new count leaves the line
+  // with either fall, but may reach its first stage two edges later, and then
+  // passes the two delay stages.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       acknowledge_core <= 1'b0;
-      release_count <= 2'd0;
+      release_count <= 2'd3;
       time_load <= 1'b0;
     end else begin
       time_load <= request_core & ~acknowledge_core;
-      if (request_core) begin
-        acknowledge_core <= 1'b1;
+      acknowledge_core <= request_core;
+      if (request_core || core_down_echo) begin
         release_count <= 2'd3;
-      end else begin
-        acknowledge_core <= 1'b0;
-        if (!acknowledge_core && release_count != 2'd0) begin
-          release_count <= release_count - 2'd1;
-        end
+      end else if (!acknowledge_core && release_count != 2'd0) begin
+        release_count <= release_count - 2'd1;
       end
     end
   end

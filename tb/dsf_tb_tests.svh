@@ -1626,6 +1626,29 @@
     fabric_tick(18);
     reg_read(REG_LOCAL_TIME, value);
     if (value > 40) fail($sformatf("LOCAL_TIME 0x%08h just after a line reset", value));
+
+    // a load written while the core is held in reset takes effect without the core
+    close_stamps(1'b0);
+    count_known = 1'b0;
+    forget_expected_time();
+    assert_core_reset();
+    #(RESET_NS);
+    clear_core_counts();
+    llid_index.delete();
+    reg_write(REG_TIME_LOAD_VALUE, 32'h2000_0000);
+    reg_write(REG_TIME_CTRL, 32'h1);
+    fabric_tick(40);
+    reg_read(REG_TIME_CTRL, value);
+    if (value[0]) fail("TIME_CTRL.LOAD still set 40 fabric cycles after a load written with the core in reset");
+    reg_read(REG_LOCAL_TIME, value);
+    if (value - 32'h2000_0000 > 64)
+      fail($sformatf("LOCAL_TIME 0x%08h after a load of 0x20000000 written with the core in reset", value));
+    reg_read(REG_LINE_STATUS, value);
+    if (!value[1]) fail("LINE_STATUS shows no finished load after a load written with the core in reset");
+    reg_write(REG_LINE_STATUS, 32'h2);
+    release_core_reset();
+    fabric_tick(30);
+    enable_all();
     open_stamps();
 
     // messages waiting at a load are discarded, so the queue heads may go
