@@ -318,7 +318,11 @@ multiplexer returns to the master.
        waits
      - ERROR, and a write may or may not have taken effect
    * - address phase in the first cycles after a fabric reset
-     - taken, and waits until the slave is ready
+     - taken, and waits until the slave is ready; served by a core or line
+       domain that the slave sees out of reset about 5 fabric cycles after
+       ``rst_fabric_n`` rises, even if its reset ended less than 8 fabric
+       cycles before the address phase or was still asserted at it, and ERROR
+       from one that it sees in reset
 
 An ERROR follows one wait state and takes two cycles, ``ahb_hresp`` high with
 ``ahb_hreadyout`` low and then both high. A domain is served again at the

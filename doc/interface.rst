@@ -264,18 +264,22 @@ following hold. Otherwise it drops the frame and counts it.
    * - no word after the first has ``tm_sof``
      - ``DROP_FORMAT_COUNT``
 
-A word with ``tm_sof`` always starts a new frame. A frame that is still open
-when it arrives is dropped. A frame whose ``tm_eof`` is missing on its last
-word is dropped there, and the words that follow are discarded up to the next
-``tm_sof``. A frame with an early ``tm_eof`` is dropped at that word. Words
-outside a frame are discarded without a count. When a drop has more than one
-cause, the first in the table is counted. A dropped frame's cells return to
-the free list.
+A frame that breaks the length or index rule, or whose index is disabled at
+``tm_sof``, is dropped and counted at that word, and its other words are
+discarded. A word with ``tm_sof`` always starts a new frame. A frame that is
+still open when it arrives is dropped. A frame whose ``tm_eof`` is missing on
+its last word is dropped there, and the words that follow are discarded up to
+the next ``tm_sof``. A frame with an early ``tm_eof`` is dropped at that word.
+Words outside a frame are discarded without a count. When a drop has more than
+one cause, the first in the table is counted. A dropped frame's cells return
+to the free list.
 
 ``tm_ready`` is low while the core is in reset and while the free list has
 no free cell prefetched, even for words that would still fit in the cell
 being written. It may also be low for a few cycles on a frame's last
-word while two earlier frames wait for their commit. After a core reset
+word while two earlier frames wait for their commit. It is also low for one
+cycle early in a frame whose ``tm_sof`` arrives while another frame is open.
+After a core reset
 ``tm_ready`` rises within 8 core cycles.
 
 Frames of one index leave in the order in which they were accepted. Indices
@@ -299,10 +303,13 @@ At each frame boundary the builder sends, in this order of priority: a GATE,
 another MPCP message, a data frame. While another MPCP message waits, at most
 ``GATE_RUN_LIMIT`` GATEs (``MPCP_CTRL``, 4 after reset) are sent in a row
 before it, and data frames sent in between do not restart that count. At a
-limit of 0 the waiting message goes at the next frame boundary. While a data
-frame waits, at most 4 MPCP messages are sent in a row before it. So a GATE
-flood can neither hold back other messages nor data. Messages of one queue
-leave in the order in which they arrived.
+limit of 0 the waiting message goes at the next frame boundary. A data frame
+waits from the arrival of its first word at the builder, and while it waits at
+most 4 MPCP messages are sent in a row before it. A frame still on its way
+from its queue can see up to 7 go first, after a line reset or while the
+dequeue drains a frame of a disabled index. So a GATE flood can neither hold
+back other messages nor data. Messages of one queue leave in the order in
+which they arrived.
 
 The GATE run count goes up by one for each GATE sent while another message
 waits, goes to 0 when another message is sent or a GATE is sent with no other
@@ -400,7 +407,9 @@ a load is in progress ``dba_time`` holds the old count, and it then jumps to
 the current new count (the loaded value plus the few steps taken since),
 never showing a value that local time did not have. While the line domain is
 in reset it holds its last value, and after the release it jumps to the
-current count of the restarted local time. It is 0 during a core reset.
+current count of the restarted local time. It is 0 during a core reset and
+for up to 10 core cycles after ``rst_core_n`` rises, and then jumps to the
+current count.
 
 Registers
 ---------
@@ -424,7 +433,7 @@ Access kinds: RW is read-write, RO is read-only (writes ignored), W1C bits are
 set by hardware and cleared by writing 1, and a hardware set in the same cycle
 as a clearing write wins. Counters are 32 bits, start at 0 on their domain's
 reset and wrap. Addresses not listed read 0 and ignore writes, with an OKAY
-response.
+response. Bits that a register's row does not name read 0 and ignore writes.
 
 Fabric registers
 ~~~~~~~~~~~~~~~~
@@ -473,7 +482,8 @@ Core registers
      - RW
      - 0x1
      - bit 0 ``SCHED_ENABLE``: data frames are scheduled. MPCP messages are
-       sent either way.
+       sent either way. Clearing it stops new pops; frames already popped, at
+       most 8 besides those in the transmit FIFO, are still sent.
    * - 0x104
      - ``STATUS``
      - W1C
@@ -583,7 +593,8 @@ Registers of indices at or above ``LLID_COUNT`` read 0 and ignore writes,
 except their ``QUEUE_EMPTY`` bits, which read 1.
 
 An index is empty when it has no queued frame, no frame being received and no
-frame between the queue and the transmit FIFO. Software must see its index
+frame between the queue and the transmit FIFO. A frame dropped at its first
+word is not being received. Software must see its index
 empty, with ``ENABLE`` clear, before it changes an ``LLID`` field, so that no
 frame is sent under the wrong LLID. A disabled index that still holds frames
 is served as usual, but its frames are discarded instead of sent, and counted
@@ -644,10 +655,10 @@ Line registers
      - frames ended with /E/
 
 A load takes effect within 40 core and line cycles of the write, and takes
-``TIME_LOAD_VALUE`` as it is at that moment. ``LOAD`` clears, and
-``LINE_STATUS`` bit 1 sets, when the load is complete. A write of 1 to
-``LOAD`` while a load is in progress is ignored. ``LINE_MPCP`` counts every timestamp written, also in a
-frame that is cut later.
+``TIME_LOAD_VALUE`` as it is at that moment, also while the core is in reset.
+``LOAD`` clears, and ``LINE_STATUS`` bit 1 sets, when the load is complete. A
+write of 1 to ``LOAD`` while a load is in progress is ignored. ``LINE_MPCP``
+counts every timestamp written, also in a frame that is cut later.
 
 AHB-Lite
 --------
@@ -677,7 +688,12 @@ synchronizers.
 
 During a fabric reset ``ahb_hreadyout`` is high, ``ahb_hresp`` is low and
 ``irq`` is low. A transfer whose address phase falls in the first cycles after
-the release is taken and waits until the slave is ready. A fabric reset
+the release is taken and waits until the slave is ready. The slave makes its
+first decision about 5 fabric cycles after ``rst_fabric_n`` rises, and takes a
+core or line domain that it then sees out of reset as settled. Such a transfer
+is therefore served by that domain even when the domain's reset ended less
+than 8 fabric cycles before its address phase, or was still asserted at it,
+and gets ERROR from a domain that the slave sees in reset. A fabric reset
 leaves the core and line registers, and all traffic, as they are. A register
 transfer to the core or line that the reset interrupts either takes effect
 whole or not at all.
@@ -694,14 +710,17 @@ Resets of one domain
    * - core
      - every queued frame and message, the free list (all 256 cells free),
        the core registers and counters; ``tm_ready`` and ``dba_ready`` go low
-     - the line side ends a frame in progress with /E/ and sends Idle until
-       the core is running again; core register transfers get ERROR
+     - the line side sends the words of a frame in progress that are already
+       in its pipeline, ends the frame with /E/ within 11 line cycles of the
+       reset's assertion, and sends Idle until the core is running again; core
+       register transfers get ERROR; line registers are served, and a
+       local-time load completes without the core
    * - line
      - the line side, local time and the line registers; XGMII sends Idle
-     - the builder drops the frame it holds, counts it in
-       ``DROP_LINE_RESET_COUNT`` and frees its cells; every MPCP message not yet
-       begun is discarded; queued data frames stay; line register transfers get
-       ERROR
+     - the builder drops the data frames it holds, up to three, counts each
+       in ``DROP_LINE_RESET_COUNT`` and frees their cells; every MPCP message
+       not yet begun is discarded; queued data frames stay; line register
+       transfers get ERROR
    * - fabric
      - the AHB-Lite slave, the bridges' fabric halves and the fabric
        registers; ``irq`` goes low

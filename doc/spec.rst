@@ -271,17 +271,20 @@ frame, is decided in the cycle after the new frame's first word. A commit comes
 4 to 6 cycles after the frame's last word and the next minimum frame ends 4
 cycles after it, so two frames may wait for their commit.
 
-A frame is judged at word ceil(``tm_bytes``/16) by the rules of
-:doc:`interface`. A missing or early ``tm_eof``, or an early ``tm_sof``, drops
-it there, frees its cells and discards words up to the next ``tm_sof`` (DR-9).
-No frame can therefore hold more than ceil(125/4) = 32 cells.
+A frame that breaks the length or index rule of :doc:`interface`, or whose
+index is disabled at ``tm_sof``, is dropped and counted at that word. Any
+other frame is judged at word ceil(``tm_bytes``/16) by the same rules. A
+missing or early ``tm_eof``, or an early ``tm_sof``, drops it there, frees its
+cells and discards words up to the next ``tm_sof`` (DR-9). No frame can
+therefore hold more than ceil(125/4) = 32 cells.
 
 Two rules keep a frame from reaching the wrong ONU when software reassigns an
 index (DR-12):
 
 - The enqueue keeps a flag for the frame that it is receiving. The flag is set
-  in every cycle in which the index's ``ENABLE`` is low, from ``tm_sof`` to the
-  commit, and a frame with the flag set is dropped at the commit.
+  in every cycle in which the index's ``ENABLE`` is low, from the cycle after
+  ``tm_sof`` to the commit, and a frame with the flag set is dropped at the
+  commit.
 - ``index_empty[i]`` is high only when index i has no queued frame, no frame
   being received and no frame between its pop and its ``frame_done``. The
   queue manager counts the popped frames of each index for this, at most eight.
@@ -398,10 +401,14 @@ Frame selection
 At each frame boundary the builder takes a waiting GATE first, then another
 MPCP message, then a data frame from the queue manager. While another MPCP
 message waits, at most ``GATE_RUN_LIMIT`` GATEs go before it (``MPCP_CTRL``
-bits 2:0, reset 4), and data frames sent in between do not restart that
-count. While a data frame waits, at most 4 MPCP messages go in a row before
-it. A GATE flood (one every 58 ns against 77 ns to send each) therefore still
-leaves every fifth slot to a REGISTER at the reset limit (DR-11).
+bits 2:0, reset 4), and data frames sent in between do not restart that count.
+A data frame waits from the arrival of its first word at the builder, and
+while it waits at most 4 MPCP messages go in a row before it. A frame between
+its pop and the builder is not yet waiting, so after a line reset, or while
+the dequeue drains a frame of a disabled index, 5 to 7 can go before a frame
+that was queued all along. A GATE flood (one every 58 ns against 77 ns to send
+each) therefore still leaves every fifth slot to a REGISTER at the reset limit
+(DR-11).
 
 The GATE run count saturates at the limit, and a GATE is blocked while the
 count is at or above it. An equality test would let the count run past a
@@ -497,6 +504,8 @@ Idle. It keeps a credit C in 31ths of a block:
   Otherwise it is sent all Idle, and the /S/ moves one word later in the same
   lane.
 - C is carried across frames and is cleared by a core or a line reset.
+- C counts the words that the builder writes. Idle words that the line side
+  adds while it waits for the FIFO do not lower it.
 
 C is the PCS's backlog. The PCS sends 27 kept blocks in every 31 line cycles,
 so each word that it keeps adds 4/31 of a block to its backlog, and each
@@ -699,7 +708,12 @@ is allowed.
      - local-time load
      - handshake: the core freezes ``dba_time`` and acknowledges before the
        line loads, and unfreezes two core cycles after the request falls
-       (DR-8)
+       (DR-8); while the line sees the core in reset it loads alone
+   * - core
+     - line
+     - core reset, for the load
+     - ``dsf_sync`` in the line domain, with its echo back to the core, which
+       keeps ``dba_time`` frozen after its release until the echo falls
    * - fabric
      - core, line
      - register requests
@@ -736,9 +750,10 @@ half finishes its handshake when the request falls, and a bridge out of reset
 waits for the acknowledge to be low before it raises a new request (DR-7).
 Logic that keeps running sees a peer's reset only through a synchronized copy.
 The FIFO is flushed on both sides, so neither side restarts until both
-pointers are zero. A frame in the builder when the line resets is dropped, its
-cells freed and counted. Queued frames survive a line or a fabric reset. No
-port accepts a transfer while the logic behind it is in reset.
+pointers are zero. The data frames in the builder when the line resets, up to
+three, are dropped, their cells freed and each counted. Queued frames survive
+a line or a fabric reset. No port accepts a transfer while the logic behind it
+is in reset.
 
 Every reset must be held for at least 160 ns. A two-flop synchronizer passes
 a level in at most three cycles of its clock. This is what each reset must
@@ -759,6 +774,10 @@ clear before it ends, and the reset length that covers it:
      - the line side's FIFO pointers, reset at once through the AND of both
        resets
      - one line cycle
+   * - core
+     - a local-time load in flight: the line sees the reset (3 line cycles)
+       and loads alone (2 line cycles)
+     - 32 ns
    * - line
      - the core sees the reset (4 core cycles), discards MPCP messages, drops
        the builder's frame and clears its FIFO write pointer
@@ -795,15 +814,22 @@ The AHB-Lite slave registers its inputs, except that the address-phase decode
 transfer waits from its first data-phase cycle while the slave decides
 (DR-5). A fabric register completes in the second data-phase cycle, and an
 ERROR takes the second and third. A core register takes 8 or 9 data-phase
-cycles and a line register 7 to 10, so the slave answers within 12 fabric
-cycles unless a reset intervenes (:doc:`design/registers`).
+cycles alone, and 10 or 11 right after another core transfer. A line register
+takes 7 to 10 alone. So the slave answers within 12 fabric cycles unless a
+reset intervenes (:doc:`design/registers`).
 
 The slave serves a core or line register only after it has seen the domain out
 of reset for 8 fabric cycles in a row. A domain's internal reset ends 1 to 3 of
 its own cycles after the port's release, and the fabric sees that 1 to 3 fabric
 cycles later. A transfer whose reset ended less than 8 fabric cycles before its
 address phase therefore gets ERROR, and one whose reset ended 16 or more fabric
-cycles before is served.
+cycles before is served. After a fabric reset the slave makes its first
+decision about 5 fabric cycles after ``rst_fabric_n`` rises, and takes a domain
+that it then sees out of reset as settled. A transfer taken in the first
+cycles after the release is therefore served by such a domain even when that
+domain's reset ended less than 8 fabric cycles before its address phase, or
+was still asserted at it, and gets ERROR from a domain that the slave sees in
+reset.
 
 Unit interfaces
 ---------------

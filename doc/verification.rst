@@ -239,7 +239,9 @@ every frame it watched found the rule met in all twelve runs:
 
 The ``registers`` and ``bridge`` runs commit no frame that meets the rule's
 condition. The longer latencies were all reached behind reads of earlier
-frames, with no idle bank cycle.
+frames, with no idle bank cycle. The ``timeload`` row was measured before
+that run took its load with the core held in reset, and was not measured
+again. The checker itself holds the rule in the run as it is.
 
 Reference model
 ---------------
@@ -368,7 +370,8 @@ the renamed virus task's name and the list of test names.
    * - ``+test=timeload``
      - Six loads with many Gray bits changing, the first just after a line
        reset, with ``dba_time`` sampled in every core cycle and MPCP traffic
-       running.
+       running. Then a load written while the core is held in reset, which
+       must be done 40 fabric cycles later.
      - DR-8, DR-15
      - 0.4
    * - ``+test=traffic +seed=1``

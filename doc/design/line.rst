@@ -322,9 +322,19 @@ load.
 
 - A line reset clears the request. The core then ends the freeze, while
   ``line_down`` holds ``dba_time``.
-- A core reset clears the acknowledge and the freeze, and ``dba_time`` is 0.
-  A request still high is seen again after the release, and the handshake
-  goes on.
+- A core reset clears the acknowledge, and ``dba_time`` is 0. The core's
+  reset is synchronized into the line domain (``core_down_line``), and while
+  it shows the core down the request alone loads local time at step 4, so a
+  load never waits for the core. A request that the core sees after its
+  release is acknowledged as usual. If the line has loaded already, the late
+  acknowledge only delays the next request until it falls.
+- After its release the core keeps ``dba_time`` frozen at 0 until the echo of
+  ``core_down_line`` (``core_down_echo``) falls, and for three more cycles.
+  The line may load alone up to the edge at which ``core_down_line`` falls,
+  and that fall is seen in the core like the fall of a request, so a count
+  that the line loads with a late view of the release never reaches
+  ``dba_time`` torn. ``dba_time`` stays 0 for 6 to 8 core cycles after the
+  release of the core's reset synchronizer.
 
 Line registers
 --------------
@@ -378,6 +388,14 @@ Crossings
    * - core
      - line
      - load acknowledge (``acknowledge_core``)
+     - ``dsf_sync``
+   * - core
+     - line
+     - core reset, for the load (``core_down_line``)
+     - ``dsf_sync``
+   * - line
+     - core
+     - its echo (``core_down_echo``)
      - ``dsf_sync``
 
 ``line_down`` comes from ``dsf_top`` already synchronized to ``clk_core``. It

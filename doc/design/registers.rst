@@ -226,8 +226,8 @@ described below. ``reg_done`` must come exactly once for each ``reg_request``.
 The core read above takes 4 to 5 core cycles from ``request`` to
 ``acknowledge``, and the whole transfer 8 or 9 fabric cycles, depending on
 the phase of the two clocks. Steps 7 and 8 overlap the next address phase.
-A transfer that follows another to the same domain at once waits two or
-three more cycles for step 8 before its own step 1.
+A transfer that follows another to the same domain at once waits two more
+cycles for step 8 before its own step 1.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ three more cycles for step 8 before its own step 1.
      - Back to back
    * - core register
      - 8 or 9
-     - 11 or 12
+     - 10 or 11
    * - line register, ``reg_done`` after 1 line cycle
      - 7 or 8
      - 9 or 10
