@@ -171,6 +171,11 @@ eco: eco-patch
 eco-route:
 	$(call route_stage,eco)
 
+# The ECO layout judged by the level's own ECO configuration, with the level's limits and its base as [frozen]
+.PHONY: eco-signoff
+eco-signoff:
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # The ECO layout keeps the base's instances and every layer below Metal1, Activ fill included.
 eco-check:
 	python3 scripts/base_fingerprint.py --def $(ECO_FLOW)/final.def --gds $(ECO_FLOW)/final.gds --lyp $(KIT_LAYERS) \

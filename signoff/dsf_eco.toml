@@ -1,5 +1,5 @@
 include = ["signoff/dsf_150.limits.toml", "signoff/dsf_decks_$decks.toml"]
-# A metal-only ECO on release 1.5's layout: the patched copy of its sources, judged at 150 MHz
+# A metal-only ECO on the L's base layout: the patched copy of its sources, judged at 150 MHz
 name = "dsf-eco"
 design = "build/eco/design.json"
 
@@ -37,7 +37,7 @@ gds = "build/eco/flow/final.gds"
 start = "build/base/source/build/flow/final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "a metal-only ECO on release 1.5's layout, rebuilt from its own commit: cells, places, clock tree, pins and outline are kept, and of the metals only Metal1 to Metal5, their vias and their fill may change, so the grid's top metals are held too"
+reason = "a metal-only ECO on the L's base layout, rebuilt from its own commit: cells, places, clock tree, pins and outline are kept, and of the metals only Metal1 to Metal5, their vias and their fill may change, so the grid's top metals are held too"
 
 [[allow]]
 what = "unread_input"
@@ -63,7 +63,7 @@ modes = ["shift"]
 reason = "test mode bypasses the reset synchronisers, so the reset ports drive the flops directly"
 
 [[goal]]
-figure = "power_mw"   # virus window at the typical corner, as for release 1.5
+figure = "power_mw"   # virus window at the typical corner, the 150 MHz grade's budget
 max = 108
 
 [power]
