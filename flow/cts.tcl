@@ -34,34 +34,9 @@ foreach bterm [$block getBTerms] {
 # chains (the buffers after each data output and the output registers) up to 375 um from the pins, which left a
 # bank read path 0.06 ns short at sign-off. Where sram_chains_held is set, those cells stay where the placement
 # stage left them while the port buffers are legalized.
-set held_chains {}
-if {$sram_chains_held} {
-  foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    foreach iterm [$macro getITerms] {
-      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-        set next "NULL"
-        foreach load [$net getITerms] {
-          if {[$load getIoType] ne "INPUT"} continue
-          set inst [$load getInst]
-          if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-          $inst setPlacementStatus FIRM
-          lappend held_chains $inst
-          if {![[$inst getMaster] isSequential]} {
-            foreach pin [$inst getITerms] {
-              if {[$pin getIoType] eq "OUTPUT"} { set next [$pin getNet] }
-            }
-          }
-        }
-        set net $next
-      }
-    }
-  }
-}
+set held_chains [hold_sram_chains]
 detailed_placement
-foreach inst $held_chains { $inst setPlacementStatus PLACED }
+release_cells $held_chains
 puts "SRAM read chain cells held through legalization: [llength $held_chains]"
 
 # CLOCK TREES

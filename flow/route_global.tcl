@@ -23,7 +23,13 @@ report_corner_slack [report_file route_global_first_slack.txt]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin
+
+# On the rectangle, the hold repair moved the MPCP SRAMs' output registers up to 163 um from their pins to make
+# room for hold buffers at the SRAMs' data inputs, which left a read path 0.30 ns short after routing. Where
+# sram_chains_held is set, the read chains keep their places through it.
+set held_chains [hold_sram_chains]
 repair_timing -hold -hold_margin $route_hold_margin
+release_cells $held_chains
 
 # Timing repair can leave a long net on a small buffer (a sg13g2_buf_1 drove 1.5 mm across the bank array, 348 fF
 # at the slow corner against its 300 fF), so slew and load are repaired once more.

@@ -188,7 +188,7 @@ set clock_nets {clk_core clk_line clk_fabric}
 set sram_clock_lead 0.25            ;# ns before the flops' mean at slow, of the 0.5 ns that the clock check allows a macro
 set sram_clock_earliest 0.40
 set sram_clock_levels 3
-set sram_chains_held 0              ;# hold the SRAMs' read chains while the port buffers are legalized
+set sram_chains_held 0              ;# hold the SRAMs' read chains while the port buffers are legalized and through the first hold repair
 set hold_margin 0.1                 ;# the SRAMs' data pins need it at both corners
 set setup_margin 0.05
 set slew_margin 30                  ;# percent, for the routed wires beyond the estimates

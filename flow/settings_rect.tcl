@@ -17,7 +17,8 @@ set bank_top_share 0.5482
 # above this share of the die height take the wider width and pitch, from the west edge to the east edge.
 set topmetal2_wide_share 0.60
 
-# CLOCK TREE
+# CLOCK TREE AND GLOBAL ROUTE
+# The SRAMs' read chains stay in place through the tree stage's legalization and the global route's hold repair.
 set sram_chains_held 1
 
 # SPARE CELLS

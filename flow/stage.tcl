@@ -40,6 +40,42 @@ proc clock_source {iterm} {
   return ""
 }
 
+# SRAM READ CHAINS
+# Where sram_chains_held is set, the buffers after each SRAM data output and the output registers are made FIRM,
+# up to four cells deep, so that a legalization or repair that makes room for other cells leaves them in place.
+proc hold_sram_chains {} {
+  set held {}
+  if {!$::sram_chains_held} { return $held }
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach load [$net getITerms] {
+          if {[$load getIoType] ne "INPUT"} continue
+          set inst [$load getInst]
+          if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+          $inst setPlacementStatus FIRM
+          lappend held $inst
+          if {![[$inst getMaster] isSequential]} {
+            foreach pin [$inst getITerms] {
+              if {[$pin getIoType] eq "OUTPUT"} { set next [$pin getNet] }
+            }
+          }
+        }
+        set net $next
+      }
+    }
+  }
+  return $held
+}
+
+proc release_cells {cells} {
+  foreach inst $cells { $inst setPlacementStatus PLACED }
+}
+
 proc load_stage {previous} {
   read_libraries
   read_db $::env(DSF_BUILD)/$previous.odb
