@@ -2,7 +2,7 @@ source $::env(DSF_SETTINGS)
 source flow/stage.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
-load_stage_corners route_hold
+load_stage_corners route_last
 
 # FILL
 filler_placement $fill_cells

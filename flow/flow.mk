@@ -11,7 +11,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/dsf_synth.v
 FLOW_COMMON = $(SETTINGS_FILES) flow/stage.tcl constraints/dsf_func.sdc constraints/dsf_common.sdc
 FLOW_CORNERS = $(FLOW_COMMON) flow/corners.tcl
 
-.PHONY: flow-ci-dsf_150 flow-ci-dsf_rect synth floorplan scan_swap pdn place_global spares scan_stitch place_detail cts route_global route_detail route_repair route_hold finish \
+.PHONY: flow-ci-dsf_150 flow-ci-dsf_rect synth floorplan scan_swap pdn place_global spares scan_stitch place_detail cts route_global route_detail route_repair route_hold route_last finish \
         fill gds fingerprint ir-maps layout-image flow-ci early equivalence check-floorplan check-floorplan-bad llid-sweep signoff-level
 
 # SYNTHESIS
@@ -71,13 +71,18 @@ $(FLOW_DIR)/route_hold.odb: flow/route_hold.tcl flow/route_repair.tcl scripts/vi
                             $(FLOW_CORNERS)
 	$(call route_stage,route_hold)
 
+route_last: $(FLOW_DIR)/route_last.odb
+$(FLOW_DIR)/route_last.odb: flow/route_last.tcl flow/route_repair.tcl scripts/view_spef.py $(FLOW_DIR)/route_hold.odb \
+                            $(FLOW_CORNERS)
+	$(call route_stage,route_last)
+
 finish: $(FLOW_DIR)/routed.def
 ifeq ($(FLOW_ROUTED),eco)
 # An ECO's routed views come from the ECO stage, which make eco runs, and fill and GDS follow from them.
 $(FLOW_DIR)/routed.def:
 	@test -e $@ || { echo "$@ is missing: the ECO stage writes it (make eco)"; exit 1; }
 else
-$(FLOW_DIR)/routed.def: flow/finish.tcl $(FLOW_DIR)/route_hold.odb $(FLOW_CORNERS)
+$(FLOW_DIR)/routed.def: flow/finish.tcl $(FLOW_DIR)/route_last.odb $(FLOW_CORNERS)
 	$(call route_stage,finish)
 endif
 
@@ -208,7 +213,7 @@ $(FLOW_DIR)/llid_%/dsf_synth.v: tools/synth.tcl $(FLOW_COMMON) $(RTL_FILES) $(DE
 
 # ENDPOINTS BY CLASS
 # The core clock's endpoints under ENDPOINT_SLACK in a stage's database, grouped by unit and path class:
-# make endpoints-place_global, endpoints-cts or endpoints-route_hold ENDPOINT_SLACK=0.3.
+# make endpoints-place_global, endpoints-cts or endpoints-route_last ENDPOINT_SLACK=0.3.
 ENDPOINT_SLACK ?= 0.0
 endpoints-%: $(FLOW_DIR)/%.odb flow/report_endpoints.tcl scripts/endpoint_classes.py
 	DSF_STAGE=$* DSF_SLACK_MAX=$(ENDPOINT_SLACK) $(call route_stage,report_endpoints)

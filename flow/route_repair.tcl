@@ -3,7 +3,8 @@ source flow/stage.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
 
-# The stage repairs the detailed route's wires. Its second round (route_hold.tcl) repairs its own.
+# The stage repairs the detailed route's wires. Its second round (route_hold.tcl) repairs its own, and a third
+# (route_last.tcl) the second's.
 if {![info exists repair_from]} {
   set repair_from route_detail
   set repair_stage route_repair
