@@ -36,8 +36,7 @@ ci:
 # WHOLE SIGN-OFF
 # Each level in turn, from a clean build to GDS: the sign-off command, our own checks and the dequeue rate, the
 # hand-off views of the same layout, each read back, the integration notes' tables written from them, and the
-# fingerprint of the layout as the next ECO base.
-# The L is also compared with release 1.5.1's layout as its base rebuilds it. Once a layout is built every step
+# fingerprint of the layout as the next ECO base. Once a layout is built every step
 # runs, so that one failed check still leaves the views and the fingerprint; the target then fails at the end
 # and names the levels and steps that failed.
 SIGNOFF_FLAGS ?=
@@ -58,5 +57,4 @@ signoff-one:
 	$(MAKE) views-readback || failed="$$failed views-readback"; \
 	$(MAKE) integration-tables || failed="$$failed integration-tables"; \
 	$(MAKE) fingerprint || failed="$$failed fingerprint"; \
-	$(if $(filter dsf_150,$(LEVEL)),$(MAKE) layout-unchanged || failed="$$failed layout-unchanged";) \
 	if [ -n "$$failed" ]; then echo "make signoff $(LEVEL): failed:$$failed"; exit 1; fi

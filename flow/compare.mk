@@ -1,7 +1,8 @@
-# THE L AGAINST ITS RELEASE
-# The L built from this tree must equal release 1.5.1's layout as make base rebuilds it from the base commit:
-# the fingerprint, the final DEF byte for byte, and a digest of every GDS layer. The fingerprint alone skips
-# Metal1 to Metal5 and Via1 to Via4, so a change to the routing scripts that both levels use would pass it.
+# THE L AGAINST ITS BASE
+# For a release that must leave the L as it is, the L built from this tree is compared with its ECO base as make
+# base rebuilds it from the base commit: the fingerprint, the final DEF byte for byte, and a digest of every GDS
+# layer. The fingerprint alone skips Metal1 to Metal5 and Via1 to Via4, so a change to the routing scripts that
+# both levels use would pass it.
 LAYOUT_UNCHANGED_DIR = $(LEVEL_DIR)/checks/layout_unchanged
 LAYOUT_UNCHANGED_BAD_DIR = $(LEVEL_DIR)/checks/layout_unchanged_bad
 LAYOUT_COMPARE = python3 scripts/layout_compare.py --lyp $(KIT_LAYERS)

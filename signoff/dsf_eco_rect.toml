@@ -75,13 +75,13 @@ to_ns = "virus_full_ns"
 scheme = "synchroniser"
 from = ["u_core_bridge.request", "u_core_bridge.acknowledge", "u_line_bridge.request", "u_line_bridge.acknowledge",
         "u_local_time.handshake_request", "u_local_time.acknowledge_core", "u_core_regs.core_irq", "u_line_regs.line_irq",
-        "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_local_time.time_gray"]
-reason = "bridge and local-time handshakes, interrupt levels, the FIFO's Gray pointers and the Gray copy of local time, each into a two-flop synchroniser"
+        "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_local_time.time_gray", "u_local_time.u_core_down_sync.q"]
+reason = "bridge and local-time handshakes, interrupt levels, the FIFO's Gray pointers, the Gray copy of local time and the line's synchronised view of a core reset echoed back to the core, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2", "u_line_reset.stage2"]
-reason = "a domain's own released reset reaches its peers only through their synchronisers, for the peer status and the FIFO flush"
+reason = "a domain's own released reset reaches its peers only through their synchronisers, for the peer status, the FIFO flush and the local-time load"
 
 [[crossing]]
 scheme = "qualified"
