@@ -6,7 +6,9 @@ source flow/settings.tcl
 # No notch: the PCS abuts the east edge, where the XGMII pins stand at the line domain's height. The outline is
 # derived at the starting utilization, with the width that the west strip and the bank array need.
 set die_shape rectangle
-set die_outline {}
+# The second chip top has taken release 1.6's outline, derived at the starting utilization, with its pins and
+# macro places. It stays while the utilization keeps within the floorplan band; empty derives a new one.
+set die_outline {2137.92 2139.48}
 # The bank array keeps the L's height, 802.6 um from the bottom of row 1 to the top of row 4. Scaled from the
 # rectangle's height it would be 720 um, and the gap between rows 2 and 3 would shrink from 127 to 45 um, under
 # two halos, with no rows left there for the logic and spare groups inside the array.
