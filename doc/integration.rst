@@ -664,8 +664,9 @@ compares it (``runs/release_1_5_1.rst``). An ECO is run as follows.
    connects a spare diode to any net that still breaks an antenna rule, and writes the routed database. Metal
    fill is drawn again from the routed layout, Activ fill is kept, and the GDS is merged as in the flow. The
    ECO layout must still equal the base's fingerprint.
-4. The ECO's own sign-off configuration (``signoff/dsf_eco.toml``) judges it, with ``[frozen]`` holding
-   placement, base layers, clock tree, pins and outline to the base, and equivalence against the new RTL's
+4. The level's ECO configuration judges it (``make eco-signoff``): ``signoff/dsf_eco.toml`` for the L and
+   ``signoff/dsf_eco_rect.toml`` for the rectangle, each with its level's limits, ``[frozen]`` holding
+   placement, base layers, clock tree, pins and outline to its base, and equivalence against the new RTL's
    synthesis. Since release 1.5, ``make signoff`` builds and judges the release layout alone and runs no
    ECO.
 
