@@ -351,11 +351,11 @@ the box. Each check with a bad case has a rectangular one:
        notch)
      - reaches outside the abstract's box
 
-The L against its release
--------------------------
+The L against its base
+----------------------
 
-The L must stay release 1.5.1's layout while the flow gains the rectangle.
-``make layout-unchanged`` rebuilds release 1.5.1 with ``make base`` from its
+A release that must leave the L as it is compares it with the L's ECO base.
+``make layout-unchanged`` rebuilds the base with ``make base`` from its
 commit, holds the L of this tree to the base's fingerprint, and then compares
 the two layouts with ``scripts/layout_compare.py``: the final DEFs byte for
 byte, and each GDS layer by a digest of its shapes. The digest is taken per
@@ -367,7 +367,9 @@ compared byte for byte. The fingerprint alone skips Metal1 to Metal5 and their
 vias: a metal-only ECO of the base passes it but fails the comparison on nine
 layers. ``make layout-unchanged-bad`` compares the base with the base commit
 built with the route's hold margin at 0.14 instead of 0.15, and must report
-``LAYOUT DIFFERS`` (24 of 43 layers differ there).
+``LAYOUT DIFFERS`` (24 of 43 layers differed on release 1.5.1's base). Release
+1.6 ran the comparison in ``make signoff`` against release 1.5.1. Release 1.7
+lays the L out again, so ``make signoff`` no longer runs it.
 
 Integration tables
 ------------------

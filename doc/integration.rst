@@ -7,16 +7,30 @@ chip top takes the same block on a rectangle (see The rectangle). These notes
 give what the chip top must provide and what it receives. The ports and
 registers are specified in :doc:`interface`, and the design in :doc:`spec`.
 
+Release 1.7
+-----------
+
+Release 1.7 mends the local-time load. A load written while the core is held
+in reset now takes effect within 40 cycles, as any other, and after a core
+reset ``dba_time`` stays 0 for up to 10 core cycles before it shows the current
+count (:doc:`interface`, Local time and Line registers). The interface and
+the specification also state more exactly what the design already did at the
+AHB-Lite after a fabric reset, at the ports after a core or line reset, and
+in register access times. Both levels are laid out again with this RTL,
+within release 1.6's outlines, pins, taps and macro places, and with a third
+round of the route repair. Its release run is ``make signoff`` at
+``9fc083d``. The figures of both levels in these notes come from that run
+unless another release is named.
+
 Release 1.6
 -----------
 
 Release 1.6 adds a second block for a second chip top, which places the PCS
 and FEC encoder against the block's east edge: the same design on a
-rectangle, ``dsf_rect`` (see The rectangle below). The L of these notes is
-built from the same commit and equals release 1.5.1's layout in its final DEF
-and every GDS layer, so its views, figures and timing models are release
-1.5.1's. Its release run is ``make signoff`` at ``11f5759``, and the two
-tables of clock insertion and port timing are now written from each level's
+rectangle, ``dsf_rect`` (see The rectangle below). Its L was built from the
+same commit and equalled release 1.5.1's layout in its final DEF and every
+GDS layer. Its release run is ``make signoff`` at ``11f5759``. Since then the
+two tables of clock insertion and port timing are written from each level's
 views by ``make integration-tables`` (``doc/tables``).
 
 Release 1.5.1
@@ -24,12 +38,10 @@ Release 1.5.1
 
 Release 1.5.1 keeps release 1.5's RTL, outline, pins, macro places and
 clocks, and is laid out again with deeper spare groups. Its release run is
-``make signoff`` at ``84fe565``. The power, taps, IR, activity, spare and
-port timing figures in these notes come from that run, and the clock
-insertion figures from release 1.6's, whose L is the same layout. The view
-comparison in the release 1.5 section below remains release 1.5's, since this
-release's views were compared with release 1.5's only as summarized here. For the chip top,
-these change:
+``make signoff`` at ``84fe565``. The view comparison in the release 1.5
+section below remains release 1.5's, since this release's views were
+compared with release 1.5's only as summarized here. For the chip top, these
+changed:
 
 - The virus stimulus is ``+test=virus +virus_reset_after=985`` (see Hand-off).
   Every clock gate opens in its window, and its power is 94.9 mW against
@@ -50,8 +62,7 @@ Release 1.5
 
 Release 1.5 is the 150 MHz grade of release 1.4, laid out again on all
 layers within release 1.3's outline, pins and macro places. Its release run
-is ``make signoff`` at ``026e9e2``, and the remaining figures in these notes
-come from that run unless another release is named. For the chip top, these change:
+is ``make signoff`` at ``026e9e2``. For the chip top, these changed:
 
 - ``clk_core`` runs at 150 MHz (6.6667 ns) instead of 137.5 MHz. The port
   budgets keep their values in nanoseconds, and the scan and test ports keep
@@ -100,11 +111,11 @@ height) whose inner corner lies at x 1,311.84, y 1,432.62. The L covers
 4.67 mm2. The notch is left to the PCS and FEC encoder, which abuts the
 notch's east-facing edge at x 1,311.84, where the XGMII pins are.
 
-Releases 1.3 and 1.5 keep release 1.2's outline, pins and macro places, which
-the chip top has taken. The cell area of release 1.5 at sign-off is
-1,646,989 um2 (release 1.3: 1,656,886 um2), and the utilization over the L
-with scan flops is 51.02% at the floorplan, inside the band of 51% to 53%
-(release 1.5 run, ``build/signoff/dsf_150`` and
+Releases 1.3 to 1.7 keep release 1.2's outline, pins and macro places, which
+the chip top has taken. The cell area of release 1.7 at sign-off is
+1,629,776 um2 (release 1.5: 1,646,989 um2), and the utilization over the L
+with scan flops is 51.05% at the floorplan, inside the band of 51% to 53%
+(release 1.7 run, ``build/signoff/dsf_150`` and
 ``build/flow/reports/floorplan.txt``). Release 1.2 derived the outline from
 its cell area at 52% utilization over the L, as release 1.0 did. The clock gates of release 1.2 removed about
 53,000 um2 of hold multiplexers, so the box is 44.6 um narrower and 45.4 um
@@ -185,7 +196,7 @@ clock pin, with the 5% derates of the constraints, rising edges (``make
 views-readback``, ``readback/block_latency_CORNER.txt``). The means are the
 sign-off's, from its clocks check on the same layout, and a top balances to
 them. ``make integration-tables`` writes the table from the release's views
-and sign-off run (release 1.6, ``build/views`` and ``build/signoff/dsf_150``).
+and sign-off run (release 1.7, ``build/views`` and ``build/signoff/dsf_150``).
 The timing models and the reference pins of the constraints views were
 written by the router, whose extraction and timer are not the sign-off's. We
 have not compared the two trees' arrivals register by register.
@@ -254,18 +265,18 @@ have no drive, and no clock uncertainty is included. The models are timed by
 the router in a top that holds only the block, and the block's own figures
 come from the router on the final database with the same corner's parasitics
 view and the 5% derates of the constraints. ``make integration-tables``
-writes the table from the read-back of the release's views (release 1.6).
+writes the table from the read-back of the release's views (release 1.7).
 
 .. include:: tables/dsf_150_port_timing.rst
 
-Setup and hold of the models equal the block's own to within 1 ps at every
+Setup and hold of the models equal the block's own to within 3 ps at every
 corner. Their clock-to-output delays are 5% shorter at the maximum and 5%
 longer at the minimum, because the router keeps the derates of the
 constraints in the models' checks but not in their delay arcs. A top that
 derates the model's cell delays by 0.95 early and 1.05 late gets the block's
-own figures again, within 8 ps at slow, 2 ps at typical and 2 ps at fast
+own figures again, within 8 ps at slow, 3 ps at typical and 3 ps at fast
 over every port (``make views-readback``, ``readback/summary.txt``). The hold
-figures are large on the ``tm_*`` and ``dba_*`` inputs (1.88 and 1.89 ns at
+figures are large on the ``tm_*`` and ``dba_*`` inputs (1.47 and 1.43 ns at
 slow), since their paths are short against the core tree's insertion delay,
 and the top's hold margin at these ports comes from its own clock insertion
 to the sending registers.
@@ -354,8 +365,8 @@ The block has one supply net, VDD at 1.20 V (1.08 V at the slow corner and
 1.32 V at the fast corner), and its ground VSS. The SRAMs' array supply is
 joined to VDD inside the block. Each rail enters at five TopMetal2 taps, and
 the two rails' taps sit side by side. The currents are those of the
-sign-off's IR check at the virus power of 94.9 mW (``dsf_top_taps.txt`` of
-the views, from ``build/signoff/dsf_150/ir`` of the release 1.5.1 run).
+sign-off's IR check at the virus power of 93.7 mW (``dsf_top_taps.txt`` of
+the views, from ``build/signoff/dsf_150/ir`` of the release 1.7 run).
 
 .. list-table::
    :header-rows: 1
@@ -373,49 +384,49 @@ the views, from ``build/signoff/dsf_150/ir`` of the release 1.5.1 run).
      - y 781 to 797
      - 16 um
      - 17.1 mA
-     - 17.3 mA
+     - 17.2 mA
    * - W2
      - west, north arm
      - y 1,918 to 1,938
      - y 1,886 to 1,906
      - 20 um
-     - 22.8 mA
-     - 23.1 mA
+     - 22.3 mA
+     - 22.6 mA
    * - S1
      - south
      - x 439 to 455
      - x 463 to 479
      - 16 um
      - 11.6 mA
-     - 12.1 mA
+     - 12.0 mA
    * - S2
      - south
      - x 1,241 to 1,257
      - x 1,265 to 1,281
      - 16 um
-     - 13.2 mA
-     - 12.6 mA
+     - 12.8 mA
+     - 12.4 mA
    * - S3
      - south
      - x 2,044 to 2,060
      - x 2,068 to 2,084
      - 16 um
-     - 14.4 mA
-     - 14.0 mA
+     - 14.3 mA
+     - 13.8 mA
 
-The taps carry 79.1 mA per rail in all, which is the virus power at 1.2 V.
+The taps carry 78.1 mA per rail in all, which is the virus power at 1.2 V.
 The notch edges have no tap, because the PCS grid owns that boundary, and
 neither do the north and east edges. The chip top's TopMetal2 wires that meet
 the taps keep 5 um from the block's straps where they run parallel for over
 50 um (the kit's TM2.bR).
 
 The specification limits the static drop to 2% per rail at 1.25 times the
-virus power. In the release 1.5.1 run the block itself drops 0.332% on VDD
-(3.98 mV) and 0.323% on VSS (3.88 mV) at the virus power, measured from its
-taps. The drop is linear in current, so at 1.25 times the virus power (98.9
-mA per rail) the block uses 0.41% and 0.40%, about a fifth of the 2%. Since
+virus power. In the release 1.7 run the block itself drops 0.336% on VDD
+(4.03 mV) and 0.301% on VSS (3.61 mV) at the virus power, measured from its
+taps. The drop is linear in current, so at 1.25 times the virus power (97.6
+mA per rail) the block uses 0.42% and 0.38%, about a fifth of the 2%. Since
 the drops of the levels add, the chip top's grid from the pads to the taps
-may drop at most 1.59% on VDD and 1.60% on VSS at that current, if the chip
+may drop at most 1.58% on VDD and 1.62% on VSS at that current, if the chip
 keeps the 2% limit for the whole path.
 
 Scan
@@ -424,7 +435,7 @@ Scan
 Every flop is a scan flop, and every clock gate is tested through
 ``scan_en``. The eight chains are balanced within their domains and stitched
 by location (``build/flow/reports/scan_chains.txt`` of the scan stitch stage,
-release 1.5.1 run).
+release 1.7 run).
 
 .. list-table::
    :header-rows: 1
@@ -436,19 +447,19 @@ release 1.5.1 run).
    * - 0 to 5
      - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk_core``
-     - 2,494 to 2,496
+     - 2,495
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_line``
-     - 1,840
+     - 1,842
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_fabric``
-     - 221
+     - 222
 
 Shift runs at 25 MHz on all three clocks, with ``test_mode`` and ``scan_en``
-at 1 (``dsf_top_shift.sdc``). The release 1.5.1 run passed shift mode with
-+0.971 ns of setup and +0.113 ns of hold. ``test_mode`` is static during a
+at 1 (``dsf_top_shift.sdc``). The release 1.7 run passed shift mode with
++1.618 ns of setup and +0.111 ns of hold. ``test_mode`` is static during a
 test and also bypasses the reset synchronizers. ``scan_en`` selects shift (1)
 or capture (0). ``test_mode``, ``scan_en`` and ``scan_in`` must be 0 in
 functional operation, and their budgets in that mode are those of the table
@@ -463,35 +474,35 @@ layer's filler datatype (22). Activ fill is added to the GDS alone, since the
 database has no Activ layer. All fill lies in the top cell, at least 1 um
 inside the L, and none in the notch. GatPoly, TopMetal1 and TopMetal2 already
 lie within their ranges and get no fill. ``runs/fill.rst`` gives the rules
-and the run, and ``build/flow/fill/merge.log`` of the release 1.5 run the
+and the run, and ``build/flow/fill/merge.log`` of the release 1.7 run the
 densities.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Density over the L (release 1.5)
+     - Density over the L (release 1.7)
      - Kit's global range
    * - Activ
-     - 42.1%
+     - 42.0%
      - 35% to 55%
    * - GatPoly
-     - 20.0%
+     - 20.1%
      - at least 15%
    * - Metal1
-     - 49.4%
+     - 49.5%
      - 35% to 60%
    * - Metal2
-     - 43.2%
+     - 44.7%
      - 35% to 60%
    * - Metal3
-     - 40.0%
+     - 41.2%
      - 35% to 60%
    * - Metal4
-     - 48.8%
+     - 50.0%
      - 35% to 60%
    * - Metal5
-     - 47.8%
+     - 48.0%
      - 35% to 60%
    * - TopMetal1
      - 48.3%
@@ -504,20 +515,20 @@ The GDS carries the L outline on prBoundary's drawing datatype (189/0), which
 the kit's density deck takes as the block's area. The deck still flags the
 800 um windows that reach over the notch, because it judges them by their
 coverage of the whole window. Its own markers give every such window's
-coverage inside the L at 30.78% or more against 25% (release 1.5.1 run,
+coverage inside the L at 32.14% or more against 25% (release 1.7 run,
 ``make check-density-windows``). The chip top judges those windows with the
 PCS's fill in the notch.
 
 The sign-off times the layout from a DEF read without its fill. The fill adds
-6.5% to the total wire capacitance in the router's extraction (1,250.7 pF
-before fill, 1,331.5 pF with it, release 1.5.1 run, ``make fill-capacitance``),
+6.7% to the total wire capacitance in the router's extraction (1,223.8 pF
+before fill, 1,305.2 pF with it, release 1.7 run, ``make fill-capacitance``),
 and the timing with fill is bounded from that extraction
 (``make check-fill-timing``).
 
 Spare cells and ECOs
 --------------------
 
-Release 1.5.1's layout is the base for the next metal-only ECOs. Its spare
+Release 1.7's layout is the base for the next metal-only ECOs. Its spare
 groups are spread for reach and deep where a datapath change is likeliest.
 Every logic cell must lie within 300 um of a group, measured as a wire runs,
 with all groups together at 0.3% to 0.6% of the placed cell area (``make
@@ -562,13 +573,13 @@ The flops are clocked by the domain of the logic around them and sit in that
 domain's chains. Cell names begin ``spare_core_``, ``spare_line_`` or
 ``spare_fabric_`` and the group number.
 
-The release 1.5.1 run placed 91 groups of 825 cells in 8,856.1 um2, 0.584%
+The release 1.7 run placed 94 groups of 834 cells in 8,937.7 um2, 0.589%
 of the placed cell area at the spare stage (``build/flow/reports/spares.txt``):
 11 deep groups of 28 cells and their overflow groups of 10, six ordinary
 groups of 11 (AHB slave, core bridge, line bridge, MPCP buffer, the queue
-manager's banks and statistics), the two register groups of 79 cells and 61
-reach groups of 3. On the final layout the spares take 0.540% of the
-cell area, and the farthest logic cell lies 285.2 um from a group (``make
+manager's banks and statistics), the two register groups of 79 cells and 64
+reach groups of 3. On the final layout the spares take 0.548% of the
+cell area, and the farthest logic cell lies 285.7 um from a group (``make
 check-spare-reach``).
 
 .. list-table::
@@ -588,18 +599,18 @@ check-spare-reach``).
      - Diodes
      - Tie-low
    * - core
-     - 19
-     - 68
-     - 77
+     - 18
+     - 67
+     - 76
      - 1 / 1
      - 4
-     - 37
-     - 37
-     - 35
-     - 102
-     - 24
-     - 83
-     - 154
+     - 36
+     - 36
+     - 34
+     - 99
+     - 23
+     - 80
+     - 150
    * - line
      - 9
      - 23
@@ -609,23 +620,23 @@ check-spare-reach``).
      - 13
      - 13
      - 11
-     - 21
+     - 26
      - 7
-     - 9
-     - 35
+     - 14
+     - 40
    * - fabric
-     - 1
-     - 1
-     - 1
+     - 2
+     - 2
+     - 2
      - 0 / 0
      - 0
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
      - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 4
 
 Release 1.3's layout held 14 groups of 446 cells, an ordinary group of 24
 cells at the densest spot of each unit of 100 cells or more and the two
@@ -640,9 +651,9 @@ release 1.5.1 deepens them.
 
 ``make signoff`` writes the release layout's fingerprint to
 ``build/flow/fingerprint.txt``. ``eco/base_fingerprint.txt`` holds the same
-lines with release 1.5.1's commit (``84fe565``), written from the release
+lines with release 1.7's commit (``9fc083d``), written from the release
 run's build, and ``make base`` rebuilds that layout from the commit and
-compares it (``runs/release_1_5_1.rst``). An ECO is run as follows.
+compares it (``runs/release_1_7.rst``). An ECO is run as follows.
 
 1. ``eco/base_fingerprint.txt`` names the base's commit and holds its fingerprint. The change is written as a
    patch in ``eco/`` on that commit's ``rtl/``, ``tb/``, ``formal/`` and ``design.json``, and on nothing else.
@@ -874,13 +885,13 @@ and minimum RC from the same rules.
 The activity is the sign-off's power workload, the testbench run
 ``+test=virus +virus_reset_after=985`` with simulator seed 1 and ``clk_core``
 at 6.6667 ns, counted on the final netlist from 2,859.6 to 10,385.5 ns
-(release 1.5.1 run). The plusarg places the virus's line reset at 9,867.5 ns,
+(release 1.7 run). The plusarg places the virus's line reset at 9,867.5 ns,
 after index 15 has counted its frame, so every one of the 115 clock gates
 opens in the window. The chip top must repeat the run with that plusarg, as
 ``dsf_top_virus.txt`` gives it, since the bench's default of 900 cycles leaves
 index 15's gate closed. Read by OpenSTA with the netlist, typical SPEF and
-functional constraints views, the activity gives 96.35 mW against the
-sign-off's 94.94 mW (``readback/summary.txt`` of the release 1.5.1 run). The maps before
+functional constraints views, the activity gives 95.10 mW against the
+sign-off's 93.69 mW (``readback/summary.txt`` of the release 1.7 run). The maps before
 the fixes are those of the first grid (whole-1), and the maps after them are
 drawn from the sign-off run of this layout.
 

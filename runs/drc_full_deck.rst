@@ -113,3 +113,21 @@ minutes each, side by side. The only markers are the density deck's 22 windows o
 M1Fil.h 3, M2Fil.h 3, M3Fil.h 5, M4Fil.h 3, M5Fil.h 4), the same as in the release run, which
 ``signoff/pending`` lists and ``make check-density-windows`` holds to their limits inside the L. The run took 52
 minutes on four threads beside other runs. The inside of the SRAMs is not checked.
+
+Fifth run: release 1.7's rectangle
+----------------------------------
+
+Release 1.6 judged the rectangle with the routine deck alone. For release 1.7 the whole deck ran on the
+rectangle, ``signoff run signoff/dsf_rect.toml -D decks=full --only drc --out build/signoff/fulldeck_rect
+-j 4``, on the layout of development run 5 (``runs/layout_1_7.rst``), whose final DEF is byte-identical to
+the release build's at commit ``9fc083d``::
+
+  pass gds/wires 0 shapes of the database are missing from the GDS
+  pass gds/cells 0 cells differ between the GDS and the database
+  pass deck ran 862 KLayout rules, density; markers in build/signoff/fulldeck_rect/drc
+  PASS  drc          3 of 3 items passed, 5312 s
+
+The six parts of the extra rules each ended with ``Number of DRC errors for maximum rule set: 0``, and no
+part of the main, extra or density decks holds a marker, the filler rules MFil.a1 and MFil.b on Metal1 to
+Metal5 among them. As the plan expected of a rectangle, no density window reaches past its edges. The run
+took 89 minutes on four threads beside the release run. The inside of the SRAMs is not checked.

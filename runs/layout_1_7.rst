@@ -150,3 +150,7 @@ its core, inside the floorplan band.
 
 The third round changed 16 cells and 31 nets, and the router left no violation. This is the layout of the
 release.
+
+Release 1.6's commit (``11f5759``) was built again to the power grid stage for both levels, beside this tree.
+In each level the two DEFs of that stage have the same die area, the same ``PINS`` section, signal pins and
+supply taps alike, and the same places and orientations of the 12 SRAMs.

@@ -79,3 +79,8 @@ release-1.6-rect,make signoff from a clean checkout of 11f5759 (final DEF equal 
 release-1.6-L,make signoff from the same clean checkout: SIGNOFF OPEN on density windows over the notch; final DEF and 43 GDS layers equal release 1.5.1's rebuilt base (make layout-unchanged),0.322,0.000,0.113,0 raw,22,2565453
 r16-rect-base,make base LEVEL=dsf_rect: release 1.6's rectangle rebuilt from 11f5759 out of the history; FINGERPRINT EQUAL (84 lines),n/a,n/a,n/a,n/a,n/a,2559115
 r16-rect-trial2,trial patch eco_trial_upper.patch on the rectangle's base: 12 gates and 6 buffers with 69 edits; 4 gates within 125 um and 8 at 444 to 707 um from their targets; FINGERPRINT EQUAL,0.090,0.000,0.135,n/a,n/a,2559115
+r17-rect-1,dsf_rect on the RTL with the local-time mend and release 1.6's flow: an MPCP SRAM read path misses because the global route's hold repair moved its output register 163 um (flow's routed extraction),-0.298,-0.298,n/a,n/a,0,n/a
+r17-rect-2,dsf_rect with the read chains held through that hold repair: an MPCP SRAM data input misses after the second route repair round's slew buffer went around the macro (-0.800 ns scaled),-0.067,-0.067,0.137,3020 edges at global route,0,n/a
+r17-rect-4,dsf_rect with a third route repair round (outline derived again: 2138.40 um wide),0.459,0.000,0.056,3020 edges at global route,0,2545729
+r17-L-4,dsf_150 with the same flow (74 router violations are the notch's ports against the outline),0.412,0.000,0.137,1920 edges at global route,74,2553814
+r17-rect-5,dsf_rect on release 1.6's outline (2137.92 x 2139.48 um); the layout of the release,0.367,0.000,0.133,0 edges at global route,0,2546456
