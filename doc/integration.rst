@@ -270,12 +270,12 @@ writes the table from the read-back of the release's views (release 1.7).
 .. include:: tables/dsf_150_port_timing.rst
 
 Setup and hold of the models equal the block's own to within 3 ps at every
-corner. Their clock-to-output delays are 5% shorter at the maximum and 5%
+corner (5 ps on the rectangle). Their clock-to-output delays are 5% shorter at the maximum and 5%
 longer at the minimum, because the router keeps the derates of the
 constraints in the models' checks but not in their delay arcs. A top that
 derates the model's cell delays by 0.95 early and 1.05 late gets the block's
 own figures again, within 8 ps at slow, 3 ps at typical and 3 ps at fast
-over every port (``make views-readback``, ``readback/summary.txt``). The hold
+over every port (8, 5 and 4 ps on the rectangle) (``make views-readback``, ``readback/summary.txt``). The hold
 figures are large on the ``tm_*`` and ``dba_*`` inputs (1.47 and 1.43 ns at
 slow), since their paths are short against the core tree's insertion delay,
 and the top's hold margin at these ports comes from its own clock insertion
@@ -690,11 +690,12 @@ are laid out on a rectangle, the level ``dsf_rect`` (``make gds
 LEVEL=dsf_rect``, views in ``build/dsf_rect/views``). Everything above holds
 for it but the outline, the pin places, the taps, the IR share, the fill
 figures, the spare groups and the two tables below, which come from the
-rectangle's run in the release 1.6 ``make signoff``
+rectangle's run in the release 1.7 ``make signoff``
 (``build/signoff/dsf_rect``).
 
 The block is a box of 2,137.92 um by 2,139.48 um (4.574 mm2), whose core
-holds the cells with scan flops and the macros at 51.96% at the floorplan.
+holds the cells with scan flops and the macros at 51.98% at the floorplan.
+Release 1.7 keeps release 1.6's box, pins and macro places.
 The abstract's OVERLAP and its obstructions are the box, and the block uses
 every routing layer over it, as the L does over the L.
 
@@ -725,8 +726,8 @@ stand close to them, since the budget of 2.3 ns assumes short wires.
 Each rail enters at five TopMetal2 taps on the west and south edges, at the
 same shares of the edges as the L's, and none on the east and north edges,
 since the PCS grid owns the east boundary. The currents are those of the
-sign-off's IR check at the virus power of 95.7 mW (``dsf_top_taps.txt`` of
-the rectangle's views, release 1.6 run).
+sign-off's IR check at the virus power of 95.5 mW (``dsf_top_taps.txt`` of
+the rectangle's views, release 1.7 run).
 
 .. list-table::
    :header-rows: 1
@@ -743,8 +744,8 @@ the rectangle's views, release 1.6 run).
      - y 741 to 757
      - y 701 to 717
      - 16 um
-     - 17.5 mA
-     - 18.5 mA
+     - 17.3 mA
+     - 18.4 mA
    * - W2
      - west
      - y 1,673 to 1,693
@@ -757,7 +758,7 @@ the rectangle's views, release 1.6 run).
      - x 391 to 407
      - x 415 to 431
      - 16 um
-     - 10.9 mA
+     - 11.0 mA
      - 11.9 mA
    * - S2
      - south
@@ -774,17 +775,17 @@ the rectangle's views, release 1.6 run).
      - 14.6 mA
      - 12.7 mA
 
-The taps carry 79.7 mA per rail in all.
+The taps carry 79.6 mA per rail in all.
 
 The rectangle's TopMetal2 straps above 60% of the height are 20 um wide at
 64 um instead of 16 um at 80 um, because the north-east corner lies farthest
 from every tap, about 2.4 mm along the grid from the nearest. The first grid,
 without them, dropped 0.369% on VDD and 0.394% on VSS at 93.7 mW, worst in
-that corner (the views' ``ir_before`` maps). In the release 1.6 run the rectangle
-drops 0.332% on VDD (3.99 mV) and 0.389% on VSS (4.67 mV) at the virus power
-of 95.7 mW, measured from its taps. At 1.25 times the virus power that is
-0.42% and 0.49%, so the chip top's grid from the pads to the taps may drop at
-most 1.58% on VDD and 1.51% on VSS at that current, if the chip keeps the 2%
+that corner (the views' ``ir_before`` maps). In the release 1.7 run the rectangle
+drops 0.333% on VDD (4.00 mV) and 0.372% on VSS (4.47 mV) at the virus power
+of 95.5 mW, measured from its taps. At 1.25 times the virus power that is
+0.42% and 0.47%, so the chip top's grid from the pads to the taps may drop at
+most 1.58% on VDD and 1.53% on VSS at that current, if the chip keeps the 2%
 limit for the whole path. The worst VSS point lies at the XGMII output
 buffers on the east edge, the far end of the straps from the west taps.
 
@@ -794,18 +795,19 @@ buffers on the east edge, the far end of the straps from the west taps.
 
 The rectangle is delivered filled as the L is. The sign-off's density deck
 flags no window on it, because no window reaches past a rectangle's edges.
-The fill adds 6.7% to the total wire capacitance in the router's extraction
-(1,216.9 pF before fill, 1,299.0 pF with it, ``make fill-capacitance``), and
-the timing with fill keeps +0.036 ns of setup and +0.106 ns of hold at its
-bound (``make check-fill-timing``), at a bank 3 write data register.
+The fill adds 7.0% to the total wire capacitance in the router's extraction
+(1,188.3 pF before fill, 1,271.1 pF with it, ``make fill-capacitance``), and
+the timing with fill keeps +0.126 ns of setup and +0.126 ns of hold at its
+bound (``make check-fill-timing``), at a bank 3 write data register and an
+MPCP SRAM data input.
 
 The rectangle's layout is the base of its own metal-only ECOs
 (``make base LEVEL=dsf_rect``). Its spare groups follow the L's rules, with
 the reach groups placed for 265 um instead of 275 um, because repair buffers
 in bank channel A came to lie 311.7 um from the nearest group at 275 um:
-104 groups (30 unit and register groups, 74 reach groups of a buffer and a
-diode) with 864 cells, 0.563% of the placed cell area, and every logic cell
-within 289.1 um of a group (``make check-spare-reach``).
+100 groups (30 unit and register groups, 70 reach groups of a buffer and a
+diode) with 852 cells, 0.561% of the placed cell area, and every logic cell
+within 283.6 um of a group (``make check-spare-reach``, release 1.7 run).
 
 What the chip top provides
 --------------------------

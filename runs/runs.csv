@@ -84,3 +84,9 @@ r17-rect-2,dsf_rect with the read chains held through that hold repair: an MPCP 
 r17-rect-4,dsf_rect with a third route repair round (outline derived again: 2138.40 um wide),0.459,0.000,0.056,3020 edges at global route,0,2545729
 r17-L-4,dsf_150 with the same flow (74 router violations are the notch's ports against the outline),0.412,0.000,0.137,1920 edges at global route,74,2553814
 r17-rect-5,dsf_rect on release 1.6's outline (2137.92 x 2139.48 um); the layout of the release,0.367,0.000,0.133,0 edges at global route,0,2546456
+release-1.7-rect,make signoff from a clean checkout of 9fc083d (final DEF equal to r17-rect-5): SIGNOFF PASS; power 95.5 mW; gate-open 115 of 115; own checks; rate; read-back; tables and fingerprint pass; whole deck with extra rules no marker,0.281,0.000,0.126,0 edges at global route,0,2546456
+release-1.7-L,make signoff from the same clean checkout (final DEF equal to r17-L-4): SIGNOFF OPEN on density windows over the notch; power 93.7 mW; --release FAIL on the same markers alone,0.255,0.000,0.111,1920 edges at global route,22,2553814
+r17-L-base,make base: release 1.7's L rebuilt from 9fc083d out of the history; FINGERPRINT EQUAL (83 lines),n/a,n/a,n/a,n/a,n/a,2553814
+r17-rect-base,make base LEVEL=dsf_rect: release 1.7's rectangle rebuilt from 9fc083d; FINGERPRINT EQUAL (84 lines),n/a,n/a,n/a,n/a,n/a,2546456
+r17-L-trial2,trial patch eco_trial_upper.patch on the L's base: 8 gates and 3 buffers with 43 edits; 4 gates within 116 um and 4 at 152.7 to 456.7 um; FINGERPRINT EQUAL,0.299,0.000,0.137,n/a,74,2553814
+r17-rect-trial2,trial patch eco_trial_upper.patch on the rectangle's base: 3 gates and 5 buffers with 30 edits; gates 152.5 to 202.3 um away; setup missed on the enqueue-to-free-list path; FINGERPRINT EQUAL,-0.648,-5.412,0.124,n/a,0,2546456

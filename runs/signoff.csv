@@ -91,19 +91,19 @@ dsf_150,bench_virus_spill_wait_cycles,1
 dsf_150,bench_virus_spill_wait_ns,4326.1
 dsf_150,bench_virus_start_ns,2859.6
 dsf_150,bench_virus_window_cycles,1129
-dsf_150,cell_area_um2,1.64142e+06
+dsf_150,cell_area_um2,1.62978e+06
 dsf_150,core_area_um2,5.58722e+06
 dsf_150,die_area_um2,5.68894e+06
-dsf_150,excepted_endpoints,14868
+dsf_150,excepted_endpoints,14886
 dsf_150,exceptions,16
-dsf_150,hold_slack_ns,0.112695
+dsf_150,hold_slack_ns,0.11148
 dsf_150,max_delays_ns,6.4
 dsf_150,period_ns,6.6667
-dsf_150,power_mw,94.9392
-dsf_150,setup_slack_ns,0.321593
-dsf_150,synth_cells,51292
-dsf_150,timed_endpoints,81676
-dsf_150,wire_length_um,7.55626e+06
+dsf_150,power_mw,93.6945
+dsf_150,setup_slack_ns,0.254704
+dsf_150,synth_cells,51443
+dsf_150,timed_endpoints,81702
+dsf_150,wire_length_um,7.41885e+06
 dsf_rect,bench_enqueue_gbps,19.05
 dsf_rect,bench_virus_bank0_frames,3
 dsf_rect,bench_virus_commit_waits,0
@@ -126,16 +126,16 @@ dsf_rect,bench_virus_spill_wait_cycles,1
 dsf_rect,bench_virus_spill_wait_ns,4326.1
 dsf_rect,bench_virus_start_ns,2859.6
 dsf_rect,bench_virus_window_cycles,1129
-dsf_rect,cell_area_um2,1.63508e+06
+dsf_rect,cell_area_um2,1.62242e+06
 dsf_rect,core_area_um2,4.48287e+06
 dsf_rect,die_area_um2,4.57404e+06
-dsf_rect,excepted_endpoints,14870
+dsf_rect,excepted_endpoints,14886
 dsf_rect,exceptions,16
-dsf_rect,hold_slack_ns,0.106437
+dsf_rect,hold_slack_ns,0.125942
 dsf_rect,max_delays_ns,6.4
 dsf_rect,period_ns,6.6667
-dsf_rect,power_mw,95.6583
-dsf_rect,setup_slack_ns,0.164267
-dsf_rect,synth_cells,51292
-dsf_rect,timed_endpoints,81678
-dsf_rect,wire_length_um,7.3934e+06
+dsf_rect,power_mw,95.4895
+dsf_rect,setup_slack_ns,0.281466
+dsf_rect,synth_cells,51443
+dsf_rect,timed_endpoints,81702
+dsf_rect,wire_length_um,7.26978e+06

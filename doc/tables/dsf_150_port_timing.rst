@@ -1,4 +1,4 @@
-.. Written by make integration-tables LEVEL=dsf_150 from release 1.6's views (build 11f5759) in build/views
+.. Written by make integration-tables LEVEL=dsf_150 from release 1.7's views (build 9fc083d) in build/views
    and the sign-off run in build/signoff/dsf_150. It must not be edited by hand.
 
 .. list-table::
@@ -12,127 +12,127 @@
      - Clock to output, min (ns)
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - slow
-     - 1.378 / 1.377
-     - 0.102 / 0.102
-     - 2.014 / 2.114
-     - 1.207 / 1.147
+     - 1.083 / 1.080
+     - 0.069 / 0.069
+     - 1.985 / 2.084
+     - 1.268 / 1.204
    * - ``ahb_*``, ``irq``, ``rst_fabric_n``
      - typ
-     - 0.813 / 0.812
-     - 0.078 / 0.078
-     - 1.217 / 1.278
-     - 0.751 / 0.713
-   * - ``ahb_*``, ``irq``, ``rst_fabric_n``
-     - fast
-     - 0.509 / 0.508
+     - 0.645 / 0.642
      - 0.060 / 0.060
-     - 0.772 / 0.810
-     - 0.495 / 0.470
+     - 1.192 / 1.252
+     - 0.785 / 0.746
+   * - ``ahb_*``, ``irq``, ``rst_fabric_n``
+     - fast
+     - 0.395 / 0.392
+     - 0.053 / 0.053
+     - 0.747 / 0.785
+     - 0.520 / 0.494
    * - ``dba_*``
      - slow
-     - 0.364 / 0.364
-     - 1.886 / 1.886
-     - 4.431 / 4.652
-     - 3.575 / 3.397
+     - 0.673 / 0.673
+     - 1.426 / 1.426
+     - 3.986 / 4.185
+     - 3.210 / 3.051
    * - ``dba_*``
      - typ
-     - 0.211 / 0.211
-     - 1.170 / 1.170
-     - 2.675 / 2.808
-     - 2.177 / 2.068
+     - 0.371 / 0.371
+     - 0.914 / 0.914
+     - 2.416 / 2.537
+     - 1.973 / 1.876
    * - ``dba_*``
      - fast
-     - 0.114 / 0.114
-     - 0.761 / 0.761
-     - 1.686 / 1.770
-     - 1.407 / 1.337
+     - 0.206 / 0.206
+     - 0.616 / 0.616
+     - 1.533 / 1.610
+     - 1.296 / 1.232
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - slow
-     - -0.044 / -0.044
-     - 1.725 / 1.725
-     - 5.648 / 5.925
-     - 4.567 / 4.339
+     - 1.191 / 1.191
+     - 1.195 / 1.195
+     - 5.910 / 6.200
+     - 4.064 / 3.861
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - typ
-     - -0.111 / -0.111
-     - 1.099 / 1.099
-     - 3.373 / 3.542
-     - 2.728 / 2.591
+     - 0.573 / 0.573
+     - 0.773 / 0.773
+     - 3.521 / 3.697
+     - 2.439 / 2.317
    * - ``scan_in``, ``scan_out`` (``clk_core``)
      - fast
-     - -0.159 / -0.159
-     - 0.736 / 0.736
-     - 2.101 / 2.206
-     - 1.734 / 1.648
+     - 0.269 / 0.269
+     - 0.527 / 0.527
+     - 2.212 / 2.322
+     - 1.564 / 1.486
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - slow
-     - 0.646 / 0.646
-     - -0.319 / -0.319
-     - 2.657 / 2.790
-     - 2.467 / 2.343
+     - 1.074 / 1.074
+     - -0.677 / -0.677
+     - 1.491 / 1.565
+     - 1.433 / 1.361
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - typ
-     - 0.351 / 0.351
-     - -0.139 / -0.139
-     - 1.581 / 1.660
-     - 1.446 / 1.374
+     - 0.596 / 0.596
+     - -0.340 / -0.340
+     - 0.914 / 0.960
+     - 0.873 / 0.829
    * - ``scan_in``, ``scan_out`` (``clk_fabric``)
      - fast
-     - 0.172 / 0.172
-     - -0.048 / -0.048
-     - 0.974 / 1.023
-     - 0.911 / 0.866
+     - 0.312 / 0.312
+     - -0.163 / -0.163
+     - 0.593 / 0.622
+     - 0.571 / 0.542
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - slow
-     - -0.177 / -0.177
-     - 0.502 / 0.502
-     - 4.478 / 4.700
-     - 4.234 / 4.024
+     - -0.112 / -0.112
+     - 0.436 / 0.437
+     - 4.175 / 4.382
+     - 4.109 / 3.903
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - typ
-     - -0.138 / -0.138
-     - 0.341 / 0.341
-     - 2.686 / 2.818
-     - 2.516 / 2.391
+     - -0.092 / -0.092
+     - 0.289 / 0.289
+     - 2.468 / 2.590
+     - 2.428 / 2.307
    * - ``scan_in``, ``scan_out`` (``clk_line``)
      - fast
-     - -0.114 / -0.114
-     - 0.241 / 0.241
-     - 1.671 / 1.753
-     - 1.594 / 1.514
+     - -0.073 / -0.073
+     - 0.200 / 0.200
+     - 1.532 / 1.608
+     - 1.514 / 1.438
    * - ``tm_*``
      - slow
-     - -0.004 / -0.004
-     - 1.880 / 1.880
-     - 3.622 / 3.801
-     - 3.600 / 3.420
+     - -0.041 / -0.041
+     - 1.474 / 1.474
+     - 3.217 / 3.376
+     - 3.147 / 2.991
    * - ``tm_*``
      - typ
-     - -0.023 / -0.023
-     - 1.179 / 1.179
-     - 2.250 / 2.361
-     - 2.238 / 2.126
+     - -0.063 / -0.063
+     - 0.925 / 0.925
+     - 1.992 / 2.091
+     - 1.943 / 1.846
    * - ``tm_*``
      - fast
-     - -0.036 / -0.036
-     - 0.783 / 0.783
-     - 1.488 / 1.561
-     - 1.486 / 1.411
+     - -0.073 / -0.073
+     - 0.623 / 0.623
+     - 1.306 / 1.371
+     - 1.282 / 1.218
    * - ``xgmii_*``
      - slow
      - 
      - 
-     - 2.471 / 2.594
-     - 2.149 / 2.042
+     - 2.248 / 2.360
+     - 1.986 / 1.887
    * - ``xgmii_*``
      - typ
      - 
      - 
-     - 1.494 / 1.568
-     - 1.324 / 1.258
+     - 1.365 / 1.433
+     - 1.230 / 1.169
    * - ``xgmii_*``
      - fast
      - 
      - 
-     - 0.953 / 1.000
-     - 0.863 / 0.820
+     - 0.874 / 0.917
+     - 0.807 / 0.767

@@ -9,36 +9,40 @@ drives XGMII at 156.25 MHz. Software reaches its registers over AHB-Lite.
 
 <img src="runs/layout.png" width="320" alt="Placed cells by unit, SRAMs, spare groups and pin edges">
 
-**Status: release 1.6, not signed off: the rectangle passes, the L stays
-open on its notch's density windows.** Release 1.6 is commit `11f5759`. It
-lays the same design out on two floorplans from one flow: `dsf_rect`, a
-rectangle with XGMII on the east edge for a second chip top
-(`runs/layout_1_6.rst`), and `dsf_150`, release 1.5.1's L. `make signoff`
-from a clean checkout of that commit, with an empty build folder, built and
-judged both levels in 1 hour 45 minutes (`runs/release_1_6.rst`):
+**Status: release 1.7, not signed off: the rectangle passes, the L stays
+open on its notch's density windows.** Release 1.7 is commit `9fc083d`. It
+mends a local-time load written while the core is held in reset, which waited
+for the core, and lays both levels out again with that RTL, within release
+1.6's outlines, pins and macro places (`runs/layout_1_7.rst`): `dsf_rect`, the
+rectangle with XGMII on the east edge for a second chip top, and `dsf_150`,
+the L. `make signoff` from a clean checkout of that commit, with an empty build
+folder, built and judged both levels in 2 hours 16 minutes (`runs/release_1_7.rst`):
 
 - `dsf_rect`: SIGNOFF PASS, 29 checks, DRC with density and LVS clean, and
   our own checks, the dequeue rate, the views' read-back and the fingerprint
-  passing. `signoff run --release` on the same layout: SIGNOFF PASS, 30
-  checks, the record of all 37 figures among them.
+  passing. `signoff run --release` on the same layout was not finished when
+  this was written.
 - `dsf_150`: SIGNOFF OPEN with only `drc` open on the 22 density windows over
-  the notch (`tool:` rows in `tb/pending`), as in release 1.5.1. Its final
-  DEF and all 43 GDS layers equal release 1.5.1's as `make base` rebuilds it
-  (`make layout-unchanged`). `signoff run --release`: SIGNOFF FAIL on
-  the same markers alone, 29 checks passing, the record of 37 figures among
-  them.
+  the notch (`tool:` rows in `tb/pending`), and our own checks, the dequeue
+  rate, the views' read-back and the fingerprint passing. `signoff run
+  --release`: SIGNOFF FAIL on the same markers alone, 29 checks passing, the
+  record of 37 figures among them.
 
-Still open: the density windows over the L's notch; on the rectangle's ECO
-base (rebuilt FINGERPRINT EQUAL), eight gates of the larger trial landing 444
-to 707 um from their targets, because the enqueue's deep group stands 500 um
-north of the skid buffer that the change touches; the
-thin bound of the rectangle's timing with fill (+0.036 ns); `desc_depth` of
+The kit's whole DRC deck with its extra rules (`-D decks=full --only drc`),
+which `--release` leaves out at this size, ran on the rectangle's release
+layout: no marker among its 862 rules (`runs/drc_full_deck.rst`).
+
+Still open: the density windows over the L's notch; the larger trial ECO on
+the rectangle's new base, which misses setup by 0.648 ns because its O21AI
+lands 202 um away on the enqueue's one-cycle free list update (on the L's base
+it passes at +0.299 ns, with gates up to 457 um away); `desc_depth` of
 `make bench-faults`; the ECO stage's antenna repair by spare diode, which has
 never acted; and the row select and queue table registers, which the
 placement does not gather.
 
 | Release | Commit | What it changed | Record |
 |---|---|---|---|
+| 1.7 | `9fc083d` | a local-time load during a core reset; both levels laid out again | `runs/release_1_7.rst` |
 | 1.6 | `11f5759` | the rectangle `dsf_rect` beside the unchanged L | `runs/release_1_6.rst` |
 | 1.5.1 | `84fe565` | virus line reset retuned, deep spare groups | `runs/release_1_5_1.rst` |
 | 1.5 | `026e9e2` | 150 MHz speed grade of release 1.4 | `runs/release_1_5.rst` |
@@ -54,54 +58,52 @@ locked limits changed after them.
 
 ## Targets and results
 
-Figures from the release run (`make signoff` at `11f5759`,
-`runs/release_1_6.rst`) at `LLID_COUNT` 16, for each level, unless a row
-names another run. The L's figures equal release 1.5.1's, since its layout is
-the same.
+Figures from the release run (`make signoff` at `9fc083d`,
+`runs/release_1_7.rst`) at `LLID_COUNT` 16, for each level, unless a row
+names another run.
 
 | Target | Limit | `dsf_rect` | `dsf_150` (L) | Status |
 |---|---|---|---|---|
-| Setup, all three clocks, slow and fast, 5% OCV | 6.6667, 6.4 and 10 ns with 220, 190 and 300 ps uncertainty | +0.164 ns worst (func, slow) | +0.322 ns | met |
-| Hold, every clock, slow and fast | uncertainty 50 ps | +0.106 ns worst (fast) | +0.113 ns | met |
-| Timing with metal fill (the sign-off extracts without it) | slack above 0 | setup +0.036 ns, hold +0.106 ns (`make check-fill-timing`) | +0.205, +0.113 ns | met, bounded by our own check |
-| Scan shift mode | 25 MHz | setup +1.296 ns, hold +0.106 ns | +0.971, +0.113 ns | met |
-| Power in the virus window, typical corner | at most 108 mW | 95.7 mW over 1,129 core cycles | 94.9 mW | met |
+| Setup, all three clocks, slow and fast, 5% OCV | 6.6667, 6.4 and 10 ns with 220, 190 and 300 ps uncertainty | +0.281 ns worst (func, slow) | +0.255 ns | met |
+| Hold, every clock, slow and fast | uncertainty 50 ps | +0.126 ns worst (fast) | +0.111 ns | met |
+| Timing with metal fill (the sign-off extracts without it) | slack above 0 | setup +0.126 ns, hold +0.126 ns (`make check-fill-timing`) | +0.121, +0.111 ns | met, bounded by our own check |
+| Scan shift mode | 25 MHz | setup +1.415 ns, hold +0.126 ns | +1.618, +0.111 ns | met |
+| Power in the virus window, typical corner | at most 108 mW | 95.5 mW over 1,129 core cycles | 93.7 mW | met |
 | Enqueue rate (virus, first 1,000 core cycles) | at least 18.98 Gb/s | 19.05 Gb/s (992 words; commit waits 0, line-reset drops 1) | same | met |
 | Dequeue rate, 60 to 1514 bytes | one word per core cycle | 1.000 with a sink that never fills; the stalling sink fills every line slot with the queue at 20 of 22 words (`make rate`) | same | met |
 | Timestamp write to XGMII output register | at most 6 line cycles | 5 (`make check-timestamp`) | 5 | met |
-| Die area | at most 4,700,000 um2 (rectangle), 5,906,000 um2 (L) | 4,574,037 um2 (2,137.92 x 2,139.48 um) | 5,688,941 um2 (2,385.12 x 2,385.18 um) | met |
-| Starting utilization, with scan flops | 52% (floorplan check's band 51 to 53%) | 51.96% | 51.02% | met |
-| Static IR drop per rail at 1.25 times the virus power | 2% (1.6% at the virus power) | 0.389% worst rail (VSS, 4.67 mV) | 0.332% (VDD, 3.98 mV) | met |
-| DRC and LVS (kit decks, no waiver) | clean | clean, density included | LVS clean; DRC clean but for the density windows below | met (rectangle), open (L) |
-| Density (kit deck, in the sign-off) | kit's ranges | no marker | 22 local markers on windows over the notch, at least 30.78% inside the L against 25% | met (rectangle), open (L, `tool:` rows in `tb/pending`) |
-| Clock skew, every register of a clock | within 0.300 ns of the mean (0.5 ns for a macro) | largest offset 0.258 ns for a flop, 0.396 ns for an SRAM (`make check-clocks`) | 0.136, 0.391 ns | met |
-| Full scan, every clock gate testable | 8 chains | 8 chains, shift simulation clean (`make check-scan`, 5,054 cycles); 115 gates, each with its test enable on `scan_en` | 5,056 cycles | met |
+| Die area | at most 4,700,000 um2 (rectangle), 5,906,000 um2 (L) | 4,574,037 um2 (2,137.92 x 2,139.48 um), release 1.6's box | 5,688,941 um2 (2,385.12 x 2,385.18 um) | met |
+| Starting utilization, with scan flops | 52% (floorplan check's band 51 to 53%) | 51.98% | 51.05% | met |
+| Static IR drop per rail at 1.25 times the virus power | 2% (1.6% at the virus power) | 0.372% worst rail (VSS, 4.47 mV) | 0.336% (VDD, 4.03 mV) | met |
+| DRC and LVS (kit decks, no waiver) | clean | clean with the routine deck and density in the sign-off; the whole deck with its extra rules also clean (`runs/drc_full_deck.rst`) | LVS clean; DRC clean but for the density windows below | met (rectangle), open (L) |
+| Density (kit deck, in the sign-off) | kit's ranges | no marker | 22 local markers on windows over the notch, at least 32.14% inside the L against 25% | met (rectangle), open (L, `tool:` rows in `tb/pending`) |
+| Clock skew, every register of a clock | within 0.300 ns of the mean (0.5 ns for a macro) | largest offset 0.132 ns for a flop, 0.431 ns for an SRAM (`make check-clocks`) | 0.171, 0.385 ns | met |
+| Full scan, every clock gate testable | 8 chains | 8 chains, shift simulation clean (`make check-scan`, 5,056 cycles); 115 gates, each with its test enable on `scan_en` | 5,054 cycles | met |
 | Every clock gate open in the virus | every gate | 115 of 115 (`make check-gate-open`) | 115 of 115 | met |
 | Netlist against the RTL and the synthesized netlist | every register | `rtl` and `equiv` pass | pass | met |
 | Coverage, mutants | 90% of lines and branches | 99.70% lines, 99.35% branches, mutants 96.7% (control 90%) | same | met |
 | Register access rules | proved | core and line register blocks proved by k-induction; the bad case fails on `a_status_set_wins` alone (`make formal-bad`) | same | met |
-| The L unchanged | release 1.5.1's layout | | fingerprint, final DEF and 43 of 43 GDS layers equal (`make layout-unchanged`) | met |
-| Spare cells for the next ECO base | 0.3 to 0.6% of cell area, every logic cell within 300 um of a group | 104 groups, 864 cells, 0.563%; worst logic cell 289.1 um from a group (`make check-spare-reach`) | 91 groups, 825 cells, 0.540%, 285.2 um | met |
-| Larger trial patch on the level's base | setup and hold positive, gates within about 150 um | +0.090 ns setup, +0.135 ns hold, FINGERPRINT EQUAL; 4 of 12 gates within 125 um, 8 at 444 to 707 um | +0.203 ns setup, +0.134 ns hold; 11 of 12 gates within 158 um, the output gate 193.9 um (release 1.5.1) | setup and hold met, distance open |
+| Spare cells for the next ECO base | 0.3 to 0.6% of cell area, every logic cell within 300 um of a group | 100 groups, 852 cells, 0.561%; worst logic cell 283.6 um from a group (`make check-spare-reach`) | 94 groups, 834 cells, 0.548%, 285.7 um | met |
+| Larger trial patch on the level's base (release 1.7's, rebuilt FINGERPRINT EQUAL) | setup and hold positive, gates within about 150 um | -0.648 ns setup, +0.124 ns hold, FINGERPRINT EQUAL; 3 gates at 152.5, 174.3 and 202.3 um (`eco-trial-rect` in `tb/pending`) | +0.299 ns setup, +0.137 ns hold; 4 of 8 gates within 116 um, the others 152.7 to 456.7 um | setup open (rectangle), distance open |
 
 The enqueue figure counts, over the first 1,000 core cycles of the virus, the
 words of every frame that the buffer stores in a queue, whatever happens to it
-later. The rectangle's wire length is 0.686 m of clock and 6.707 m of signal
-wire, against the L's 0.773 and 6.783 m (`make wire-length`). Metal fill adds
-6.7% to the rectangle's wire capacitance (1,216.9 to 1,299.0 pF) and 6.5% to
+later. The rectangle's wire length is 0.679 m of clock and 6.591 m of signal
+wire, against the L's 0.751 and 6.668 m (`make wire-length`). Metal fill adds
+7.0% to the rectangle's wire capacitance (1,188.3 to 1,271.1 pF) and 6.7% to
 the L's (`make fill-capacitance`).
 
 The maps show the rectangle's static drop of VDD and VSS in the virus window
-at 95.7 mW (release run, the views' `ir_after` maps), red at 6.5 mV.
+at 95.5 mW (release run, the views' `ir_after` maps), red at 6.5 mV.
 
-<img src="runs/ir_release_1_6_rect_vdd.png" width="240" alt="Static VDD drop, release 1.6 rectangle, virus"> <img src="runs/ir_release_1_6_rect_vss.png" width="240" alt="Static VSS drop, release 1.6 rectangle, virus">
+<img src="runs/ir_release_1_7_rect_vdd.png" width="240" alt="Static VDD drop, release 1.7 rectangle, virus"> <img src="runs/ir_release_1_7_rect_vss.png" width="240" alt="Static VSS drop, release 1.7 rectangle, virus">
 
 At the first synthesis the design held 63,993 cells (59,369 without buffers
 and ties) at `LLID_COUNT` 16, 70,893 at 32 and 77,507 at 48, about 380 cells
 and 112 registers per index (`runs/synthesis_llid.rst`). `LLID_COUNT` is set
 to 16, the count nearest the planned 32,000 cells; no count in the range comes
 near it, because the design holds about 17,000 flops against the plan's
-10,700. Release 1.6 synthesizes to 51,292 cells with 17,001 registers at both levels.
+10,700. Release 1.7 synthesizes to 51,443 cells with 17,005 registers at both levels.
 
 ## Using it
 
