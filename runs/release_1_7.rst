@@ -195,7 +195,14 @@ minutes beside the end of the rectangle's ``make signoff`` steps::
   SIGNOFF FAIL dsf_150 (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
 
 The release bars allow no open item, so the L's density windows fail there, as in releases 1.5.1 and 1.6.
-The rectangle's ``--release`` run had not ended when this was written.
+
+``signoff run signoff/dsf_rect.toml -j 8 --release --out build/signoff/release_rect`` on the rectangle's
+release layout, 35 minutes, after the L's::
+
+  PASS  drc          3 of 3 items passed, 2094 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       37 of 37 items passed, 0 s
+  SIGNOFF PASS dsf_rect: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Not run
 -------

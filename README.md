@@ -20,8 +20,8 @@ folder, built and judged both levels in 2 hours 16 minutes (`runs/release_1_7.rs
 
 - `dsf_rect`: SIGNOFF PASS, 29 checks, DRC with density and LVS clean, and
   our own checks, the dequeue rate, the views' read-back and the fingerprint
-  passing. `signoff run --release` on the same layout was not finished when
-  this was written.
+  passing. `signoff run --release` on the same layout: SIGNOFF PASS, 30
+  checks, the record of all 37 figures among them.
 - `dsf_150`: SIGNOFF OPEN with only `drc` open on the 22 density windows over
   the notch (`tool:` rows in `tb/pending`), and our own checks, the dequeue
   rate, the views' read-back and the fingerprint passing. `signoff run
