@@ -666,8 +666,10 @@ compares it (``runs/release_1_7.rst``). An ECO is run as follows.
    (``scripts/eco_patch.py``, which checks the patch by simulation with a fresh seed). The cone is synthesized
    again with the spare types alone, and each cell is mapped onto a free spare of its type (a NAND2, NOR2 or
    inverter can also take an A21OI, O21AI or another gate with tied pins), flops first by clock and reset
-   source, then by wire length. A new net that runs over 400 um, or a branch of a base net over 150 um, gets a
-   spare buffer within 200 um of its driver where one is free. Where no spare of a type is free within
+   source, then by wire length. A branch of a base net that runs over 150 um gets a spare buffer within 200 um
+   of its driver where one is free. A new net that runs over 150 um, the net of a base driver that the patch
+   replaces included, gets a free ``sg13g2_buf_4`` within 50 um of its spare gate, whose drive is 1. The
+   longest nets take their buffers first. Where no spare of a type is free within
    1,200 um, the mapping stops and writes nothing. A constant 0 is a pin left on, or moved to, a spare group's
    tie-low net with room under 8 loads, and a constant 1 is an idle spare inverter. The stage times its route
    as the sign-off does, so a miss shows before the sign-off runs.

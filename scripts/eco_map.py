@@ -149,9 +149,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the base layout's DEF, for places")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reach", type=float, default=1200.0, help="um from a cell's logic to its spare, at most")
-    parser.add_argument("--buffer-reach", type=float, default=400.0, help="um from a patch cell beyond which its net is buffered")
+    parser.add_argument("--buffer-reach", type=float, default=150.0, help="um from a patch cell beyond which its net is buffered")
     parser.add_argument("--input-reach", type=float, default=150.0, help="um from a base cell beyond which its net is buffered")
     parser.add_argument("--buffer-near", type=float, default=200.0, help="um from the driver to its buffer, at most")
+    parser.add_argument("--buffer-beside", type=float, default=50.0, help="um from a patch cell to its buffer, at most")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -445,20 +446,18 @@ def main():
     # LONG NETS
     # A net that runs far from its driver gets a free spare that buffers it beside the driver and drives the far
     # pins. A net of the base is buffered once the patch takes it further than INPUT_REACH, so that the base's
-    # own paths keep their load; a net of the patch once it runs past BUFFER_REACH. A BUF4 serves first, then an
-    # XOR2, a MUX2 or a delay cell with their other inputs still tied low.
+    # own paths keep their load. A BUF4 within BUFFER_NEAR serves first, then an XOR2, a MUX2 or a delay cell
+    # with their other inputs still tied low.
+    # A spare gate has a drive of 1: at the slow corner a spare O21AI took 1.10 ns over a 405 um net with four
+    # loads, and 0.28 ns into a BUF4 beside it. A net of the patch, an output that takes over a base net's loads
+    # included, is therefore buffered past BUFFER_REACH, and only by a BUF4 within BUFFER_BESIDE.
     taken_spares = set(chosen.values())
     buffers = 0
     handed_loads = []
 
-    def reach_of(net):
-        kind, others = fixed[net]
-        points = [place[name] for name, pin in net_pins[net] if name in place] + (others if kind == "span" else [])
-        if not points:
-            return 0.0
-        return max(abs(x - px) + abs(y - py) for x, y in points for px, py in points[:1])
-
-    for net in sorted(net_pins, key=lambda item: (-reach_of(item), item)):
+    def span_of(net):
+        """The net's driver place, its reach, the patch's pins that it feeds, their count with the base's loads
+        that it takes over, and how far it runs from its driver."""
         kind, others = fixed[net]
         drivers = [name for name, pin in net_pins[net]
                    if lef_pins.get(TWINS.get(cell_of[name][0], cell_of[name][0]), {}).get(pin) == "output"]
@@ -469,26 +468,36 @@ def main():
             source = positions[base.driver[inputs[net]][0]]
             reach = args.input_reach
         else:
-            continue
+            return None
         sinks = [(name, pin) for name, pin in net_pins[net] if name not in drivers]
         far = [place[name] for name, pin in sinks]
         if kind == "span":
             far += others
+        loads = len(sinks) + (len(others) if net in outputs else 0)
         length = max((abs(x - source[0]) + abs(y - source[1]) for x, y in far), default=0.0)
+        return drivers, source, reach, sinks, loads, length
+
+    # The longest nets take the buffers nearest to their drivers first.
+    spans = {net: span_of(net) for net in net_pins}
+    for net in sorted((net for net in net_pins if spans[net]), key=lambda item: (-spans[item][5], item)):
+        drivers, source, reach, sinks, loads, length = spans[net]
+        kind, others = fixed[net]
         # A net of the base that would pass the fanout limit with the patch's pins is buffered however short.
         crowded = not drivers and net in inputs and len(base.loads.get(inputs[net], [])) + len(sinks) > MAX_FANOUT
-        if not sinks or length <= reach and not crowded:
+        if not loads or length <= reach and not crowded:
             continue
         candidates = sorted((abs(positions[spare][0] - source[0]) + abs(positions[spare][1] - source[1]) + penalty,
                              spare, cell, in_pin)
                             for cell, in_pin, penalty in BUFFERS for spare in free.get(cell, [])
                             if spare not in taken_spares)
         candidates = [entry for entry in candidates if entry[0] <= args.buffer_near]
+        if drivers:
+            candidates = [entry for entry in candidates if entry[2] == BUFFERS[0][0] and entry[0] <= args.buffer_beside]
         if not candidates:
             if crowded:
                 raise MapStop(f"net {inputs[net]} would drive {len(base.loads.get(inputs[net], [])) + len(sinks)} "
                               f"loads, over {MAX_FANOUT}, and no free spare can buffer it near its driver")
-            notes.append(f"net {net} runs {length:.0f} um with no free buffer near its driver")
+            notes.append(f"net {net} runs {length:.0f} um with no free buffer {'beside' if drivers else 'near'} its driver")
             continue
         distance, spare, buffer_cell, in_pin = candidates[0]
         buffers += 1
@@ -524,7 +533,7 @@ def main():
         net_pins[buffered] = [(buffer_name, "X")] + sinks
         net_pins[net] = [(name, pin) for name, pin in net_pins[net] if name in drivers] + [(buffer_name, in_pin)]
         notes.append(f"net {net} ({length:.0f} um): {buffer_name} on {spare} ({buffer_cell}), "
-                     f"{distance:.1f} um from its driver, drives {len(sinks)} far pins")
+                     f"{distance:.1f} um from its driver, drives {loads} pins")
 
     # EDITS
     # A flop's output keeps its own net, since its Q already drives the next flop of its scan chain.
