@@ -278,7 +278,9 @@ to the free list.
 no free cell prefetched, even for words that would still fit in the cell
 being written. It may also be low for a few cycles on a frame's last
 word while two earlier frames wait for their commit. It is also low for one
-cycle early in a frame whose ``tm_sof`` arrives while another frame is open.
+cycle for each word with ``tm_sof`` that arrives while another frame is open,
+from the first edge after that word is taken, or after the previous such
+cycle. That cycle can fall in the next frame.
 After a core reset
 ``tm_ready`` rises within 8 core cycles.
 
@@ -306,9 +308,9 @@ before it, and data frames sent in between do not restart that count. At a
 limit of 0 the waiting message goes at the next frame boundary. A data frame
 waits from the arrival of its first word at the builder, and while it waits at
 most 4 MPCP messages are sent in a row before it. A frame still on its way
-from its queue can see up to 7 go first, after a line reset or while the
-dequeue drains a frame of a disabled index. So a GATE flood can neither hold
-back other messages nor data. Messages of one queue leave in the order in
+from its queue can see one more go first, and up to 7 after a line reset or
+while the dequeue drains a frame of a disabled index. So a GATE flood can
+neither hold back other messages nor data. Messages of one queue leave in the order in
 which they arrived.
 
 The GATE run count goes up by one for each GATE sent while another message

@@ -404,11 +404,11 @@ message waits, at most ``GATE_RUN_LIMIT`` GATEs go before it (``MPCP_CTRL``
 bits 2:0, reset 4), and data frames sent in between do not restart that count.
 A data frame waits from the arrival of its first word at the builder, and
 while it waits at most 4 MPCP messages go in a row before it. A frame between
-its pop and the builder is not yet waiting, so after a line reset, or while
-the dequeue drains a frame of a disabled index, 5 to 7 can go before a frame
-that was queued all along. A GATE flood (one every 58 ns against 77 ns to send
-each) therefore still leaves every fifth slot to a REGISTER at the reset limit
-(DR-11).
+its pop and the builder is not yet waiting, so 5 can go before a frame that
+was queued all along, and up to 7 after a line reset or while the dequeue
+drains a frame of a disabled index. A GATE flood (one every 58 ns against 77
+ns to send each) therefore still leaves every fifth slot to a REGISTER at the
+reset limit (DR-11).
 
 The GATE run count saturates at the limit, and a GATE is blocked while the
 count is at or above it. An equality test would let the count run past a
@@ -814,9 +814,10 @@ The AHB-Lite slave registers its inputs, except that the address-phase decode
 transfer waits from its first data-phase cycle while the slave decides
 (DR-5). A fabric register completes in the second data-phase cycle, and an
 ERROR takes the second and third. A core register takes 8 or 9 data-phase
-cycles alone, and 10 or 11 right after another core transfer. A line register
-takes 7 to 10 alone. So the slave answers within 12 fabric cycles unless a
-reset intervenes (:doc:`design/registers`).
+cycles, one more when its address phase comes one cycle after the end of
+another core transfer, and two more when it comes in that transfer's last
+cycle. A line register takes 7 to 10 alone. So the slave answers within 12
+fabric cycles unless a reset intervenes (:doc:`design/registers`).
 
 The slave serves a core or line register only after it has seen the domain out
 of reset for 8 fabric cycles in a row. A domain's internal reset ends 1 to 3 of

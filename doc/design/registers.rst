@@ -226,23 +226,28 @@ described below. ``reg_done`` must come exactly once for each ``reg_request``.
 The core read above takes 4 to 5 core cycles from ``request`` to
 ``acknowledge``, and the whole transfer 8 or 9 fabric cycles, depending on
 the phase of the two clocks. Steps 7 and 8 overlap the next address phase.
-A transfer that follows another to the same domain at once waits two more
-cycles for step 8 before its own step 1.
+A transfer whose address phase comes in the last cycle of another to the same
+domain waits two more cycles for step 8 before its own step 1, and one whose
+address phase comes one cycle after that transfer's end waits one more.
 
 .. list-table::
    :header-rows: 1
 
    * - Transfer
      - Data-phase cycles, alone
+     - One idle cycle after another
      - Back to back
    * - core register
      - 8 or 9
+     - 9 or 10
      - 10 or 11
    * - line register, ``reg_done`` after 1 line cycle
      - 7 or 8
+     - 8 or 9
      - 9 or 10
    * - line register, ``reg_done`` after 4 line cycles
      - 9 or 10
+     - 10 or 11
      - 11 or 12
 
 Resets and transfers in flight
