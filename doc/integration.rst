@@ -653,7 +653,13 @@ release 1.5.1 deepens them.
 ``build/flow/fingerprint.txt``. ``eco/base_fingerprint.txt`` holds the same
 lines with release 1.7's commit (``9fc083d``), written from the release
 run's build, and ``make base`` rebuilds that layout from the commit and
-compares it (``runs/release_1_7.rst``). An ECO is run as follows.
+compares it (``runs/release_1_7.rst``). Both trial changes map onto each
+level's base and keep its fingerprint: the larger one
+(``tests/cases/eco_trial_upper.patch``) with +0.299 ns of setup and +0.135 ns
+of hold on the L and +0.102 ns and +0.124 ns on the rectangle, in the ECO
+stage's own timing, and the smaller one (``tests/cases/eco_trial.patch``) on
+one idle spare inverter (``runs/release_1_7_1.rst``). An ECO is run as
+follows.
 
 1. ``eco/base_fingerprint.txt`` names the base's commit and holds its fingerprint. The change is written as a
    patch in ``eco/`` on that commit's ``rtl/``, ``tb/``, ``formal/`` and ``design.json``, and on nothing else.

@@ -90,3 +90,10 @@ r17-L-base,make base: release 1.7's L rebuilt from 9fc083d out of the history; F
 r17-rect-base,make base LEVEL=dsf_rect: release 1.7's rectangle rebuilt from 9fc083d; FINGERPRINT EQUAL (84 lines),n/a,n/a,n/a,n/a,n/a,2546456
 r17-L-trial2,trial patch eco_trial_upper.patch on the L's base: 8 gates and 3 buffers with 43 edits; 4 gates within 116 um and 4 at 152.7 to 456.7 um; FINGERPRINT EQUAL,0.299,0.000,0.137,n/a,74,2553814
 r17-rect-trial2,trial patch eco_trial_upper.patch on the rectangle's base: 3 gates and 5 buffers with 30 edits; gates 152.5 to 202.3 um away; setup missed on the enqueue-to-free-list path; FINGERPRINT EQUAL,-0.648,-5.412,0.124,n/a,0,2546456
+r171-rect-hand,hand edits of r17-rect-trial2's edit list on the rectangle's base: the O21AI with one BUF4 beside it driving the replaced net (best of seven; ECO stage route and timing only),0.149,0.000,0.124,n/a,0,2546456
+r171-L-base,make base in a clean clone of e1d27ab: release 1.7's L rebuilt from 9fc083d; FINGERPRINT EQUAL (83 lines),n/a,n/a,n/a,n/a,n/a,2553814
+r171-rect-base,make base LEVEL=dsf_rect in the same clone: release 1.7's rectangle rebuilt from 9fc083d; FINGERPRINT EQUAL (84 lines),n/a,n/a,n/a,n/a,n/a,2546456
+r171-rect-trial2,trial patch eco_trial_upper.patch on the rectangle's base with the mapping that buffers a spare gate's long net: 3 gates and 6 buffers with 33 edits; FINGERPRINT EQUAL,0.102,0.000,0.124,n/a,0,2546456
+r171-L-trial2,trial patch eco_trial_upper.patch on the L's base with the same mapping: the same 43 edits as r17-L-trial2; FINGERPRINT EQUAL,0.299,0.000,0.135,n/a,74,2553814
+r171-rect-trial1,trial patch eco_trial.patch on the rectangle's base: one idle spare inverter 105.4 um away; FINGERPRINT EQUAL,0.309,0.000,0.124,n/a,0,2546456
+r171-L-trial1,trial patch eco_trial.patch on the L's base: one idle spare inverter 84.8 um away; FINGERPRINT EQUAL,0.299,0.000,0.135,n/a,74,2553814
