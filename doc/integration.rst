@@ -666,19 +666,24 @@ follows.
    ``make eco-source`` copies the tree to ``build/eco/source``, checks that those four paths equal the base
    commit's, and applies the patch there. The copy's lint, register proofs and their bad case run with
    ``make eco-ci``, and its bench with the ECO's sign-off configuration.
-2. ``make eco`` rebuilds the base from its commit and holds it to its fingerprint, synthesizes the patched
-   RTL, and finds the patch: nets of the base whose new drive makes every register's next state and every
-   output equal the new netlist's on random patterns, and the cone of new logic behind them
-   (``scripts/eco_patch.py``, which checks the patch by simulation with a fresh seed). The cone is synthesized
-   again with the spare types alone, and each cell is mapped onto a free spare of its type (a NAND2, NOR2 or
-   inverter can also take an A21OI, O21AI or another gate with tied pins), flops first by clock and reset
-   source, then by wire length. A branch of a base net that runs over 150 um gets a spare buffer within 200 um
-   of its driver where one is free. A new net that runs over 150 um, the net of a base driver that the patch
+2. ``make eco`` rebuilds the base from its commit and holds it to its fingerprint, synthesizes the patched RTL,
+   and finds the patch: nets of the base whose new drive makes every register's next state and every output
+   equal the new netlist's on random patterns, and the cone of new logic behind them (``scripts/eco_patch.py``,
+   which checks the patch by simulation with a fresh seed, and proves every register and output that the patch
+   reaches equal to the new netlist's with a SAT solver; a counterexample goes back to the search for points,
+   up to twice). The cone is synthesized again with the spare types alone, and each cell is mapped onto a free
+   spare of its type (a NAND2, NOR2 or inverter can also take an A21OI, O21AI or another gate with tied pins),
+   flops first by clock and reset source, then by wire length. Each wire is weighed by its criticality: the
+   base's arrival times at the cone's inputs and required times at its outputs (slow corner,
+   ``flow/eco_timing.tcl``), carried through the cone at 0.25 ns a cell, give every net a slack, and the nets
+   within 0.5 ns of the cone's worst count up to nine times, so the cells of the critical path gather beside
+   the base logic that they join. A branch of a base net that runs over 150 um gets a spare buffer within 200
+   um of its driver where one is free. A new net that runs over 150 um, the net of a base driver that the patch
    replaces included, gets a free ``sg13g2_buf_4`` within 50 um of its spare gate, whose drive is 1. The
-   longest nets take their buffers first. Where no spare of a type is free within
-   1,200 um, the mapping stops and writes nothing. A constant 0 is a pin left on, or moved to, a spare group's
-   tie-low net with room under 8 loads, and a constant 1 is an idle spare inverter. The stage times its route
-   as the sign-off does, so a miss shows before the sign-off runs.
+   longest nets take their buffers first. Where no spare of a type is free within 1,200 um, the mapping stops
+   and writes nothing. A constant 0 is a pin left on, or moved to, a spare group's tie-low net with room under
+   8 loads, and a constant 1 is an idle spare inverter. The stage times its route as the sign-off does, so a
+   miss shows before the sign-off runs.
 3. ``flow/eco.tcl`` applies the edits (``build/eco/patch/edits.txt``), reroutes only the touched nets,
    connects a spare diode to any net that still breaks an antenna rule, and writes the routed database. Metal
    fill is drawn again from the routed layout, Activ fill is kept, and the GDS is merged as in the flow. The

@@ -132,9 +132,13 @@ eco-patch: base eco-synth
 	  --hold scan_en=0 --skip-output scan_out --out $(ECO_PATCH_DIR) --patch $(ECO_PATCH_DIR)/cone_mapped.v \
 	  > $(ECO_PATCH_DIR)/check_mapped.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/check_mapped.log; exit 1; }
 	tail -1 $(ECO_PATCH_DIR)/check_mapped.log
+	python3 scripts/view_spef.py --spef $(BASE_FLOW)/final.spef --corner slow --out $(ECO_PATCH_DIR)/base_slow.spef
+	ln -sfn $(abspath $(BASE_FLOW)/final.odb) $(ECO_PATCH_DIR)/final.odb
+	DSF_SPEF=$(ECO_PATCH_DIR)/base_slow.spef DSF_PORTS=$(ECO_PATCH_DIR)/cone_ports.map DSF_OUT=$(ECO_PATCH_DIR)/cone_timing.txt \
+	  $(MAKE) --no-print-directory FLOW_DIR=$(ECO_PATCH_DIR) eco-timing
 	python3 scripts/eco_map.py --cone $(ECO_PATCH_DIR)/cone_mapped.v --map $(ECO_PATCH_DIR)/cone_ports.map \
 	  --netlist $(BASE_FLOW)/final.v --def $(BASE_FLOW)/final.def --lef $(PICTURE_LEFS) \
-	  --edits $(ECO_PATCH_DIR)/edits.txt --report $(ECO_PATCH_DIR)/map.txt
+	  --timing $(ECO_PATCH_DIR)/cone_timing.txt --edits $(ECO_PATCH_DIR)/edits.txt --report $(ECO_PATCH_DIR)/map.txt
 	head -12 $(ECO_PATCH_DIR)/map.txt
 	$(call check_constants,$(ECO_PATCH_DIR)/edits.txt) > $(ECO_PATCH_DIR)/constants.txt; status=$$?; \
 	  cat $(ECO_PATCH_DIR)/constants.txt; exit $$status
@@ -171,6 +175,12 @@ eco: eco-patch
 eco-route:
 	$(call route_stage,eco)
 
+# The base's arrival times at the patch cone's inputs and required times at its outputs, which weigh the
+# mapping's wires by criticality
+.PHONY: eco-timing
+eco-timing:
+	$(call route_stage,eco_timing)
+
 # The ECO layout judged by the level's own ECO configuration, with the level's limits and its base as [frozen]
 .PHONY: eco-signoff
 eco-signoff:
@@ -194,12 +204,30 @@ eco-stop-bad:
 	grep -q '^ECO STOP: .* needs a free sg13g2_mux2_1 .* none is left' $(ECO_DIR)/stop_bad/log.txt
 	test ! -e $(ECO_DIR)/stop_bad/edits.txt
 
-# The patch's own check must fail on the resynthesized cone with one output inverted.
+# The patch's own check must fail on the resynthesized cone with one output inverted: the last, since the
+# first is often a constant 0 whose loads another point masks, so that its inversion changes nothing (the
+# larger trial on the rectangle's release 1.7 base passes both checks with its first output inverted).
 eco-patch-bad:
 	python3 scripts/eco_patch.py --old $(BASE_FLOW)/final.v --new $(ECO_SYNTH) --liberty $(SLOW_LIBS) \
 	  --hold scan_en=0 --skip-output scan_out --out $(ECO_PATCH_DIR) --patch $(ECO_PATCH_DIR)/cone_mapped.v \
-	  --invert-output 0 > $(ECO_DIR)/patch_bad.log 2>&1; test $$? -eq 1
+	  --invert-output -1 > $(ECO_DIR)/patch_bad.log 2>&1; test $$? -eq 1
 	tail -3 $(ECO_DIR)/patch_bad.log
+
+# The formal check must fail on release 1.7's cone for the larger trial on the rectangle's base, which passed
+# the random check: its output also drives logic that must keep the old value.
+FORMAL_BAD = $(ECO_DIR)/formal_bad
+.PHONY: eco-formal-bad
+eco-formal-bad:
+	@test "$(LEVEL)" = dsf_rect || { echo "eco-formal-bad runs on the rectangle's base (LEVEL=dsf_rect)"; exit 1; }
+	@grep -q "11'd1980" $(ECO_SOURCE)/rtl/dsf_enqueue.sv 2>/dev/null && test -e $(ECO_SYNTH) || { echo "eco-formal-bad \
+	  needs the larger trial first: make eco LEVEL=dsf_rect ECO_PATCH=tests/cases/eco_trial_upper.patch"; exit 1; }
+	rm -rf $(FORMAL_BAD) && mkdir -p $(FORMAL_BAD)
+	cp tests/cases/eco_cone_shared_load.map $(FORMAL_BAD)/cone_ports.map
+	python3 scripts/eco_patch.py --old $(BASE_FLOW)/final.v --new $(ECO_SYNTH) --liberty $(SLOW_LIBS) \
+	  --hold scan_en=0 --skip-output scan_out --out $(FORMAL_BAD) --patch tests/cases/eco_cone_shared_load.v \
+	  > $(FORMAL_BAD)/log.txt 2>&1; test $$? -eq 1
+	tail -4 $(FORMAL_BAD)/log.txt
+	grep -q 'frame_bytes.6.*differs in the formal check' $(FORMAL_BAD)/log.txt
 
 # VIEWS AGAINST THE BASE
 # The chip top keeps the base's abstract and pins: the base's abstract and slow and fast timing models are

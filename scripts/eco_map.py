@@ -39,6 +39,12 @@ MAX_FANOUT = 8
 # A branch on a base net with a weak driver costs this many times its squared length
 WEAK_DRIVER_WEIGHT = 8.0
 
+# Criticality: each patch cell counts this delay in ns, and a net within CRITICAL_SPAN ns of the cone's worst
+# slack costs up to 1 + CRITICAL_WEIGHT times as much
+STAGE_DELAY = 0.25
+CRITICAL_SPAN = 0.5
+CRITICAL_WEIGHT = 8.0
+
 # Spares that can buffer a net: the cell, its input pin, and a handicap in um against the BUF4
 BUFFERS = [("sg13g2_buf_4", "A", 0.0), ("sg13g2_xor2_1", "A", 40.0), ("sg13g2_mux2_1", "A0", 60.0),
            ("sg13g2_dlygate4sd3_1", "A", 100.0)]
@@ -153,6 +159,7 @@ def main():
     parser.add_argument("--input-reach", type=float, default=150.0, help="um from a base cell beyond which its net is buffered")
     parser.add_argument("--buffer-near", type=float, default=200.0, help="um from the driver to its buffer, at most")
     parser.add_argument("--buffer-beside", type=float, default=50.0, help="um from a patch cell to its buffer, at most")
+    parser.add_argument("--timing", help="arrival and required times at the cone's ports in the base, in ns")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -334,21 +341,85 @@ def main():
         else:
             fixed[net] = ("span", [])
 
+    # TIMING
+    # The base's arrival times at the cone's inputs and required times at its outputs, carried through the cone
+    # at STAGE_DELAY a cell, give each net a slack. Nets near the cone's worst slack weigh more, so that the cells
+    # of the critical path gather beside the base logic that they join, and the wires of early inputs stretch.
+    criticality = {net: 1.0 for net in net_pins}
+    if args.timing:
+        given = {}
+        for line in open(args.timing):
+            words = line.split()
+            if len(words) != 3 or words[0] not in ("input", "output"):
+                raise MapStop(f"{args.timing}: line not understood: {line.strip()}")
+            if words[2] != "untimed":
+                given[words[1]] = float(words[2])
+        directions = {name: lef_pins.get(TWINS.get(cell, cell), {}) for cell, name, connections in cells}
+        drives = {}
+        for cell, name, connections in cells:
+            for pin, net in connections.items():
+                if directions[name].get(pin) == "output":
+                    drives[net] = name
+        arrival = {}
+
+        def arrival_of(net, trail=()):
+            if net not in arrival:
+                name = drives.get(net)
+                if name is None or name in trail:
+                    arrival[net] = given.get(net, 0.0)
+                elif CLOCK_PIN in cell_of[name][1]:
+                    arrival[net] = STAGE_DELAY
+                else:
+                    arrival[net] = STAGE_DELAY + max(
+                        (arrival_of(source, trail + (name,)) for pin, source in cell_of[name][1].items()
+                         if directions[name].get(pin) == "input" and source in net_pins), default=0.0)
+            return arrival[net]
+
+        required = {}
+
+        def required_of(net, trail=()):
+            if net not in required:
+                found = [given[net]] if net in outputs and net in given else []
+                for name, pin in net_pins.get(net, []):
+                    if directions[name].get(pin) != "input" or name in trail or CLOCK_PIN in cell_of[name][1]:
+                        continue
+                    for out_pin, out in cell_of[name][1].items():
+                        if directions[name].get(out_pin) == "output":
+                            found.append(required_of(out, trail + (name,)) - STAGE_DELAY)
+                required[net] = min(found, default=math.inf)
+            return required[net]
+
+        slack = {net: required_of(net) - arrival_of(net) for net in net_pins}
+        worst = min(slack.values(), default=math.inf)
+        if math.isfinite(worst):
+            for net, value in slack.items():
+                if math.isfinite(value):
+                    criticality[net] = 1.0 + CRITICAL_WEIGHT * max(0.0, 1.0 - (value - worst) / CRITICAL_SPAN)
+        notes.append("estimated slack by patch net (ns): " + ", ".join(
+            f"{net} {value:.2f}" for value, net in sorted((value, net) for net, value in slack.items() if math.isfinite(value))))
+
     # A wire's delay grows with the square of its length, so the cost is the sum of squared lengths, in
-    # hundreds of microns: one long hop costs more than two short ones.
+    # hundreds of microns: one long hop costs more than two short ones. Past its reach a net of the patch gets a
+    # BUF4 beside its gate, so the length beyond costs as a BUF4's wire. A branch of the base keeps its driver's
+    # weight at any length, since the buffers near a cluster of base drivers run out first.
+    def stretch(length, reach, drive):
+        inside = min(length, reach)
+        return drive * inside ** 2 + max(0.0, length - reach) ** 2
+
     def net_cost(net, place):
         points = [place[name] for name, pin in net_pins[net] if name in place]
         kind, others = fixed[net]
         if kind == "nearest":
             if not others:
                 return 0.0
-            return weight[net] * sum((min(abs(x - ox) + abs(y - oy) for ox, oy in others) / 100) ** 2 for x, y in points)
+            return criticality[net] * weight[net] * sum((min(abs(x - ox) + abs(y - oy) for ox, oy in others) / 100) ** 2
+                                                        for x, y in points)
         points = points + others
         if len(points) < 2:
             return 0.0
         xs = [x for x, y in points]
         ys = [y for x, y in points]
-        return ((max(xs) - min(xs) + max(ys) - min(ys)) / 100) ** 2
+        return criticality[net] * stretch((max(xs) - min(xs) + max(ys) - min(ys)) / 100, args.buffer_reach / 100, 1.0)
 
     def options(name):
         cell, connections = cell_of[name]
@@ -387,7 +458,8 @@ def main():
             key = (net, trial[name])
             if key not in distance_cache:
                 x, y = trial[name]
-                distance_cache[key] = weight[net] * (min((abs(x - ox) + abs(y - oy) for ox, oy in others), default=0.0) / 100) ** 2
+                distance = min((abs(x - ox) + abs(y - oy) for ox, oy in others), default=0.0) / 100
+                distance_cache[key] = criticality[net] * weight[net] * distance ** 2
             total += distance_cache[key]
         return total
 

@@ -5,6 +5,7 @@ import collections
 import heapq
 import os
 import re
+import subprocess
 import sys
 import time
 
@@ -1590,6 +1591,8 @@ def patched_model(old_module, library, patch_module, entries, skip_outputs, inve
     inputs = {port: net for port, net in entries["input"]}
     outputs = {port: (kind, target) for port, kind, target in entries["output"]}
     variables_of = {variable: name for variable, name in entries["register"]}
+    if inverted_output is not None and inverted_output < 0:
+        inverted_output += len(outputs)
     redirect, pin_redirect = {}, {}
     for number, (port, (kind, target)) in enumerate(outputs.items()):
         net = f"eco/{port}"
@@ -1620,7 +1623,7 @@ def patched_model(old_module, library, patch_module, entries, skip_outputs, inve
         instances.append((cell, instance, {pin: [bind(bit) for bit in bits] for pin, bits in pins.items()}))
     assigns = [(bind(target), bind(source)) for target, source in patch_module.assigns]
     if inverted_output is not None:
-        if inverted_output >= len(outputs):
+        if not 0 <= inverted_output < len(outputs):
             raise EcoError(f"the patch has {len(outputs)} outputs, so output {inverted_output} cannot be inverted")
         port = list(outputs)[inverted_output]
         inverter, inverter_in, inverter_out = find_inverter(library)
@@ -1792,6 +1795,198 @@ def report_text(rectifier, writer, timings, check):
     return "\n".join(lines) + "\n"
 
 
+# FORMAL CHECK
+# Random patterns can miss a patch output that also feeds logic which must keep its old value, where that logic
+# acts only in rare states (the first word of a long frame, say). Every observed point that the patch reaches is
+# therefore proved against the new netlist: its two next-state functions over the inputs, the registers' outputs
+# and the macros' outputs, with the held inputs at their levels, are handed to the SAT solver as a miter. A
+# difference comes back as a counterexample, which the rectification takes like the random check's.
+SOLVER = "z3"
+FORMAL_MAX_INPUTS = 16
+FORMAL_ROUNDS = 8
+TABLE_CACHE = {}
+
+
+def packed_table(call, count):
+    """The truth table of call over count inputs, row r taking input i from bit i of r."""
+    if count > FORMAL_MAX_INPUTS:
+        raise EcoError(f"a function of {count} inputs is too wide for the formal check")
+    cached = TABLE_CACHE.get((call, count))
+    if cached is not None:
+        return cached
+    rows = 1 << count
+    index = np.arange(max(rows, 64), dtype=np.uint64)
+    inputs = [np.packbits(((index >> np.uint64(bit)) & np.uint64(1)).astype(np.uint8), bitorder="little").view(np.uint64)
+              for bit in range(count)]
+    result = np.unpackbits(np.asarray(call(*inputs), dtype=np.uint64).view(np.uint8), bitorder="little")
+    table = TABLE_CACHE[(call, count)] = tuple(int(value) for value in result[:rows])
+    return table
+
+
+class Formula:
+    """Clauses in DIMACS numbering. Variable 1 is true, so literal -1 is the constant 0. Boundary keys share one
+    variable across the models that are encoded."""
+
+    def __init__(self):
+        self.count = 1
+        self.clauses = [[1]]
+        self.shared = {}
+
+    def fresh(self):
+        self.count += 1
+        return self.count
+
+    def function(self, table, inputs):
+        if table == (0, 1):
+            return inputs[0]
+        if table == (1, 0):
+            return -inputs[0]
+        if len(set(table)) == 1:
+            return 1 if table[0] else -1
+        out = self.fresh()
+        for row, value in enumerate(table):
+            clause = [-literal if row >> bit & 1 else literal for bit, literal in enumerate(inputs)]
+            self.clauses.append(clause + [out if value else -out])
+        return out
+
+    def gate(self, model, gate, inputs):
+        kind = model.gate_kind[gate]
+        if kind == "const":
+            return 1 if model.gate_const[gate] else -1
+        if kind == "assign":
+            return inputs[0]
+        if kind == "register_out":
+            return -inputs[0] if model.gate_const[gate] else inputs[0]
+        table = model.gate_table[gate] or packed_table(model.gate_call[gate], len(inputs))
+        return self.function(table, inputs)
+
+    def encoder(self, model, hold):
+        """A function from a net of the model to its literal, encoding the net's fan-in cone on first use."""
+        key_of = {net: key for key, net in model.boundary.items()}
+        memo = {0: -1, 1: 1}
+
+        def literal(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in memo:
+                    stack.pop()
+                    continue
+                key = key_of.get(current)
+                if key is not None:
+                    if key.startswith("in:") and key[3:] in hold:
+                        memo[current] = 1 if hold[key[3:]] else -1
+                    else:
+                        if key not in self.shared:
+                            self.shared[key] = self.fresh()
+                        memo[current] = self.shared[key]
+                    stack.pop()
+                    continue
+                gate = model.driver.get(current)
+                if gate is None:
+                    memo[current] = self.fresh()
+                    stack.pop()
+                    continue
+                pending = [source for source in model.gate_ins[gate] if source not in memo]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                stack.pop()
+                memo[current] = self.gate(model, gate, [memo[source] for source in model.gate_ins[gate]])
+            return memo[net]
+
+        return literal
+
+    def solve(self, folder, extra):
+        path = os.path.join(folder, "formal.cnf")
+        with open(path, "w") as out:
+            out.write(f"p cnf {self.count} {len(self.clauses) + len(extra)}\n")
+            for clause in self.clauses + extra:
+                out.write(" ".join(str(literal) for literal in clause) + " 0\n")
+        try:
+            result = subprocess.run([SOLVER, "-dimacs", path], capture_output=True, text=True, timeout=600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise EcoError(f"the SAT solver did not answer: {error}")
+        lines = result.stdout.split("\n")
+        if lines[0].strip() == "s UNSATISFIABLE":
+            return None
+        if lines[0].strip() != "s SATISFIABLE":
+            raise EcoError(f"the SAT solver answered {result.stdout[:80]!r} {result.stderr[:80]!r}")
+        values = set()
+        for line in lines[1:]:
+            if line.startswith("v "):
+                values.update(int(word) for word in line.split()[1:] if word != "0")
+        return values
+
+
+def observation_literal(formula, literal, model, key):
+    call, inputs = model.observed[key]
+    sources = [literal(net) for net in inputs]
+    if call is None:
+        return sources[0]
+    return formula.function(packed_table(call, len(sources)), sources)
+
+
+def formal_check(patched, new, hold, keys_of_boundary, folder, seed, log):
+    """Proves each observed point that the patch reaches equal in the patched and the new netlist. Returns the
+    failures and the counterexamples over every boundary key, or None for them when all points are proved."""
+    started = [net for name, net in patched.index.items() if name.startswith("eco/")]
+    reached = set(started)
+    stack = list(started)
+    keys = set()
+    while stack:
+        net = stack.pop()
+        keys.update(patched.observed_by.get(net, ()))
+        for gate in patched.loads.get(net, ()):
+            out = patched.gate_out[gate]
+            if out not in reached:
+                reached.add(out)
+                stack.append(out)
+    failures = []
+    formula = Formula()
+    patched_literal = formula.encoder(patched, hold)
+    new_literal = formula.encoder(new, hold)
+    differences = {}
+    for key in sorted(keys):
+        if key not in new.observed:
+            failures.append((key, "reached by the patch but not observed in the new netlist"))
+            continue
+        differences[key] = formula.function((0, 1, 1, 0), [observation_literal(formula, patched_literal, patched, key),
+                                                            observation_literal(formula, new_literal, new, key)])
+    live = {key: literal for key, literal in differences.items() if literal != -1}
+    log(f"formal check: {len(keys)} observed points reached by the patch, {len(live)} left to the solver "
+        f"({formula.count} variables, {len(formula.clauses)} clauses)")
+    models = []
+    blocked = []
+    for _ in range(FORMAL_ROUNDS):
+        if not live:
+            break
+        found = formula.solve(folder, blocked + [list(live.values())])
+        if found is None:
+            break
+        differing = sorted(key for key, literal in live.items() if literal in found)
+        for key in differing:
+            failures.append((key, "differs in the formal check"))
+            blocked.append([-live.pop(key)])
+        models.append(found)
+    if live and models and len(models) == FORMAL_ROUNDS:
+        failures.append(("formal check", f"stopped after {FORMAL_ROUNDS} counterexamples"))
+    log(f"formal check: {len(failures)} points differ")
+    if not models:
+        return failures, None
+    generator = np.random.default_rng(seed)
+    counterexamples = {}
+    for key in sorted(keys_of_boundary):
+        variable = formula.shared.get(key)
+        bits = generator.integers(0, 2, size=len(models), dtype=np.uint8)
+        if key.startswith("in:") and key[3:] in hold:
+            bits[:] = hold[key[3:]]
+        elif variable is not None:
+            bits = np.array([1 if variable in found else 0 for found in models], dtype=np.uint8)
+        counterexamples[key] = bits
+    return failures, counterexamples
+
+
 # MAIN
 def hold_setting(text):
     name, _, level = text.partition("=")
@@ -1858,6 +2053,10 @@ def main():
             failures, total, _ = self_check(patched, old, new, entries, args.check_words, args.check_seed,
                                             args.hold, args.near_share, log)
             lap("self-check")
+            if not failures:
+                failures, _ = formal_check(patched, new, args.hold, set(old.boundary) | set(new.boundary), args.out,
+                                           args.check_seed, log)
+                lap("formal check")
             return finish_check(failures, total, args, log, os.path.join(args.out, f"check_mapped{suffix}.txt"), timings)
 
         # POINTS, PATCH AND CHECK
@@ -1885,6 +2084,10 @@ def main():
             failures, total, found = self_check(patched, old, new, entries, args.check_words, seed, args.hold,
                                                 args.near_share, log)
             lap(f"self-check of the unmapped patch, attempt {attempt + 1}")
+            if not failures and args.invert_output is None:
+                failures, found = formal_check(patched, new, args.hold, set(old.boundary) | set(new.boundary),
+                                               args.out, seed, log)
+                lap(f"formal check of the unmapped patch, attempt {attempt + 1}")
             if not failures or found is None or args.invert_output is not None:
                 break
             log(f"the check failed on {len(next(iter(found.values())))} patterns, which go back to the rectification")
@@ -1893,7 +2096,8 @@ def main():
             counterexamples = found
         args.check_seed = seed
         check = (f"unmapped patch, rectification attempt {attempt + 1}: {total - len(failures)} of {total} observed "
-                 f"points equal on {args.check_words * 64} patterns, seed {seed}")
+                 f"points equal on {args.check_words * 64} patterns, seed {seed}, and in the formal check of the "
+                 f"points that the patch reaches")
         with open(os.path.join(args.out, "report.txt"), "w") as out:
             out.write(report_text(rectifier, writer, timings, check))
         return finish_check(failures, total, args, log, os.path.join(args.out, f"check_unmapped{suffix}.txt"), timings)

@@ -139,7 +139,7 @@ LEVEL=dsf_rect`), and the L is the default. Other targets:
 | `make signoff` | both levels from a clean build, each in turn: the layout flow to GDS, the sign-off with `signoff/LEVEL.toml`, our own checks, the dequeue rate, the hand-off views, each read back, the integration notes' tables and the layout's fingerprint as the next ECO base |
 | `make layout-unchanged` | the L of this checkout against its ECO base as `make base` rebuilds it: fingerprint, final DEF and every GDS layer (`make layout-unchanged-bad` sees a changed setting fail), for a release that must keep the L; release 1.6 ran it in `make signoff` against release 1.5.1 (commit `11f5759`), and `make signoff` no longer runs it, since release 1.7 lays the L out again |
 | `make base` | the level's ECO base rebuilt from its commit and compared with its fingerprint (`make base-fingerprint-bad` sees a changed setting fail) |
-| `make eco ECO_PATCH=eco/NAME.patch` | the ECO stage on the level's base: frozen-path check, patch, mapping onto spares with its constants check, route, fill and GDS in `build/eco/flow` (`build/dsf_rect/eco/flow` for the rectangle); `make eco-signoff` judges it with the level's ECO configuration, `signoff/dsf_eco.toml` for the L and `signoff/dsf_eco_rect.toml` for the rectangle, each with its level's locked limits and its base's final DEF as `[frozen]` start (`make eco-frozen-bad`, `eco-patch-bad`, `eco-stop-bad` and `eco-constants-bad` see its checks fail) |
+| `make eco ECO_PATCH=eco/NAME.patch` | the ECO stage on the level's base: frozen-path check, patch with its random and formal checks, mapping onto spares with its constants check, route, fill and GDS in `build/eco/flow` (`build/dsf_rect/eco/flow` for the rectangle); `make eco-signoff` judges it with the level's ECO configuration, `signoff/dsf_eco.toml` for the L and `signoff/dsf_eco_rect.toml` for the rectangle, each with its level's locked limits and its base's final DEF as `[frozen]` start (`make eco-frozen-bad`, `eco-patch-bad`, `eco-formal-bad` on the rectangle, `eco-stop-bad` and `eco-constants-bad` see its checks fail) |
 | `make eco-ci` | the patched copy's lint, register proofs and their bad case |
 | `make checks` | our own checks on the final layout, the gate-open check and the power summary among them (`make checks-bad` on their bad inputs) |
 | `make views` | the hand-off views in `build/views` (`build/dsf_rect/views` for the rectangle): GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, virus stimulus, activity and IR maps, with a manifest |
