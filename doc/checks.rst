@@ -409,7 +409,13 @@ added the first three, and release 1.4 the frozen sources and the constants.
      - ``eco-patch``
      - every register and output equal on 16,384 patterns of a fresh seed, with every point and new register
        seen to act
-     - ``eco-patch-bad``: one output of the mapped cone inverted
+     - ``eco-patch-bad``: the last output of the mapped cone inverted
+   * - every register and output that the patch reaches has the new netlist's next state
+     - ``eco-patch``
+     - the SAT solver finds no input, register or macro output values on which the patched and the new
+       next-state function differ, with ``scan_en`` at 0
+     - ``eco-formal-bad``: release 1.7's cone of the larger trial on the rectangle's base
+       (``tests/cases/eco_cone_shared_load.v``), which random patterns pass
    * - the mapping never places a cell
      - ``eco-patch``
      - every cone cell finds a free spare of its type (or a stand-in) in reach, else the mapping stops
@@ -423,8 +429,10 @@ added the first three, and release 1.4 the frozen sources and the constants.
      - ``eco-constants-bad``: ``tests/cases/eco_constants_old_way.txt``, a constant 0 drawn from ``scan_en``
        as the mapping did before release 1.4, and one declared from a functional net
 
-The patch's check is random simulation, not a proof. The sign-off's ``equiv`` and ``rtl`` then compare the
-ECO netlist with the new RTL's synthesis and with the new RTL. Each new register is written on patterns that
+The random check covers every register and output, and the formal check proves those that the patch reaches.
+A register that the patch does not reach keeps the old netlist's logic, which the search for points found
+equal to the new one on random patterns alone, so the sign-off's ``equiv`` and ``rtl`` remain the full
+comparison of the ECO netlist with the new RTL's synthesis and with the new RTL. Each new register is written on patterns that
 the check builds for it, because a decoded write enable (``IRQ_ENABLE``) was never 1 on 16,384 random
 patterns, and an unwritten register fails the check as unchecked.
 

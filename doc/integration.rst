@@ -656,7 +656,7 @@ run's build, and ``make base`` rebuilds that layout from the commit and
 compares it (``runs/release_1_7.rst``). Both trial changes map onto each
 level's base and keep its fingerprint: the larger one
 (``tests/cases/eco_trial_upper.patch``) with +0.299 ns of setup and +0.135 ns
-of hold on the L and +0.102 ns and +0.124 ns on the rectangle, in the ECO
+of hold on the L and +0.126 ns and +0.124 ns on the rectangle, in the ECO
 stage's own timing, and the smaller one (``tests/cases/eco_trial.patch``) on
 one idle spare inverter (``runs/release_1_7_1.rst``). An ECO is run as
 follows.

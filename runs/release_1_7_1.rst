@@ -1,44 +1,29 @@
 Release 1.7.1
 =============
 
-Release 1.7.1 is commit ``e1d27ab``. It changes the ECO stage's mapping, so that the rectangle's release 1.7
-base takes the larger trial patch again, and corrects three sentences of the documents. No RTL, bench,
-constraint or flow stage of the base changed, so both levels keep release 1.7's layouts and ECO bases
-(``9fc083d``).
+Release 1.7.1 is commit ``583b2a3``. It changes the ECO stage so that the rectangle's release 1.7 base takes
+the larger trial patch again, and corrects three sentences of the documents. No RTL, bench, constraint or flow
+stage of the base changed, so both levels keep release 1.7's layouts and ECO bases (``9fc083d``). The stage
+changed three times, each for a cause that the runs below found.
 
-Cause
------
+The first miss
+--------------
 
-On the rectangle's base the larger trial (``tests/cases/eco_trial_upper.patch``) synthesizes to three gates.
-An inverter and a NOR2 read the skid buffer's head bits 128, 129 and 134 beside the traffic manager's pins (x
-30, y 440 to 470). An O21AI combines them with ``_001973_``, the output of a NAND3 at (222, 1,017), and its
-output replaces ``net26286``, which the base drove from ``rebuffer26286``, a BUF1 copy of ``head[134]``. That
-net's four loads stand 740 um from the head bits: a NOR4 and a NAND4 of the free list's one-cycle update at
-(216 to 229, 1,020 to 1,024), and a NAND2B and a length buffer at (273, 1,194).
-
-Release 1.7's trial put the inverter and the NOR2 in the core register block's group near the head bits, and
-the O21AI in the dequeue's deep group at (190, 941), 110 um from the NOR4 and the NAND4. The scheduler's groups
-held O21AIs 92 and 124 um from the O21AI's target, and the deep group that it took is as close to its critical
-loads as they are, so the distance did not cost the time. The O21AI, a spare of drive 1, drove the whole 405 um
-net of the buffer that it replaced::
+On the rectangle's base, release 1.7's stage synthesized the larger trial (``tests/cases/eco_trial_upper.patch``)
+to three gates. An O21AI replaced ``net26286``, a BUF1 copy of the skid buffer's ``head[134]``, and combined it
+with ``head[128]``, ``head[129]`` and ``_001973_``, a NAND3 output beside the free list's one-cycle update. The
+O21AI took the dequeue's deep group, 110 um from its critical loads, and the scheduler's groups held O21AIs as
+close. With its drive of 1 it drove the replaced buffer's whole 405 um net::
 
      0.612    3.949 v _036288_/Y (sg13g2_nand3_1)
      1.097    5.045 ^ spare_core_13_oai1/Y (sg13g2_o21ai_1)
      ...
     -0.648   slack (VIOLATED)
 
-The mapping's long-net step had left that net alone for two reasons. It counted only the patch's own pins as
-a net's loads, and a patch output's loads are the base's, so an output was never buffered at any length. And a
-net of the patch was buffered only past 400 um, which this one (338 um from the gate's place to its farthest
-load) was not.
-
-Hand edits
-----------
-
-Before the mapping changed, the failing edit list was changed by hand and the ECO stage's route and timing
-(``make eco-route`` on a copy of the base database, 4 threads, about 3 minutes each) ran on each version. The
-edit lists stood in the build folder and are not kept. The timing is the stage's own at 6.6667 ns, with the
-sign-off's capacitance scaling.
+The mapping never buffered a patch output, because its long-net step counted only the patch's own pins as
+loads, and it buffered a patch net only past 400 um. Hand edits of that edit list (``make eco-route`` on a copy
+of the base database, the ECO stage's own timing; the edit lists stood in the build folder and are not kept)
+showed where the time went:
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +44,7 @@ sign-off's capacitance scaling.
      - the two near loads, and a BUF4 beside the gate drives the far two
      - +0.022
    * - dequeue's deep group
-     - two BUF4 beside the gate, one for the near and one for the far loads
+     - two BUF4 beside the gate, for the near and the far loads
      - +0.065
    * - dequeue's deep group
      - one BUF4 beside the gate drives all four
@@ -68,33 +53,77 @@ sign-off's capacitance scaling.
      - one BUF4 beside the gate drives all four
      - +0.149
 
-A spare gate's drive of 1 was the cause. With a BUF4 within a few microns, the O21AI took 0.28 ns and the
-BUF4 0.30 ns. A buffer near the loads left the gate driving the 110 um between them, and splitting the loads
-between two buffers doubled the gate's load.
+So the mapping now buffers a patch net, an output that takes over a base net's loads included, past 150 um
+(``3283837``), and only with a BUF4 within 50 um of its gate, since anything else adds a stage and leaves the
+gate's drive on the wire. The trial then gave +0.102 ns.
 
-Fix
----
+The patch was wrong
+-------------------
 
-``scripts/eco_map.py`` now counts a patch output's base loads in its long-net step, buffers a net of the
-patch past 150 um (the reach that already held for a branch of a base net), and takes for it only a BUF4
-within 50 um of the spare gate, since a buffer further off or an XOR2, MUX2 or delay cell in its place adds a
-stage and leaves the gate's drive on the wire. The longest nets take their buffers first, measured as the
-decision measures them. With only the first two changes the L's trial gave its two patch nets of 331 and 284
-um delay cells 113 to 127 um away and left two head bits' branches of 443 and 454 um without a buffer, so the
-third change and the order came with them. On the L's base the new mapping writes the same 43 edits as
-release 1.7's, since its two long patch nets find no free BUF4 beside their gates.
+The sign-off's equivalence checks on that ECO layout (``signoff run signoff/dsf_eco_rect.toml --only equiv,rtl``)
+failed::
+
+  FAIL  equiv        5 of 6 items passed, 272 s
+        fail registers: 2 of 17005 registers' next states differ from the synthesised netlist:
+        u_queue_manager.u_enqueue.frame_bytes[6], u_queue_manager.u_enqueue.frame_last[2]
+  FAIL  rtl          5 of 6 items passed, 544 s
+
+``net26286`` also feeds ``frame_bytes[6]`` and ``frame_last``, which take ``head.bytes`` at a frame's first
+word. The O21AI differs from ``head[134]`` when that bit is 0, bit 0 or 1 is 1 and the NAND3 is 0, for example
+at 1,793 bytes, which the new RTL accepts; such a frame would have been stored with a wrong length. The patch's
+self-check had passed it on 16,384 patterns, because a frame's first word is rare in random states. The L's
+trial passed both checks, and both smaller trials passed ``equiv``.
+
+``scripts/eco_patch.py`` now proves every observed point that the patch reaches: the patched and the new
+next-state functions of each, over the inputs, register outputs and macro outputs with ``scan_en`` at 0, go
+to Z3 as a miter. A difference returns as a counterexample to the search for points, as the random check's do.
+On the release 1.7 cone (``make eco-formal-bad``, ``tests/cases/eco_cone_shared_load.v``) it finds exactly the
+sign-off's two registers in 4 seconds::
+
+  formal check: 554 observed points reached by the patch, 554 left to the solver (6457 variables, 74229 clauses)
+  formal check: 2 points differ
+  DIFFERS reg:\u_queue_manager.u_enqueue.frame_bytes[6]$_DFFE_PP0P_: differs in the formal check
+  DIFFERS reg:\u_queue_manager.u_enqueue.frame_last[2]$_DFFE_PP0P_: differs in the formal check
+  SELF-CHECK FAILED: 2 observed points differ
+
+With the counterexample the second search chose ``_001980_`` instead, the point that the L's patch takes, with
+8 gates, and the formal check passed. ``make eco-patch-bad`` inverted the first output, which is now a
+constant 0 whose loads the second point masks, so both checks passed it; the target inverts the last output
+instead, and fails (``SELF-CHECK FAILED: 540 observed points differ``).
+
+The slow path through the new cone
+----------------------------------
+
+The new cone joins the head bits at the traffic manager's pins (x 30, y 440 to 490) to three late nets beside
+the free list's update (x 222, y 1,017). Mapped by wire length, it missed setup by 0.249 ns: the O21AI and a
+NOR2 that the late path runs through went to the head bits, so the path crossed the block twice::
+
+     0.610    3.946 v _036288_/Y (sg13g2_nand3_1)
+     0.210    4.157 ^ spare_core_13_nor23/Y (sg13g2_nor2_1)
+     0.305    4.461 ^ spare_core_13_buf0/X (sg13g2_buf_4)
+     0.162    4.623 v spare_core_28_oai0/Y (sg13g2_o21ai_1)
+     0.164    4.788 ^ spare_core_28_nor29/Y (sg13g2_nor2_1)
+     0.298    5.085 ^ spare_core_28_buf2/X (sg13g2_buf_4)
+     0.253    5.339 v spare_core_13_aoi0/Y (sg13g2_a21oi_1)
+
+The mapping now weighs each wire by criticality. ``flow/eco_timing.tcl`` reads the base at the slow corner
+and writes the arrival time at each cone input (the heads 2.72 to 3.06 ns, ``_001973_`` 3.77 ns, ``_001974_``
+4.18 ns) and the required time at each output (``_001980_`` 5.17 ns). Carried through the cone at 0.25 ns a
+cell, they give the late chain 0.40 ns of slack and the head bits' nets 1.03 ns and more, and the chain's nets
+count up to nine times. A patch net's length past 150 um counts as a BUF4's wire. A variant that counted a
+base branch past 150 um the same way gave the rectangle +0.214 ns, but on the L it left two head bits'
+branches of 413 and 419 um without a buffer, because the few buffers near the head flops ran out, so a base
+branch keeps its driver's weight.
 
 Trials on the release 1.7 bases
 -------------------------------
 
-Each trial ran with ``make eco LEVEL=... ECO_PATCH=tests/cases/NAME.patch THREADS=4`` at ``3283837`` in the
-development build, the smaller ones with ``ECO_DIR`` set to a folder of their own, two at a time, 17 to 19
-minutes each. Each began by holding its base to the fingerprint (FINGERPRINT EQUAL), and each passed the
-patch's self-check (SELF-CHECK PASSED), the constants check (ECO CONSTANTS PASS), the route with no antenna
-fault, and the metal-only comparison with its base (FINGERPRINT EQUAL). The L's 74 router markers are the
-base's own, between the XGMII pins and the notch. Timing is the stage's routed timing at 6.6667 ns, the worst
-of the three clocks (the L's hold is the line clock's, and its core clock keeps the +0.137 ns of release 1.7's
-record).
+Each trial ran with ``make eco LEVEL=... ECO_PATCH=tests/cases/NAME.patch THREADS=4`` in the development
+build, the smaller ones with ``ECO_DIR`` set to a folder of their own, two at a time. Each began by holding
+its base to the fingerprint (FINGERPRINT EQUAL), and each passed the random and formal self-check, the
+constants check, the route with no antenna fault, and the metal-only comparison with its base (FINGERPRINT
+EQUAL). The L's 74 router markers are the base's own, between the XGMII pins and the notch. Timing is the
+stage's routed timing at 6.6667 ns with the sign-off's capacitance scaling, the worst of the three clocks.
 
 .. list-table::
    :header-rows: 1
@@ -105,14 +134,14 @@ record).
      - Gates from their targets (um)
      - Release 1.6's base
    * - larger, rectangle
-     - 3 gates, 6 buffers, 33 edits, 22 nets
-     - +0.102, +0.124
-     - 152.5, 174.3, 202.3
+     - 8 gates, 7 buffers, 59 edits, 40 nets
+     - +0.126, +0.124
+     - 107.5, 109.4, 141.5, 163.9, 361.8, 610.0, 631.4, 691.5
      - 12 gates, 6 buffers; +0.090, +0.135; 43.8, 49.3, 71.4, 124.6, and eight 444.2 to 707.3
    * - larger, L
-     - 8 gates, 3 buffers, 43 edits, 28 nets
+     - 8 gates, 3 buffers, 44 edits, 29 nets
      - +0.299, +0.135
-     - 58.0, 78.2, 111.2, 115.2, 152.7, 300.2, 443.5, 456.7
+     - 58.0, 78.2, 103.1, 123.3, 156.4, 300.2, 443.5, 456.7
      - 12 gates, 2 buffers; +0.203, +0.134; 11 gates 38.6 to 158.0, the output A21OI 193.9
    * - smaller, rectangle
      - one idle spare inverter, 2 edits, 1 net
@@ -125,47 +154,66 @@ record).
      - 84.8
      - 131.4
 
-The L's release 1.6 base is release 1.5.1's, whose cone as synthesized held 12 gates. On the release 1.7 bases
-the cone is smaller because the patch finder takes other points on the new netlists. The rectangle's
-worst core path is now the trial's own, through the O21AI and its BUF4::
+On the release 1.7 bases the larger cone is 8 gates, where release 1.6's were 12, because the search for
+points finds other points on the new netlists. On the L the weights changed one gate (an inverter on a spare
+NOR2 of the queue table's overflow group, 156.4 um away) against release 1.7's mapping. The rectangle's worst
+core path is now the trial's own, with the late chain beside the free list's update::
 
-     0.614    3.947 v _036288_/Y (sg13g2_nand3_1)
-     0.282    4.229 ^ spare_core_13_oai1/Y (sg13g2_o21ai_1)
-     0.296    4.525 ^ spare_core_13_buf0/X (sg13g2_buf_4)
+     0.614    3.953 v _036288_/Y (sg13g2_nand3_1)
+     0.256    4.209 ^ spare_core_13_nor25/Y (sg13g2_nor2_1)
+     0.212    4.420 v spare_core_13_oai1/Y (sg13g2_o21ai_1)
+     0.292    4.712 ^ spare_core_14_aoi0/Y (sg13g2_a21oi_1)
+     0.266    4.978 v spare_core_23_aoi0/Y (sg13g2_a21oi_1)
      ...
-     0.102   slack (MET)
+     0.126   slack (MET)
 
-The gates stay 150 to 460 um from their targets on both bases. A target is the mean place of the base cells
-that a gate joins, and these cones join the head bits to logic 400 to 740 um away, so a gate near one end is
-far from the mean. The farthest distance stays open, as in the README.
+A gate's target is the mean place of the base cells that it joins, and these cones join the head bits to
+logic 400 to 740 um away. The gates that take only early head bits now sit at the late end, so the farthest
+lie 610 to 692 um from their targets; their head bits ride buffers. The distance stays open, as in the
+README, and setup and hold stay positive.
 
-The sign-off's timing group judged the rectangle's larger trial with its ECO configuration (``signoff run
-signoff/dsf_eco_rect.toml --only timing --out build/signoff/eco_timing_rect -j 8``, 12 minutes)::
+The sign-off's checks on the two larger trials, each with its level's ECO configuration and its own
+``--out``::
 
-  PASS  parasitics   3 of 3 items passed, 313 s
-  PASS  electrical   19 of 19 items passed, 314 s
-  PASS  corners      12 of 12 items passed, 315 s
-  PASS  slack        42 of 42 items passed, 316 s
-  PASS  exceptions   3 of 3 items passed, 718 s
-  PASS  clocks       22 of 22 items passed, 719 s
-  PASS  constrained  19 of 19 items passed, 719 s
-  PASS  sdc          24 of 24 items passed, 720 s
-  figures: period_ns=6.6667 setup_slack_ns=0.13845 hold_slack_ns=0.12594 ...
+  dsf_eco_rect: PASS lock 2 of 2, PASS equiv 6 of 6 (118 s), PASS frozen 11 of 11 (233 s)
+  dsf_eco:      PASS lock 2 of 2, PASS equiv 6 of 6 (82 s),  PASS frozen 11 of 11 (160 s)
+
+``signoff run signoff/dsf_eco_rect.toml --only timing --out build/signoff/eco3_timing_rect -j 6`` on the
+rectangle's larger trial, 12 minutes::
+
+  PASS  parasitics   3 of 3 items passed, 272 s
+  PASS  electrical   19 of 19 items passed, 273 s
+  PASS  corners      12 of 12 items passed, 274 s
+  PASS  slack        42 of 42 items passed, 275 s
+  PASS  clocks       22 of 22 items passed, 692 s
+  PASS  constrained  19 of 19 items passed, 693 s
+  PASS  exceptions   3 of 3 items passed, 693 s
+  PASS  sdc          24 of 24 items passed, 694 s
+  figures: period_ns=6.6667 setup_slack_ns=0.18724 hold_slack_ns=0.12594 ...
   SIGNOFF PARTIAL dsf-eco-rect (not signed off): 8 passed; not run: lock, design, bench, ...
 
-``signoff run signoff/dsf_eco_rect.toml --only lock,frozen`` and ``signoff run signoff/dsf_eco.toml --only
-lock,frozen`` on the two larger trials' layouts passed (frozen 11 of 11 each). ``make eco-stop-bad`` still
-stops at ``m8`` on both bases (``ECO STOP: m8 needs a free sg13g2_mux2_1 within 1200 um of (511.2, 340.2),
-and none is left`` on the rectangle).
+The smaller trials' edits (``disconnect _036288_ Y`` and the idle inverter's output onto ``_001973_``) are
+the same as in the first stage's runs, whose layouts passed ``equiv`` (53 s on the rectangle, 49 s on the L)
+with copies of the ECO configurations that pointed at their folders; those copies stood outside the
+repository.
 
-Bases
------
+``make eco-stop-bad`` still stops at ``m8`` on both bases (``ECO STOP: m8 needs a free sg13g2_mux2_1 within
+1200 um of (511.2, 340.2), and none is left`` on the rectangle).
 
-A clean clone of ``e1d27ab`` with an empty build folder ran ``make base`` for each level in turn, 8 threads.
-Each extracted ``9fc083d`` from the history, laid it out again and compared it::
+Bases and the release run
+-------------------------
+
+A clean clone of ``e1d27ab`` with an empty build folder ran ``make base`` for each level in turn, 8 threads,
+after the first change. Each extracted ``9fc083d`` from the history, laid it out again and compared it::
 
   FINGERPRINT EQUAL: 83 lines        (the L, 04:27 to 04:46 UTC)
   FINGERPRINT EQUAL: 84 lines        (the rectangle, 04:47 to 05:04 UTC)
+
+A clean clone of the release commit ``583b2a3`` with an empty build folder then ran ``make base`` for both
+levels side by side (8 threads each, 06:30 to 06:49 UTC, FINGERPRINT EQUAL with 83 and 84 lines) and the four
+trials side by side at 4 threads (06:49 to 07:12 UTC). Every step ended with exit 0, and each trial's edit
+list and final DEF equal those of the development runs in the table above byte for byte, so the sign-off's
+checks on those layouts stand for the release's.
 
 Neither level's layout changed, so ``eco/base_fingerprint.txt`` and ``eco/base_fingerprint_rect.txt`` keep
 release 1.7's lines, and the figures of ``runs/release_1_7.rst`` stand for both levels.
@@ -174,7 +222,7 @@ Not run
 -------
 
 - ``make signoff`` and ``signoff run --release``: the release layouts are release 1.7's.
-- A whole sign-off of any trial with its level's ECO configuration. The rectangle's larger trial had the
-  timing group and the frozen check; the L's had the frozen check; the smaller trials had the ECO stage's own
-  checks alone.
-- ``make eco-patch-bad``; ``scripts/eco_patch.py`` did not change.
+- A whole sign-off of any trial with its level's ECO configuration. The larger trials had ``lock``, ``equiv``
+  and ``frozen``, the rectangle's also the timing group; the smaller trials had ``equiv`` alone.
+- The first two mappings' trials (+0.102 ns with the wrong patch, -0.249 ns by wire length) ran to the end of
+  the stage, and were replaced by the runs above.

@@ -93,7 +93,11 @@ r17-rect-trial2,trial patch eco_trial_upper.patch on the rectangle's base: 3 gat
 r171-rect-hand,hand edits of r17-rect-trial2's edit list on the rectangle's base: the O21AI with one BUF4 beside it driving the replaced net (best of seven; ECO stage route and timing only),0.149,0.000,0.124,n/a,0,2546456
 r171-L-base,make base in a clean clone of e1d27ab: release 1.7's L rebuilt from 9fc083d; FINGERPRINT EQUAL (83 lines),n/a,n/a,n/a,n/a,n/a,2553814
 r171-rect-base,make base LEVEL=dsf_rect in the same clone: release 1.7's rectangle rebuilt from 9fc083d; FINGERPRINT EQUAL (84 lines),n/a,n/a,n/a,n/a,n/a,2546456
-r171-rect-trial2,trial patch eco_trial_upper.patch on the rectangle's base with the mapping that buffers a spare gate's long net: 3 gates and 6 buffers with 33 edits; FINGERPRINT EQUAL,0.102,0.000,0.124,n/a,0,2546456
+r171-rect-trial2,trial patch eco_trial_upper.patch on the rectangle's base with the mapping that buffers a spare gate's long net: 3 gates and 6 buffers with 33 edits; FINGERPRINT EQUAL; the sign-off's equiv and rtl then failed on frame_bytes[6] and frame_last[2],0.102,0.000,0.124,n/a,0,2546456
 r171-L-trial2,trial patch eco_trial_upper.patch on the L's base with the same mapping: the same 43 edits as r17-L-trial2; FINGERPRINT EQUAL,0.299,0.000,0.135,n/a,74,2553814
 r171-rect-trial1,trial patch eco_trial.patch on the rectangle's base: one idle spare inverter 105.4 um away; FINGERPRINT EQUAL,0.309,0.000,0.124,n/a,0,2546456
 r171-L-trial1,trial patch eco_trial.patch on the L's base: one idle spare inverter 84.8 um away; FINGERPRINT EQUAL,0.299,0.000,0.135,n/a,74,2553814
+r171-rect-trial2b,the same trial with the patch finder's formal check: a second search gives 8 gates and 6 buffers with 54 edits; the late path crosses the block twice,-0.249,-0.273,0.124,n/a,0,2546456
+r171-rect-trial2c,the same trial with the mapping weighed by the base's timing: 8 gates and 7 buffers with 59 edits; equiv and frozen pass,0.126,0.000,0.124,n/a,0,2546456
+r171-L-trial2c,trial patch eco_trial_upper.patch on the L's base with the same stage: 8 gates and 3 buffers with 44 edits; equiv and frozen pass,0.299,0.000,0.135,n/a,74,2553814
+r171-release,make base for both levels and the four trial patches in a clean clone of 583b2a3: FINGERPRINT EQUAL (83 and 84 lines); each trial's edit list and final DEF equal r171-rect-trial2c and r171-L-trial2c and the smaller trials' byte for byte,n/a,n/a,n/a,n/a,n/a,n/a

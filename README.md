@@ -10,11 +10,13 @@ drives XGMII at 156.25 MHz. Software reaches its registers over AHB-Lite.
 <img src="runs/layout.png" width="320" alt="Placed cells by unit, SRAMs, spare groups and pin edges">
 
 **Status: release 1.7.1, not signed off: the rectangle passes, the L stays
-open on its notch's density windows.** Release 1.7.1 (commit `e1d27ab`)
-changes the ECO stage's mapping, so that a spare gate's long net gets a
-buffer beside it, and keeps release 1.7's layouts and ECO bases: a clean
-clone rebuilt both bases from `9fc083d` with FINGERPRINT EQUAL, and both
-trial patches pass on both (`runs/release_1_7_1.rst`). Release 1.7 is commit `9fc083d`. It
+open on its notch's density windows.** Release 1.7.1 (commit `583b2a3`)
+changes the ECO stage: a spare gate's long net gets a buffer beside it, the
+patch finder proves every point that a patch reaches, and the mapping weighs
+its wires by the base's timing. It keeps release 1.7's layouts and ECO bases:
+a clean clone rebuilt both bases from `9fc083d` with FINGERPRINT EQUAL, and
+both trial patches pass on both (`runs/release_1_7_1.rst`).
+Release 1.7 is commit `9fc083d`. It
 mends a local-time load written while the core is held in reset, which waited
 for the core, and lays both levels out again with that RTL, within release
 1.6's outlines, pins and macro places (`runs/layout_1_7.rst`): `dsf_rect`, the
@@ -37,15 +39,16 @@ which `--release` leaves out at this size, ran on the rectangle's release
 layout: no marker among its 862 rules (`runs/drc_full_deck.rst`).
 
 Still open: the density windows over the L's notch; the larger trial's gates,
-which land up to 202 um from their targets on the rectangle's base and up to
-457 um on the L's, against about 150 um; `desc_depth` of
+which land up to 692 um from their targets on the rectangle's base and up to
+457 um on the L's, against about 150 um, because the mapping gathers the late
+path's gates at its late end; `desc_depth` of
 `make bench-faults`; the ECO stage's antenna repair by spare diode, which has
 never acted; and the row select and queue table registers, which the
 placement does not gather.
 
 | Release | Commit | What it changed | Record |
 |---|---|---|---|
-| 1.7.1 | `e1d27ab` | the ECO mapping buffers a spare gate's long net; both levels keep release 1.7's layouts | `runs/release_1_7_1.rst` |
+| 1.7.1 | `583b2a3` | the ECO stage proves its patches and maps them by timing; both levels keep release 1.7's layouts | `runs/release_1_7_1.rst` |
 | 1.7 | `9fc083d` | a local-time load during a core reset; both levels laid out again | `runs/release_1_7.rst` |
 | 1.6 | `11f5759` | the rectangle `dsf_rect` beside the unchanged L | `runs/release_1_6.rst` |
 | 1.5.1 | `84fe565` | virus line reset retuned, deep spare groups | `runs/release_1_5_1.rst` |
@@ -88,7 +91,7 @@ names another run.
 | Coverage, mutants | 90% of lines and branches | 99.70% lines, 99.35% branches, mutants 96.7% (control 90%) | same | met |
 | Register access rules | proved | core and line register blocks proved by k-induction; the bad case fails on `a_status_set_wins` alone (`make formal-bad`) | same | met |
 | Spare cells for the next ECO base | 0.3 to 0.6% of cell area, every logic cell within 300 um of a group | 100 groups, 852 cells, 0.561%; worst logic cell 283.6 um from a group (`make check-spare-reach`) | 94 groups, 834 cells, 0.548%, 285.7 um | met |
-| Larger trial patch on the level's base (release 1.7's, rebuilt FINGERPRINT EQUAL; `runs/release_1_7_1.rst`, the ECO stage's timing) | setup and hold positive, gates within about 150 um | +0.102 ns setup, +0.124 ns hold (the sign-off's timing group on the ECO layout: +0.138, +0.126 ns), FINGERPRINT EQUAL; 3 gates and 6 buffers, the gates at 152.5, 174.3 and 202.3 um | +0.299 ns setup, +0.135 ns hold; 4 of 8 gates within 116 um, the others 152.7 to 456.7 um | met, distance open |
+| Larger trial patch on the level's base (release 1.7's, rebuilt FINGERPRINT EQUAL; `runs/release_1_7_1.rst`, the ECO stage's timing) | setup and hold positive, gates within about 150 um | +0.126 ns setup, +0.124 ns hold (the sign-off's timing group on the ECO layout: +0.187, +0.126 ns), `equiv` and `frozen` pass, FINGERPRINT EQUAL; 8 gates and 7 buffers, 3 gates within 142 um, the others 164 to 692 um | +0.299 ns setup, +0.135 ns hold, `equiv` and `frozen` pass; 4 of 8 gates within 124 um, the others 156 to 457 um | met, distance open |
 | Smaller trial patch on the level's base (`runs/release_1_7_1.rst`) | maps, routes, FINGERPRINT EQUAL | one idle spare inverter 105.4 um away; +0.309 ns setup, +0.124 ns hold | 84.8 um; +0.299, +0.135 ns | met |
 
 The enqueue figure counts, over the first 1,000 core cycles of the virus, the
