@@ -68,9 +68,9 @@ failed::
         u_queue_manager.u_enqueue.frame_bytes[6], u_queue_manager.u_enqueue.frame_last[2]
   FAIL  rtl          5 of 6 items passed, 544 s
 
-``net26286`` also feeds ``frame_bytes[6]`` and ``frame_last``, which take ``head.bytes`` at a frame's first
-word. The O21AI differs from ``head[134]`` when that bit is 0, bit 0 or 1 is 1 and the NAND3 is 0, for example
-at 1,793 bytes, which the new RTL accepts; such a frame would have been stored with a wrong length. The patch's
+``net26286`` also feeds ``frame_bytes[6]`` and ``frame_last``, which take ``head.bytes`` (``head[138:128]``)
+at a frame's first word. The formal check below gives as its counterexample the first word of a 1,085-byte
+frame, which the new RTL accepts and the patched netlist would have stored as 1,149 bytes. The patch's
 self-check had passed it on 16,384 patterns, because a frame's first word is rare in random states. The L's
 trial passed both checks, and both smaller trials passed ``equiv``.
 
@@ -154,10 +154,11 @@ stage's routed timing at 6.6667 ns with the sign-off's capacitance scaling, the 
      - 84.8
      - 131.4
 
-On the release 1.7 bases the larger cone is 8 gates, where release 1.6's were 12, because the search for
-points finds other points on the new netlists. On the L the weights changed one gate (an inverter on a spare
-NOR2 of the queue table's overflow group, 156.4 um away) against release 1.7's mapping. The rectangle's worst
-core path is now the trial's own, with the late chain beside the free list's update::
+On the release 1.7 bases the larger cone is 8 gates, where release 1.6's were 12, because the search for points
+finds other points on the new netlists. On the L the weights changed three gates against release 1.7's mapping:
+the two NAND2s swapped spares in the queue table's deep group, and the inverter took a NOR2 of its overflow
+group, 156.4 um away, as a stand-in (44 edits against 43). The rectangle's worst core path is now the trial's
+own, with the late chain beside the free list's update::
 
      0.614    3.953 v _036288_/Y (sg13g2_nand3_1)
      0.256    4.209 ^ spare_core_13_nor25/Y (sg13g2_nor2_1)
@@ -167,10 +168,10 @@ core path is now the trial's own, with the late chain beside the free list's upd
      ...
      0.126   slack (MET)
 
-A gate's target is the mean place of the base cells that it joins, and these cones join the head bits to
-logic 400 to 740 um away. The gates that take only early head bits now sit at the late end, so the farthest
-lie 610 to 692 um from their targets; their head bits ride buffers. The distance stays open, as in the
-README, and setup and hold stay positive.
+A gate's target is the mean place of the base cells that it joins, and these cones join the head bits to logic
+400 to 740 um away. On the rectangle the late chain's O21AI, which also takes a head bit, and two gates that
+take head bits alone now sit at the late end, 610 to 692 um from their targets, and their head bits ride
+buffers. The distance stays open, as in the README, and setup and hold stay positive.
 
 The sign-off's checks on the two larger trials, each with its level's ECO configuration and its own
 ``--out``::
